@@ -135,7 +135,9 @@ module vfu_apb (
   );
 
   // address decode
-  assign access_setup = apb_sel && !apb_enable;
+  // an access phase with no answer pending had its setup phase in reset, so it
+  // starts here with one wait state instead of hanging
+  assign access_setup = apb_sel && (!apb_enable || !ready_q && !count_busy_q);
   assign word_address = apb_addr[11:2];
 
   always_comb begin
