@@ -249,12 +249,14 @@ The pipeline flop between the two cycles splits the longest path in half. The
 product is formed before the loop and is never on it.
 
 The stochastic-rounding branch takes the unrounded sum and the anticipated
-leading-zero count from the loop's first cycle. It adds r below the predicted
-rounding position before the normalizing shift, and corrects by one bit after
-it when the prediction was one short. For a result below the output format's
-normal range, r is added below the format's lowest subnormal bit, found from
-the exponent known in the first cycle. The branch takes d+8 and d+9 and adds
-nothing to the loop.
+leading-zero count from the loop's first cycle. The rounding position is
+worked out in d+7 beside the loop, from the anticipated count and the near
+path's one-bit correction, because r added at a position that is one bit
+short cannot give the exact result. In d+8, r is added below that position
+before the normalizing shift, and d+9 corrects the shift by one bit. For a
+result below the output format's normal range, r is added below the format's
+lowest subnormal bit instead, found from the exponent known in the first
+cycle. The branch adds nothing to the loop.
 
 Queue and dispatch
 ------------------
@@ -262,11 +264,11 @@ Queue and dispatch
 The issue port flop feeds a head of four flop entries ahead of dispatch, and
 behind the head a 128-entry queue memory (``fakeram7_128x64``, single port).
 While dispatch keeps up, operations pass from the port flop through the head
-and never touch the memory. When dispatch stalls and the head is full, newly
-accepted operations are written to the memory. Once the memory holds an
-entry, ``iss_ready`` is held low and the memory is read once a cycle into the
-head until it is empty, and the bypass then resumes. A stall of s cycles so
-costs about s cycles of issue. ``iss_ready`` is also low while the head and
+and never touch the memory. While dispatch is stalled and the head is full,
+newly accepted operations are written to the memory. When dispatch resumes
+with entries in the memory, ``iss_ready`` is held low and the memory is read
+once a cycle into the head until it is empty, and the bypass then resumes. A
+stall of s cycles so costs about s cycles of issue. ``iss_ready`` is also low while the head and
 memory together are full (132 entries) and while the core is in reset.
 
 Dispatch is in order, at most one operation a cycle. The scoreboard holds the
@@ -298,8 +300,9 @@ into one bank faster than four every ten cycles therefore stalls dispatch.
 Operand collector
 ~~~~~~~~~~~~~~~~~
 
-Each slice has eight 128-bit operand slots, each loaded from any of the four
-banks. The scoreboard keeps a tag for each slot: the register it holds, and
+Each slice has eight operand slots, each loaded from any of the four banks.
+A slot keeps bits 15:0 of each element of the 128-bit bank word, which are all
+that an operand format uses, so a slot is 64 bits wide. The scoreboard keeps a tag for each slot: the register it holds, and
 whether it is valid. An FMA operand whose register is in a valid slot is taken
 from it and is not read from its bank. A missing operand is read into a slot
 chosen in round-robin order, never the slot of the same operation's other
