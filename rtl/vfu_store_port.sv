@@ -13,13 +13,21 @@ module vfu_store_port (
 );
 
   logic [511:0]      staged_q;
-  logic [3:0]        valid_q;
-  logic [3:0][511:0] entry_q;
+  logic [2:0][511:0] ring_q;
+  logic [1:0]        ring_write_q;
+  logic [1:0]        ring_read_q;
+  logic [1:0]        ring_count_q;
+  logic              head_valid_q;
+  logic [511:0]      head_q;
   logic [2:0]        credit_q;
 
   logic              pop;
-  logic [3:0]        shifted;
-  logic [3:0]        slot;
+  logic              load_head;
+  logic              ring_empty;
+  logic              take;
+  logic [511:0]      next_head;
+  logic [1:0]        ring_write_next;
+  logic [1:0]        ring_read_next;
 
   // rd_data staging, shared by stores and generator saves
   always_ff @(posedge clk) begin
@@ -28,33 +36,50 @@ module vfu_store_port (
     end
   end
 
-  // store buffer, head entry drives the port
-  assign pop = valid_q[0] & st_ready;
-  assign shifted = pop ? {1'b0, valid_q[3:1]} : valid_q;
-  assign slot = ~shifted & {shifted[2:0], 1'b1};
+  // store buffer
+  // The head flop drives the port and three ring entries stand behind it. Every
+  // push is written into the ring, and the head takes the oldest entry, or the
+  // push itself when the ring is empty. st_ready then reaches only the head's
+  // load enable and the pointers, never the data muxes, because it arrives late
+  // in the cycle.
+  assign pop = head_valid_q & st_ready;
+  assign load_head = !head_valid_q || pop;
+  assign ring_empty = ring_count_q == 2'd0;
+  assign take = load_head && (!ring_empty || store_push);
+  assign next_head = ring_empty ? staged_q : ring_q[ring_read_q];
+  assign ring_write_next = ring_write_q == 2'd2 ? 2'd0 : ring_write_q + 2'd1;
+  assign ring_read_next = ring_read_q == 2'd2 ? 2'd0 : ring_read_q + 2'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= shifted | (slot & {4{store_push}});
+  for (genvar k = 0; k < 3; k++) begin : g_ring
+    always_ff @(posedge clk) begin
+      if (store_push && ring_write_q == k) begin
+        ring_q[k] <= staged_q;
+      end
     end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_entry
-    logic [511:0] behind;
-
-    if (k < 3) begin : g_shift
-      assign behind = entry_q[k+1];
-    end else begin : g_last
-      assign behind = staged_q;
+  always_ff @(posedge clk) begin
+    if (take) begin
+      head_q <= next_head;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (store_push && slot[k]) begin
-        entry_q[k] <= staged_q;
-      end else if (pop) begin
-        entry_q[k] <= behind;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_write_q <= '0;
+      ring_read_q <= '0;
+      ring_count_q <= '0;
+      head_valid_q <= 1'b0;
+    end else begin
+      if (store_push) begin
+        ring_write_q <= ring_write_next;
+      end
+      if (take) begin
+        ring_read_q <= ring_read_next;
+      end
+      ring_count_q <= ring_count_q + 2'(store_push) - 2'(take);
+      if (load_head) begin
+        head_valid_q <= take;
       end
     end
   end
@@ -73,7 +98,7 @@ module vfu_store_port (
 
   assign store_credit = credit_q != 3'd0;
   assign rd_staged = staged_q;
-  assign st_valid = valid_q[0];
-  assign st_data = entry_q[0];
+  assign st_valid = head_valid_q;
+  assign st_data = head_q;
 
 endmodule
