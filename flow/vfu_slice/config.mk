@@ -1,0 +1,32 @@
+include $(CURDIR)/flow/common.mk
+
+export DESIGN_NAME = vfu_slice
+export DESIGN_NICKNAME = vfu_slice
+
+# sources
+export VERILOG_FILES = $(SLICE_SOURCES)
+export SDC_FILE = $(CURDIR)/constraints/vfu_slice.sdc
+
+# register banks
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# Trial synthesis gives about 5,470 um2 of cells besides the 5,618 um2 of banks. At
+# 52% starting utilization that needs a core of 21,300 um2, so the die is
+# 131.922 x 171.45 um at 1.3:1 with a 2.16 um core margin (51.9% measured).
+export DIE_AREA = 0 0 131.922 171.45
+export CORE_AREA = 2.16 2.16 129.762 169.29
+export SLICE_PIN_BAND_UM = 8.64
+export SLICE_BANK_BACK_GAP_UM = 4.32
+export SLICE_MIDDLE_PINS_UM = 24
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/vfu_slice/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/vfu_slice/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/vfu_slice/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vfu_slice/spare_cells.tcl

@@ -1,0 +1,342 @@
+set level $::env(CHECK_LEVEL)
+set results [expr {[info exists ::env(CHECK_RESULTS)] ? $::env(CHECK_RESULTS) : [file dirname $::env(CHECK_ODB)]}]
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc report {name passed detail} {
+  upvar #0 failures failures
+  if {$passed eq "unchecked"} {
+    puts [format "NOT CHECKED %-28s %s" $name $detail]
+    return
+  }
+  if {!$passed} {
+    incr failures
+  }
+  puts [format "%-11s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+}
+
+proc um {value} {
+  upvar #0 dbu dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# flow settings
+# The flow's own configuration files give the targets' geometry, so the check
+# holds the database to what the flow was told.
+proc flow_setting {name} {
+  upvar #0 level level
+  foreach file [list flow/$level/config.mk flow/common.mk] {
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+      if {[regexp "^export $name\\s*=\\s*(.*)\$" $line -> value]} {
+        close $handle
+        return [string trim $value]
+      }
+    }
+    close $handle
+  }
+  error "$name is not set in the flow configuration of $level"
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# aspect
+set planned_aspect [expr {$level eq "vfu" ? 0.5 : 1.3}]
+set aspect [expr {$die_height / $die_width}]
+report aspect [expr {abs($aspect / $planned_aspect - 1) <= 0.02}] \
+  [format "height/width %.3f, planned %.2f within 2%%, die %.3f x %.3f um" \
+    $aspect $planned_aspect $die_width $die_height]
+
+# starting utilization
+# Synthesized cell area plus macro area over the core area, from the
+# synthesized netlist of this run.
+if {$level eq "vfu_slice"} {
+  set synthesized [odb::dbDatabase_create]
+  odb::read_db $synthesized $results/1_synth.odb
+  set synth_area 0.0
+  foreach inst [[[$synthesized getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set utilization [expr {100.0 * $synth_area / $core_area}]
+  report starting_utilization [expr {abs($utilization - 52.0) <= 1.0}] \
+    [format "%.2f%% of a %.1f um2 core, planned 52%% within 1 point" $utilization [expr {$core_area / $dbu / $dbu}]]
+}
+
+# pins on their edges
+proc pin_edges {bterm} {
+  upvar #0 die die
+  set edges {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMax] == [$die yMax]} { lappend edges north }
+      if {[$box yMin] == [$die yMin]} { lappend edges south }
+      if {[$box xMax] == [$die xMax]} { lappend edges east }
+      if {[$box xMin] == [$die xMin]} { lappend edges west }
+    }
+  }
+  return [lsort -unique $edges]
+}
+
+if {$level eq "vfu"} {
+  set planned_edges {
+    iss_* north ld_* north st_* east
+    clk west rst_n west pclk west presetn west apb_* west scan_* west
+  }
+} else {
+  set planned_edges {* north}
+}
+set misplaced {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  foreach {pattern edge} $planned_edges {
+    if {[string match $pattern $name]} break
+  }
+  set edges [pin_edges $bterm]
+  if {![llength $edges]} {
+    lappend unplaced $name
+  } elseif {$edges ne $edge} {
+    lappend misplaced "$name ($edges, planned $edge)"
+  }
+}
+report pin_edges [expr {![llength $misplaced] && ![llength $unplaced]}] \
+  "[llength $misplaced] on the wrong edge, [llength $unplaced] unplaced [lrange [concat $misplaced $unplaced] 0 4]"
+
+# routing layers
+set top_layer [flow_setting MAX_ROUTING_LAYER]
+set planned_layer [expr {$level eq "vfu" ? "M7" : "M6"}]
+set top_routing [[[ord::get_db] getTech] findLayer $top_layer]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [$top_routing getRoutingLevel]} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+report routing_layers [expr {$top_layer eq $planned_layer && ![llength $high_pins]}] \
+  "flow's top layer $top_layer, planned $planned_layer, [llength $high_pins] pins above it"
+
+set high_wires 0
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr wired
+  foreach box [$wire getGeometry] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_routing getRoutingLevel]} {
+      incr high_wires
+    }
+  }
+}
+if {$wired} {
+  report routed_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_layer"
+} else {
+  report routed_layers unchecked "the database has no signal wiring yet"
+}
+
+# monitor keep-out
+# The top's keep-out has its west side at a share of the top's width; each
+# slice carries the same hole where that place falls inside u_slice1.
+set keep_out_size [flow_setting MONITOR_SIZE_UM]
+set fraction [flow_setting MONITOR_FRACTION]
+set channel [flow_setting SLICE_CHANNEL_UM]
+set top_edge [flow_setting TOP_EDGE_UM]
+if {$level eq "vfu"} {
+  set keep_out_x [expr {$fraction * $die_width}]
+} else {
+  set top_width [expr {4 * $die_width + 3 * $channel + 2 * $top_edge}]
+  set keep_out_x [expr {$fraction * $top_width - ($top_edge + $die_width + $channel)}]
+}
+set keep_out [list [expr {round($keep_out_x * $dbu)}] [$die yMin] \
+  [expr {round(($keep_out_x + $keep_out_size) * $dbu)}] [expr {[$die yMin] + round($keep_out_size * $dbu)}]]
+
+set intruders {}
+foreach inst $cells {
+  if {[$inst isPlaced] && [boxes_overlap [inst_box $inst] $keep_out]} {
+    lappend intruders [$inst getName]
+  }
+}
+report keep_out_cells [expr {![llength $intruders]}] \
+  [format "%d cells in the %.0f um keep-out at x %.3f um %s" [llength $intruders] $keep_out_size \
+    $keep_out_x [lrange $intruders 0 4]]
+
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= [lindex $keep_out 0] && [$box yMin] <= [lindex $keep_out 1] &&
+      [$box xMax] >= [lindex $keep_out 2] && [$box yMax] >= [lindex $keep_out 3]} {
+    set blocked 1
+  }
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= [lindex $keep_out 0] && [$box yMin] <= [lindex $keep_out 1] &&
+      [$box xMax] >= [lindex $keep_out 2] && [$box yMax] >= [lindex $keep_out 3]} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+}
+set obstructed [lsort -unique $obstructed]
+report keep_out_blockages [expr {$blocked && [llength [lsearch -all -inline -regexp $obstructed {^M[1-4]$}]] == 4}] \
+  "placement blockage [expr {$blocked ? "present" : "missing"}], routing obstructions on {$obstructed}"
+
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach box [$wire getGeometry] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] > 4} continue
+    if {[boxes_overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keep_out]} {
+      incr crossing
+    }
+  }
+}
+if {$wired} {
+  report keep_out_wires [expr {$crossing == 0}] "$crossing wire shapes on M1 to M4 in the keep-out"
+} else {
+  report keep_out_wires unchecked "the database has no signal wiring yet"
+}
+
+# macros
+if {$level eq "vfu_slice"} {
+  # banks in pairs, each pair's pin edges facing its shared channel
+  set planned {MY R0 MY R0}
+  set banks {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      lappend banks [list [um [lindex [inst_box $inst] 0]] [$inst getOrient] [$inst getName]]
+    }
+  }
+  set banks [lsort -real -index 0 $banks]
+  set orients [lmap bank $banks {lindex $bank 1}]
+  report bank_orientation [expr {$orients eq $planned}] \
+    "west to east [join [lmap bank $banks {format "%s %s" [lindex $bank 2] [lindex $bank 1]}] {, }]"
+} else {
+  # slices in one row along the south edge, all R0, with narrow channels
+  set slices {}
+  set memories {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "vfu_slice"} {
+      lappend slices $inst
+    } else {
+      lappend memories $inst
+    }
+  }
+  set row [lsort -integer -index 0 [lmap inst $slices {concat [inst_box $inst] [list [$inst getOrient] [$inst getName]]}]]
+  set orients [lsort -unique [lmap slice $row {lindex $slice 4}]]
+  set bottoms [lsort -unique [lmap slice $row {lindex $slice 1}]]
+  report slice_row [expr {[llength $row] == 4 && $orients eq "R0" && [llength $bottoms] == 1 &&
+      [lindex $bottoms 0] == [$core yMin]}] \
+    "[llength $row] slices, orientations {$orients}, bottoms at [lmap y $bottoms {um $y}] um, core bottom [um [$core yMin]] um"
+
+  set gaps {}
+  for {set i 1} {$i < [llength $row]} {incr i} {
+    lappend gaps [um [expr {[lindex $row $i 0] - [lindex $row [expr {$i - 1}] 2]}]]
+  }
+  set widest [tcl::mathfunc::max {*}$gaps]
+  report channels [expr {$widest <= $channel + 0.001 && $channel <= 12}] \
+    "channels [join $gaps {, }] um, at most 12 um"
+
+  set slice_top [tcl::mathfunc::max {*}[lmap slice $row {lindex $slice 3}]]
+  set low {}
+  foreach inst $memories {
+    if {[$inst getOrient] ni {R0 MY MX R180} || [lindex [inst_box $inst] 1] < $slice_top} {
+      lappend low "[$inst getName] [$inst getOrient]"
+    }
+  }
+  report memory_placement [expr {![llength $low]}] \
+    "[llength $memories] memories in the strip above the slices, upright; outside: $low"
+
+  # the slice's own hole covers the part of the keep-out that lies inside it
+  set slice_db [odb::dbDatabase_create]
+  odb::read_db $slice_db $::env(CHECK_SLICE_ODB)
+  set slice_block [[$slice_db getChip] getBlock]
+  set covered 1
+  foreach slice $row {
+    lassign $slice x1 y1 x2 y2
+    if {![boxes_overlap [list $x1 $y1 $x2 $y2] $keep_out]} continue
+    set need [list [expr {max($x1, [lindex $keep_out 0])}] [expr {max($y1, [lindex $keep_out 1])}] \
+      [expr {min($x2, [lindex $keep_out 2])}] [expr {min($y2, [lindex $keep_out 3])}]]
+    set found 0
+    foreach blockage [$slice_block getBlockages] {
+      set box [$blockage getBBox]
+      set scale [expr {double($dbu) / [$slice_block getDbUnitsPerMicron]}]
+      set hx1 [expr {$x1 + [$box xMin] * $scale}]
+      set hy1 [expr {$y1 + [$box yMin] * $scale}]
+      set hx2 [expr {$x1 + [$box xMax] * $scale}]
+      set hy2 [expr {$y1 + [$box yMax] * $scale}]
+      if {$hx1 <= [lindex $need 0] + 1 && $hy1 <= [lindex $need 1] + 1 &&
+          $hx2 >= [lindex $need 2] - 1 && $hy2 >= [lindex $need 3] - 1} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      set covered 0
+    }
+    puts "            [lindex $slice 5] holds [um [expr {[lindex $need 2] - [lindex $need 0]}]] x [um [expr {[lindex $need 3] - [lindex $need 1]}]] um of the keep-out"
+  }
+  report slice_hole $covered "the slice's hole covers the keep-out where a slice overlaps it"
+}
+
+# scan
+# Every flop but the asynchronous-reset synchronizer stages must be a scan flop.
+set plain {}
+set scan_flops 0
+set tied 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+    set si [[$inst findITerm SI] getNet]
+    if {$si eq "NULL" || [string match scan_in_low_* [$si getName]] || [string match spare_* [$si getName]]} {
+      incr tied
+    }
+  } elseif {[regexp {^DFF[HL]Q} $master]} {
+    lappend plain [$inst getName]
+  }
+}
+report scan_flops [expr {![llength $plain] && $scan_flops > 0}] \
+  "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+if {$tied == $scan_flops} {
+  report scan_chains unchecked "chains are not stitched yet: every scan input is tied"
+} else {
+  report scan_chains 0 "$tied of $scan_flops scan inputs tied, and this script does not trace stitched chains"
+}
+
+puts "$failures failed"
+exit [expr {$failures > 0}]

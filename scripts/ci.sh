@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Every CI check. The partition's flow runs beside the function checks, and the
+# tally comes last.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+rm -f build/ci/*.result
+
+check() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee build/ci/$name.result
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), see $log" | tee build/ci/$name.result
+    tail -n 25 "$log" | sed 's/^/  /'
+  fi
+}
+
+run_signoff() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out" | tee "$out.log"
+  tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+slice_db=build/vfu_slice/results/asap7/vfu_slice/base/3_place.odb
+top_netlist=build/vfu/results/asap7/vfu/base/1_synth.v
+
+# layout
+(
+  check slice_place make slice-place
+  check slice_floorplan_check make slice-check
+  check signoff_slice_early run_signoff build/ci/so_slice_early signoff/vfu_slice.toml --early "$slice_db"
+  check top_synth make top-synth
+  check signoff_top_early run_signoff build/ci/so_top_early signoff/vfu.toml --early "$top_netlist"
+) &
+layout=$!
+
+# function
+check model python3 model/test_vfu_model.py
+check lane tests/lane/run.sh
+check xcheck tests/xcheck/run.sh
+check lockstep tests/lockstep/run.sh
+check signoff_top_function run_signoff build/ci/so_top_function signoff/vfu.toml --only lock,design,bench -j 4
+check signoff_slice_function run_signoff build/ci/so_slice_function signoff/vfu_slice.toml --only lock,design,bench -j 4
+check signoff_top_mutants run_signoff build/ci/so_top_mutants signoff/vfu.toml --only mutants -j 4
+check signoff_slice_mutants run_signoff build/ci/so_slice_mutants signoff/vfu_slice.toml --only mutants -j 4
+
+wait "$layout"
+
+passed=$(cat build/ci/*.result | grep -c '^PASS')
+failed=$(cat build/ci/*.result | grep -c '^FAIL')
+grep -h '^FAIL' build/ci/*.result
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

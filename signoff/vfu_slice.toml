@@ -1,0 +1,62 @@
+include = "signoff/vfu_slice.limits.toml"
+design = "designs/vfu_slice.json"
+
+# stage = "3_place" judges the placed database while the layout is not routed
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/vfu_slice/results/asap7/vfu_slice/base/1_2_yosys.v"
+odb = "build/vfu_slice/results/asap7/vfu_slice/base/$stage.odb"
+gds = "build/vfu_slice/results/asap7/vfu_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vfu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vfu_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# port budgets from the split of boundary paths between the levels
+
+# drive and load of every port, as at the top
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# scan ports
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# operation word, reset and load data, launched by the top's flops
+[[timing.port]]
+name = ["op_*", "wr_data*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+
+# store data and saved generators, captured by the top's flops
+[[timing.port]]
+name = ["rd_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+# every other port while shifting
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the clock gates' test enables and the chains are added in the layout; the RTL ties scan_out low until the chains are stitched"
