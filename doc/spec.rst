@@ -512,10 +512,24 @@ Outlines
 
 Starting utilization is the sign-off tool's and the flow's measure:
 synthesized cell area plus macro area, over the core area, at the floorplan.
-It is 52% in each slice. The first cut, to be replaced by trial synthesis,
-takes 3,600 um2 of cells and 5,617 um2 of banks (four of 16.72 x 84 um), so a
-core of 17,700 um2 and a slice of about 117 x 152 um at 1.3:1. The row is then
-about 504 um wide, so the top is about 510 x 255 um.
+It is 52% in each slice.
+
+The trial synthesis (hierarchical, clock gates inserted, LVT) gives the
+slice 44,818 cells and 5,470 um2, besides 5,618 um2 of banks (four of 16.72 x
+84 um). The lanes take 7,415 cells each, the collector 4,698 and each bank
+with its write buffer about 2,120. The top's own logic is 18,683 cells and
+2,640 um2, most of it the 4,600 flops of the load and store paths. Both are
+far above the first estimates of 27,000 and 12,000, so the planned sizes are
+corrected to 45,000 cells a slice and 19,000 for the top. Four lanes a slice
+stay, because no other count fits the 512-bit ports and the 128-bit banks.
+The locked ceilings of 54,000 and 24,000 still hold.
+
+At 52% the slice's core is 21,317 um2. With a 2.16 um margin and 1.3:1 it is
+131.9 x 171.5 um. Four slices and three 12 um channels make a row of 563.7
+um, so with the margins the top is 568.0 x 284.0 um at 2:1, and the strip
+above the slices is about 108 um tall. The monitor's keep-out then has its
+west side 227.2 um from the top's southwest corner, 81.1 um into
+``u_slice1``.
 
 Power
 -----
@@ -540,17 +554,18 @@ OCV                               5% early and late, 10% on macros            ``
 FMA issues a cycle                at least 0.98, sustained workload           ``signoff`` goal
 issue to register write           at most 12 cycles                           ``signoff`` goal
 dependent accumulate interval     exactly 2 cycles                            ``signoff`` goal
-cells, slice                      planned 27,000                              project report
-cells, top's own                  planned 12,000                              project report
+cells, slice                      planned 45,000                              project report
+cells, top's own                  planned 19,000                              project report
 IR drop                           slice 2.0%, top 1.0%                        ``signoff``
 SLVT share                        at most 25% of cells                        project script
 starting utilization              52% in each slice                           project script
 channels between slices           at most 12 um                               project script
 ================================= =========================================== ================
 
-The ``cells`` values in the locked limits (54,000 a slice, 24,000 the top) are
-loose ceilings, twice the estimates, and synthesis may hold 1.5 times them.
-The planned sizes are tracked by the project's own cell report.
+The ``cells`` values in the locked limits (54,000 a slice, 24,000 the top)
+were set at twice the first estimates, and synthesis may hold 1.5 times them.
+The planned sizes are tracked by the project's own cell report
+(flow/report_cells.tcl, run after each synthesis).
 
 Slice-boundary paths
 ~~~~~~~~~~~~~~~~~~~~
