@@ -68,3 +68,25 @@ top-check:
 
 # the flow through placement of both levels
 flow-place: slice-place top-place
+
+# function checks
+.PHONY: model-test lane-test bench lockstep xcheck ci
+
+model-test:
+	python3 model/test_vfu_model.py
+
+lane-test:
+	tests/lane/run.sh
+
+bench:
+	tb/run.sh
+
+lockstep:
+	tests/lockstep/run.sh
+
+xcheck:
+	tests/xcheck/run.sh
+
+# every CI check, the README's test command
+ci:
+	scripts/ci.sh

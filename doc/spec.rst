@@ -447,9 +447,11 @@ synchronizers uses it synchronously, so that every flop can become an ASAP7
 scan flop. The APB handshakes cross between ``pclk`` and ``clk`` through
 two-stage synchronizers (``vfu_sync``).
 
-Clock gates are ASAP7 ``ICGx*`` cells behind the wrapper ``vfu_clock_gate``,
-inserted in synthesis on the accumulators, collector slots and wide pipeline
-registers, with their test enable on ``scan_en``.
+Clock gates are ASAP7 ``ICGx1`` cells, inserted in synthesis by Yosys's
+``clockgate`` pass wherever an enable holds 16 flops or more (the
+accumulators, collector slots, write buffers and wide pipeline registers).
+Their test enable is moved onto ``scan_en`` by the scan-flop swap. The RTL
+writes only enables, so the gates have no RTL wrapper of their own.
 
 Each slice has eight scan chains. The top joins chain k of every slice in
 series with its own core-clock chains, with a lockup latch where a chain

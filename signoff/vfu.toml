@@ -45,12 +45,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through their two-stage vfu_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses both reset synchronizers, so the tester drives the resets directly while shifting"
-
 # apb domain into the core domain
 [[crossing]]
 scheme = "synchroniser"
@@ -66,14 +60,20 @@ reason = "the select is held from the apb side while the request is up; the hold
 # core domain into the apb domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2_q", "u_apb.acknowledge_q", "u_apb.u_hold_sync.stage2_q", "u_apb.queue_empty_q"]
+from = ["u_core_reset.stage2_q", "u_apb.acknowledge_q", "u_apb.u_hold_sync.q", "u_apb.queue_empty_q"]
 reason = "core reset state, the count acknowledge, the hold seen by the core and the queue state enter pclk through two-stage vfu_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.count_hold_q"]
-to = ["u_apb.rdata_q"]
-reason = "the held count stays still while the acknowledge is up; the read data register takes it only after the synchronized acknowledge"
+to = ["u_apb.apb_rdata"]
+reason = "the held count stays still while the acknowledge is up; the read data register, named after apb_rdata, takes it only after the synchronized acknowledge"
+
+# slice scan outputs
+[[crossing]]
+scheme = "static"
+from = ["u_slice3.scan_out"]
+reason = "the slices tie scan_out low until the chains are stitched, so their views carry no arc from it"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
