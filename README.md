@@ -18,28 +18,47 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 
 The design is at its trial netlist: full-size RTL of both levels, the
 testbench, constraints by mode, and both levels placed on their designed
-floorplans. Clock trees, routing, scan stitching and the whole sign-off run
-are not done yet, so nothing is signed off.
+floorplans. Clock trees, routing, scan stitching, flat timing and the whole
+sign-off run are not done yet, so nothing is signed off. The figures below
+come from the runs recorded under runs/ and the commits named with them.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | bench `test=workload`, PENDING |
-| issue to register write | at most 12 cycles | 12 | bench `test=workload`, PENDING |
-| dependent accumulate interval | exactly 2 cycles | 2 | bench `test=workload`, PENDING |
-| testbench cases | all pass | 10 of 10 | `tb/run.sh`, PENDING |
-| lockstep against the trial RTL | identical port traces | 10 of 10 cases | `tests/lockstep/run.sh`, PENDING |
-| slice placed setup slack at SS | no worse than -59 ps at this stage | PENDING | PENDING |
-| top placed setup slack at SS | no worse than -59 ps at this stage | PENDING | PENDING |
-| slice cells | planned 27,000, ceiling 54,000 | PENDING | PENDING |
-| top cells, own logic | planned 12,000, ceiling 24,000 | PENDING | PENDING |
-| slice starting utilization | 52% | PENDING | PENDING |
-| SLVT share | at most 25% | PENDING | PENDING |
-| channels between slices | at most 12 um | PENDING | PENDING |
-| mutants caught | 26 of 30, 14 of 20 in control | PENDING | PENDING |
+| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | bench `test=workload`, c09a09e |
+| issue to register write | at most 12 cycles | 12 | bench `test=workload`, c09a09e |
+| dependent accumulate interval | exactly 2 cycles | 2 | bench `test=workload`, c09a09e |
+| testbench cases | all pass | 10 of 10 | `make bench`, c09a09e |
+| port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases | `make lockstep`, c09a09e |
+| slice setup slack at SS, placed | no worse than -59 ps at this stage | -48.0 ps | r01, 6c33f6d |
+| top setup slack at SS, placed | no worse than -59 ps at this stage | +23.9 ps | r03, c09a09e |
+| slice cells, synthesized | planned 45,000 (first estimate 27,000), ceiling 54,000 | 44,818 | r01, 6c33f6d |
+| top's own cells, synthesized | planned 19,000 (first estimate 12,000), ceiling 24,000 | 18,683 | r03, c09a09e |
+| slice starting utilization | 52% | 52.0% | r01 |
+| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r01, r03 |
+| channels between slices | at most 12 um | 12.0 um | r03 |
+| SLVT share | at most 25% of cells | 0.2% (slice), 0.1% (top) | r01, r03 |
+| routed timing, IR drop, DRC, LVS, scan chains | as the specification gives | not run | none |
 
 Open items stand in [signoff/pending](signoff/pending) and, for the
 testbench, in tb/pending. The runs and their records are in
 [runs/](runs/README.rst).
+
+## Known weaknesses
+
+- ASAP7 has one RC set, so the slow and fast corners differ only in their
+  cell libraries.
+- The top is timed against views of the placed slice with ideal clocks, so its
+  slack is an estimate until the slice is routed and flat timing is run.
+- Scan flops are in place but the chains are not stitched. Their scan inputs
+  are tied, so shift mode is constrained but has not been simulated.
+- ``apb_ready`` and ``apb_slverr`` are their flops ANDed with the synchronized
+  APB reset, so that no access completes in the first edge of an asynchronous
+  reset. They are not driven by a flop alone.
+- The lockstep run compares ``st_data`` only while ``st_valid`` is high,
+  because the data outside a transfer is not specified.
+- Verilator simulates two states, so the testbench's unknown-value checks act
+  only in the Icarus four-state run (tests/xcheck), which is short.
+- Clock gates are inserted by synthesis as ICGx1 cells, with no RTL wrapper.
 
 ## Tools
 
