@@ -22,6 +22,15 @@ sdc = ["constraints/vfu_slice.sdc"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+# the top's memories, for the testbench that tests the slice where it stands
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
 # port budgets from the split of boundary paths between the levels
 
 # drive and load of every port, as at the top
