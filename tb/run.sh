@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 runs=(
   "+test=workload"
   "+test=accumulate"

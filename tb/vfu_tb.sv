@@ -33,6 +33,7 @@ module vfu_tb;
   localparam int STALL = 9;
   localparam int HOLD = 10;
   localparam int TRAFFIC = 11;
+  localparam int COUNTED = 12;
 
   // apb map
   localparam logic [11:0] ID = 12'h000;
@@ -382,11 +383,15 @@ module vfu_tb;
   end
 
   int preset_low_edges = 0;
+  int preset_high_edges = 0;
   bit apb_reset_seen = 1'b0;
 
+  // the apb logic leaves reset at the second rising edge after presetn rises, so nothing
+  // completes before the third
   always @(negedge pclk) begin
     if (!presetn) begin
       preset_low_edges++;
+      preset_high_edges = 0;
       if (preset_low_edges >= 2) begin
         apb_reset_seen = 1'b1;
         if (apb_ready !== 1'b0 || apb_slverr !== 1'b0)
@@ -394,6 +399,10 @@ module vfu_tb;
       end
     end else begin
       preset_low_edges = 0;
+      preset_high_edges++;
+      if (apb_reset_seen && preset_high_edges <= 3 && (apb_ready !== 1'b0 || apb_slverr !== 1'b0))
+        fail($sformatf("apb_ready %b apb_slverr %b in cycle %0d after presetn rose", apb_ready, apb_slverr,
+                       preset_high_edges - 1));
     end
     if (apb_reset_seen && $isunknown({apb_ready, apb_slverr}))
       fail("unknown apb_ready or apb_slverr");
@@ -898,11 +907,11 @@ module vfu_tb;
 
   // apb registers and counters
   task automatic test_registers();
-    int stalls [5];
+    int stalls [6];
     int count;
     int accepted_before;
 
-    expect_sections(5);
+    expect_sections(6);
     expect_read(ID, ID_VALUE);
     expect_read(ID | 12'h003, ID_VALUE);
     expect_read(CTRL, 0);
@@ -950,25 +959,34 @@ module vfu_tb;
     if (stalls[3] - stalls[2] != 8)
       fail($sformatf("STALL_COUNT grew by %0d over a STORE behind its write-back, expected 8", stalls[3] - stalls[2]));
 
+    // collector slot hits and same-bank misses
+    run_section(4, COUNTED);
+    wait_idle();
+    read_counter(STALL_COUNT, stalls[4]);
+    $display("STALL_COUNT %0d more over slot hits and same-bank misses", stalls[4] - stalls[3]);
+    if (stalls[4] - stalls[3] != sec(4, PARAM))
+      fail($sformatf("STALL_COUNT grew by %0d over slot hits and same-bank misses, expected %0d",
+                     stalls[4] - stalls[3], sec(4, PARAM)));
+
     expect_write(CTRL, 1);
     wait_status(HOLD_SEEN, HOLD_SEEN, "HOLD_SEEN set");
     accepted_before = accepted;
-    check_kind(4, HOLD);
-    start_issue(sec(4, OPS_FIRST), sec(4, OPS_COUNT));
+    check_kind(5, HOLD);
+    start_issue(sec(5, OPS_FIRST), sec(5, OPS_COUNT));
     repeat (64) @(posedge clk);
-    if (accepted - accepted_before != sec(4, OPS_COUNT))
-      fail($sformatf("%0d operations accepted under CTRL.HOLD, expected %0d", accepted - accepted_before, sec(4, OPS_COUNT)));
+    if (accepted - accepted_before != sec(5, OPS_COUNT))
+      fail($sformatf("%0d operations accepted under CTRL.HOLD, expected %0d", accepted - accepted_before, sec(5, OPS_COUNT)));
     expect_read(STATUS, HOLD_SEEN);
     read_counter(FMA_COUNT, count);
-    if (count != fmas_since_reset - count_fmas(sec(4, OPS_FIRST), sec(4, OPS_COUNT)))
+    if (count != fmas_since_reset - count_fmas(sec(5, OPS_FIRST), sec(5, OPS_COUNT)))
       fail($sformatf("FMA_COUNT %0d under CTRL.HOLD", count));
-    read_counter(STALL_COUNT, stalls[3]);
-    repeat (16) @(posedge clk);
     read_counter(STALL_COUNT, stalls[4]);
-    if (stalls[4] <= stalls[3])
-      fail($sformatf("STALL_COUNT stays at %0d while an operation waits under CTRL.HOLD", stalls[4]));
+    repeat (16) @(posedge clk);
+    read_counter(STALL_COUNT, stalls[5]);
+    if (stalls[5] <= stalls[4])
+      fail($sformatf("STALL_COUNT stays at %0d while an operation waits under CTRL.HOLD", stalls[5]));
     expect_write(CTRL, 0);
-    finish_section(4);
+    finish_section(5);
     wait_idle();
     expect_read(STATUS, QUEUE_EMPTY);
   endtask

@@ -3,6 +3,7 @@ import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -33,6 +34,7 @@ RESTART = 8
 STALL = 9
 HOLD = 10
 TRAFFIC = 11
+COUNTED = 12
 
 NO_WRITER = 0xFFFFFFFF
 REGISTERS = 64
@@ -412,6 +414,188 @@ def path_cases(rng):
     return cases
 
 
+# far path sticky: the smaller operand sits in the loop's 28-bit guarded window, bit 27 at its
+# exponent, and is aligned by five shift stages of 1, 2, 4, 8 and 16 places, lowest first
+
+def product_window(a, b):
+    value = vm.exact_fma(vm.decode(a, vm.BF16), vm.decode(b, vm.BF16), vm.NEGATIVE_ZERO)
+    top = top_exponent(value)
+    if top >= -126:
+        return value.mant << (value.exp - top + 27), top + 127
+    # below the fp32 normal range the product lies on the subnormal grid, bit 1 a sticky bit
+    scaled = Fraction(value.mant) * Fraction(2) ** (value.exp + 153)
+    kept = int(scaled) & ~3
+    return kept | int(scaled != kept) << 1, 1
+
+
+def addend_window(bits):
+    return 1 << 27 | (bits & 0x7FFFFF) << 4, bits >> 23 & 0xFF
+
+
+def window_value(window, exponent):
+    return Fraction(window) * Fraction(2) ** (exponent - 154)
+
+
+def stage_mask(distance, stage):
+    if not distance >> stage & 1:
+        return 0
+    low = distance % (1 << stage)
+    high = distance % (1 << (stage + 1))
+    return (1 << high) - (1 << low)
+
+
+def sticky_stage_decides(case, smaller, stage):
+    # true when only this stage shifts out set bits, and rounding without them differs
+    a0, b0, a1, b1, a2, b2 = case.operands
+    start, _ = vm.fma(a0, b0, 0, vm.BF16, 1)
+    addend, _ = vm.fma(a1, b1, start, vm.BF16, 0)
+    if not 0 < addend >> 23 & 0xFF < 255:
+        return False
+    product, product_exponent = product_window(a2, b2)
+    window, exponent = addend_window(addend)
+    product_value = vm.decode(a2, vm.BF16).fraction() * vm.decode(b2, vm.BF16).fraction()
+    addend_value = vm.decode_fp32(addend).fraction()
+    if smaller == "product":
+        distance = exponent - product_exponent
+        window, exponent, kept_value = product, product_exponent, addend_value
+        sign = (a2 ^ b2) >> 15 & 1
+    else:
+        distance = product_exponent - exponent
+        kept_value = product_value
+        sign = addend >> 31
+    if not 2 <= distance < 32:
+        return False
+    mask = stage_mask(distance, stage)
+    below = (1 << (distance + 1)) - 1
+    if not window & mask or window & below & ~mask:
+        return False
+    truncated = window_value(window & ~below, exponent)
+    without = kept_value + (-truncated if sign else truncated)
+    exact, _ = vm.fma(a2, b2, addend, vm.BF16, 0)
+    return vm.rne32(vm.as_value(without)) != exact
+
+
+def sparse_mantissa(rng):
+    roll = rng.random()
+    if roll < 0.3:
+        return 0
+    if roll < 0.6:
+        return 1 << rng.randrange(7)
+    if roll < 0.8:
+        return 1 << rng.randrange(7) | 1 << rng.randrange(7)
+    return rng.getrandbits(7)
+
+
+def sticky_candidate(rng, smaller, stage):
+    while True:
+        distance = rng.randrange(2, 32)
+        if distance >> stage & 1:
+            break
+    while True:
+        if smaller == "product" and (stage < 3 or rng.random() < 0.5):
+            ea = rng.randint(-75, -55)
+            eb = rng.randint(max(-126, -160 - ea), -127 - ea)
+        else:
+            ea = rng.randint(-20, 20)
+            eb = rng.randint(-20, 20)
+        a2 = bf16(rng.getrandbits(1), ea, sparse_mantissa(rng))
+        b2 = bf16(0, eb, sparse_mantissa(rng))
+        _, product_exponent = product_window(a2, b2)
+        if smaller == "product":
+            exponent = product_exponent + distance
+            reach = 8
+        else:
+            exponent = product_exponent - distance
+            reach = 16
+        if 2 <= exponent <= 240:
+            break
+    sign = rng.getrandbits(1)
+    a0, b0 = bf16(sign, exponent - 127, rng.getrandbits(7)), bf16(0, 0)
+    if rng.random() < 0.2:
+        return PathCase(a0, b0, 0x0000, b0, a2, b2)
+    low = max(exponent - 135 - rng.randint(0, reach), -126)
+    return PathCase(a0, b0, bf16(sign ^ (rng.random() < 0.3), low, sparse_mantissa(rng)), b0, a2, b2)
+
+
+def sticky_cases(rng):
+    # stage 0 of both shifters and stage 1 of the addend's only meet bits that are always zero
+    cases = []
+    for smaller, stages in (("product", (1, 2, 3, 4)), ("addend", (2, 3, 4))):
+        for stage in stages:
+            found = 0
+            while found < 16:
+                case = sticky_candidate(rng, smaller, stage)
+                if sticky_stage_decides(case, smaller, stage):
+                    cases.append(case)
+                    found += 1
+    return cases
+
+
+# near path, cancellation to a single bit at every place of the window, so that the two
+# aligned operands differ in that bit alone
+
+def cancellation_cases(rng):
+    rounds = [(place, 0) for place in range(4, 27)] + [(place, 1) for place in range(12, 27)]
+    cases = []
+    for shift in range(len(rounds)):
+        for lane in range(vm.LANES):
+            place, borrow = rounds[(shift + lane) % len(rounds)]
+            sign = rng.getrandbits(1)
+            while True:
+                ea = rng.randint(-30, 30)
+                a2 = bf16(sign, ea, rng.getrandbits(7))
+                b2 = bf16(0, rng.randint(-16, 16) - ea, rng.getrandbits(7))
+                window, exponent = product_window(a2, b2)
+                if window >> place & 1 == borrow:
+                    break
+            a0, b0 = a2 ^ 0x8000, b2
+            bit = exponent - 154 + place
+            a1, b1 = bf16(sign ^ 1 ^ borrow, bit // 2), bf16(0, bit - bit // 2)
+            addend, _ = vm.fma(a1, b1, vm.fma(a0, b0, 0, vm.BF16, 1)[0], vm.BF16, 0)
+            _, exact = vm.fma(a2, b2, addend, vm.BF16, 0)
+            assert exact.mant == 1 and exact.exp == bit and exact.sign == sign ^ 1 ^ borrow
+            cases.append(PathCase(a0, b0, a1, b1, a2, b2))
+    return cases
+
+
+def dense_cancellation_cases(rng, depths=20, rounds=60):
+    # partial cancellation that leaves up to 16 bits below the result's leading bit, so the
+    # random value's addition carries through them
+    cases = []
+    for shift in range(rounds):
+        for lane in range(vm.LANES):
+            depth = 1 + (shift + lane) % depths
+            e = rng.randint(-12, 12)
+            ea = rng.randint(-30, 30)
+            eb = rng.randint(-30, 30)
+            a2 = bf16(rng.getrandbits(1), ea, rng.getrandbits(7))
+            b2 = bf16(0, e - ea, rng.getrandbits(7))
+            a1 = bf16(rng.getrandbits(1), e - depth - eb, rng.getrandbits(7))
+            b1 = bf16(0, eb, rng.getrandbits(7))
+            cases.append(PathCase(a2 ^ 0x8000, b2, a1, b1, a2, b2))
+    return cases
+
+
+def dense_near_cases(rng, rounds=60):
+    # near path with full-width operands: a 16-bit product against a 24-bit addend one place
+    # above, level or one place below, of the other sign
+    cases = []
+    for shift in range(rounds):
+        for lane in range(vm.LANES):
+            d = (shift + lane) % 3 - 1
+            sign = rng.getrandbits(1)
+            e = rng.randint(-12, 12)
+            ea = rng.randint(-30, 30)
+            a2 = bf16(sign, ea, rng.getrandbits(7))
+            b2 = bf16(0, e - ea, rng.getrandbits(7))
+            a0 = bf16(sign ^ 1, ea, rng.getrandbits(7))
+            b0 = bf16(0, e - d - ea, rng.getrandbits(7))
+            a1 = bf16(sign ^ 1, ea, rng.getrandbits(7))
+            b1 = bf16(0, e - d - ea - rng.randint(8, 12), rng.getrandbits(7))
+            cases.append(PathCase(a0, b0, a1, b1, a2, b2))
+    return cases
+
+
 class PathTally:
     def __init__(self):
         self.seen = {}
@@ -509,6 +693,18 @@ def build_accumulate():
         lanes = [[PathCase(*[rng.getrandbits(8) for _ in range(6)]) for _ in range(16)] for _ in range(4)]
         accumulate_group(cs, group, lanes, [0, 1, 2, 3], in_fmt=in_fmt)
         group += 1
+
+    # every lane meets each sticky stage, rounded to fp32, each single-bit cancellation,
+    # partial cancellations to every depth, rounded stochastically, and full-width near sums
+    for cases, formats in ((sticky_cases(rng), (0,)), (cancellation_cases(rng), (0, 1, 2, 3)),
+                           (dense_cancellation_cases(rng), (1, 2, 3)), (dense_near_cases(rng), (0, 1, 2, 3))):
+        while len(cases) % 64:
+            cases.append(near_random_case(rng, rng.choice((-1, 0, 1))))
+        for first in range(0, len(cases), 64):
+            chunk = cases[first:first + 64]
+            lanes = [chunk[16 * acc:16 * acc + 16] for acc in range(4)]
+            accumulate_group(cs, group, lanes, [formats[(group + acc) % len(formats)] for acc in range(4)])
+            group += 1
     cs.write()
     print("             %s" % summary)
 
@@ -584,6 +780,176 @@ def lane_block(cs, lanes, out_formats, registers=(8, 9, 10, 11), in_fmt=vm.BF16)
         cs.store(13)
 
 
+# subnormal inputs, with the fraction's leading bit at every place in every lane
+
+FRACTION_BITS = (7, 3, 2, 7)
+
+
+def subnormal_element(rng, in_fmt, place):
+    fraction = 1 << place | rng.getrandbits(place) if place else 1
+    sign = rng.getrandbits(1)
+    if in_fmt in (vm.E4M3, vm.E5M2):
+        return sign << 7 | fraction
+    return sign << 15 | fraction
+
+
+def normal_element(rng, in_fmt):
+    if in_fmt == vm.E4M3:
+        return rng.getrandbits(1) << 7 | rng.randint(8, 0x76)
+    if in_fmt == vm.E5M2:
+        return rng.getrandbits(1) << 7 | rng.randint(4, 0x7B)
+    return bf16(rng.getrandbits(1), rng.randint(60, 100), rng.getrandbits(7))
+
+
+def subnormal_inputs(cs):
+    rng = cs.rng
+    for in_fmt in range(4):
+        width = FRACTION_BITS[in_fmt]
+        for shift in range(width):
+            small = [subnormal_element(rng, in_fmt, (shift + lane) % width) for lane in range(vm.LANES)]
+            large = [normal_element(rng, in_fmt) for _ in range(vm.LANES)]
+            cs.load(16, vector([junk(rng, element) for element in small]))
+            cs.load(17, vector([junk(rng, element) for element in large]))
+            cs.issue(fma(16, 17, 1, dst=20, wb=1, start=1, in_fmt=in_fmt))
+            cs.issue(fma(17, 16, 2, dst=21, wb=1, start=1, in_fmt=in_fmt))
+            cs.store(20)
+            cs.store(21)
+
+
+# stochastic rounding at its threshold: x and the seed are chosen so that the low 16 bits of
+# t = floor(|x| 2^(16-q)) plus r give exactly 2^16 or one less, so an error of one decides
+
+def unshift_left(value, places):
+    result = value
+    for _ in range(32 // places + 1):
+        result = (value ^ result << places) & vm.MASK32
+    return result
+
+
+def unshift_right(value, places):
+    result = value
+    for _ in range(32 // places + 1):
+        result = value ^ result >> places
+    return result
+
+
+def unstep(state):
+    return unshift_left(unshift_right(unshift_left(state, 5), 17), 13)
+
+
+def seed_for(rng, lane, random16):
+    # a seed whose first step gives this lane the random value
+    while True:
+        state = unstep(random16 << 16 | rng.getrandbits(16))
+        if state:
+            return state ^ (vm.SEED_STEP * (lane + 1)) & vm.MASK32
+
+
+def first_randoms(value):
+    return [vm.random16(vm.xorshift_step(state)) for state in vm.seed_states(value)]
+
+
+def rounding_place(out_fmt, exponent):
+    fmt = vm.OUTPUT_FORMATS[out_fmt]
+    return max(exponent, fmt.emin) - fmt.mant_bits
+
+
+def threshold_fraction(rng, random16):
+    up = random16 > 0 and rng.random() < 0.5
+    return (0x10000 - random16 if up else 0xFFFF - random16) & 0xFFFF
+
+
+def threshold_t(rng, out_fmt, exponent, fraction, carry):
+    # t for an x of this exponent whose low 16 bits are the fraction
+    width = exponent - rounding_place(out_fmt, exponent) + 16
+    middle = (1 << (width - 16)) - 1 if carry else rng.getrandbits(width - 16)
+    return 1 << width | middle << 16 | fraction
+
+
+def chunk_elements(magnitude, scale, sign, b_exponent):
+    # three bf16 elements whose products with 2^b_exponent add to magnitude 2^scale exactly
+    elements = []
+    for offset in (16, 8, 0):
+        part = magnitude >> offset & 0xFF
+        if part:
+            length = part.bit_length()
+            mantissa = (part << (8 - length)) & 0x7F
+            exponent = scale + offset + length - 1 - b_exponent
+            assert -126 <= exponent <= 127
+            elements.append(bf16(sign, exponent, mantissa))
+        else:
+            elements.append(sign << 15)
+    return elements
+
+
+def x_elements(rng, t, place, sign, b_exponent):
+    extra = min(8, 24 - t.bit_length())
+    magnitude = t << extra | rng.getrandbits(extra)
+    return chunk_elements(magnitude, place - 16 - extra, sign, b_exponent)
+
+
+EXPONENT_RANGES = {
+    vm.OUT_BF16: ((-133, -61), (-100, 127)),
+    vm.OUT_E4M3: ((-9, 9),) * 2,
+    vm.OUT_E5M2: ((-16, 16),) * 2,
+}
+
+B_EXPONENTS = (-64, 0)
+
+
+def threshold_operation(cs, out_fmt, value, low, tiny_lane=None, tiny_length=1):
+    rng = cs.rng
+    fmt = vm.OUTPUT_FORMATS[out_fmt]
+    b_exponent = B_EXPONENTS[not low]
+    lowest, highest = EXPONENT_RANGES[out_fmt][not low]
+    top = fmt.emin + (fmt.max_finite >> fmt.mant_bits) - 1
+    lanes = [None] * vm.LANES
+    if tiny_lane is not None:
+        # x far below the lowest subnormal, so that t is tiny and only a large r rounds it up
+        t = rng.randrange(1 << (tiny_length - 1), 1 << tiny_length)
+        place = fmt.emin - fmt.mant_bits
+        lanes[tiny_lane] = x_elements(rng, t, place, rng.getrandbits(1), b_exponent)
+        value = seed_for(rng, tiny_lane, (0x10000 - t if rng.random() < 0.5 else 0xFFFF - t) & 0xFFFF)
+    randoms = first_randoms(value)
+    for lane in range(vm.LANES):
+        if lanes[lane] is not None:
+            continue
+        roll = rng.random()
+        exponent = rng.randint(lowest, highest)
+        if highest >= top and roll < 0.1:
+            exponent = top
+        if highest > top and roll > 0.9:
+            exponent = top + 1
+        place = rounding_place(out_fmt, exponent)
+        t = threshold_t(rng, out_fmt, exponent, threshold_fraction(rng, randoms[lane]), roll < 0.3)
+        lanes[lane] = x_elements(rng, t, place, rng.getrandbits(1), b_exponent)
+    cs.issue(seed(cs.model.stream, value))
+    for part, register in enumerate((28, 29, 30)):
+        cs.load(register, vector([junk(rng, lanes[lane][part]) for lane in range(vm.LANES)]))
+    b_register = 26 if low else 27
+    cs.issue(fma(28, b_register, 3, start=1))
+    cs.issue(fma(29, b_register, 3))
+    cs.issue(fma(30, b_register, 3, dst=31, wb=1, out_fmt=out_fmt, sat=rng.getrandbits(1)))
+    cs.store(31)
+
+
+def threshold_rounding(cs):
+    rng = cs.rng
+    cs.load(26, splat(rng, bf16(0, B_EXPONENTS[0])))
+    cs.load(27, splat(rng, bf16(0, B_EXPONENTS[1])))
+    for out_fmt in (vm.OUT_BF16, vm.OUT_E4M3, vm.OUT_E5M2):
+        for length in (2, 4, 7, 11):
+            for lane in range(vm.LANES):
+                threshold_operation(cs, out_fmt, 0, True, lane, rng.randint(length - 1, length))
+        for _ in range(8):
+            threshold_operation(cs, out_fmt, rng.getrandbits(32), False)
+
+    # a seed equal to a lane's key gives that lane the fixed nonzero state
+    for lane in range(vm.LANES):
+        key = vm.SEED_STEP * (lane + 1) & vm.MASK32
+        threshold_operation(cs, 1 + lane % 3, key, lane % 2 == 0)
+
+
 def build_formats():
     cs = CaseSet("formats", 303)
     rng = cs.rng
@@ -653,6 +1019,43 @@ def build_formats():
     cs.issue(vm.encode_op(vm.STORE, src_a=23, acc=1, wb=1, start=1))
     cs.load(22, random_vector(rng), word=vm.encode_op(vm.LOAD, dst=22, src_a=7, src_b=9, imm=rng.getrandbits(32), wb=1))
     cs.store(22)
+
+    cs.begin(PLAIN)
+    subnormal_inputs(cs)
+    threshold_rounding(cs)
+
+    # zero sums of every sign pair, the addend from the accumulator
+    one = bf16(0, 0)
+    for product_sign in (0, 1):
+        for addend_sign in (0, 1):
+            lane_block(cs, [(addend_sign << 15, one, product_sign << 15, one)] * vm.LANES, range(4))
+
+    # zero products added to the zero left by an exact cancellation at any exponent
+    cases = []
+    for acc in range(4):
+        for lane in range(vm.LANES):
+            sign = rng.getrandbits(1)
+            big = bf16(sign, rng.randint(-120, 120), rng.getrandbits(7))
+            cases.append(PathCase(big, one, big ^ 0x8000, one, (acc & 1) << 15, bf16(acc >> 1, 0)))
+    accumulate_group(cs, 0, [cases[16 * acc:16 * acc + 16] for acc in range(4)], (0, 1, 2, 3))
+
+    # the largest finite fp32 sum, then half an ulp more carries it to infinity, which a finite
+    # addend of the other sign leaves infinite
+    lanes = []
+    for lane in range(vm.LANES):
+        sign = lane % 2
+        lanes.append([bf16(sign, 127, 0x7F), bf16(sign, 119, 0x7F), bf16(sign, 111, 0x7F), bf16(sign, 103),
+                      bf16(sign ^ 1, 127)])
+    for role in range(5):
+        cs.load(8 + role, vector([junk(rng, lanes[lane][role]) for lane in range(vm.LANES)]))
+    cs.load(13, splat(rng, one))
+    cs.issue(fma(8, 13, 1, start=1))
+    cs.issue(fma(9, 13, 1))
+    cs.issue(fma(10, 13, 1, dst=14, wb=1))
+    cs.issue(fma(11, 13, 1, dst=15, wb=1))
+    cs.issue(fma(12, 13, 1, dst=16, wb=1))
+    for register in (14, 15, 16):
+        cs.store(register)
 
     cs.begin(CHECK)
     for register in range(16):
@@ -844,9 +1247,21 @@ def build_context():
         cs.store(40 + delay % 4)
         cs.store(44)
 
+    # every context and a spread of streams, each register number in every bank
+    cs.begin(PLAIN)
+    streams = (63, 42, 21, 56, 35, 14)
+    for stream in streams:
+        cs.issue(seed(stream, rng.getrandbits(32)))
+    for context in range(4, 16):
+        cs.issue(ctxsw(context, streams[context % len(streams)]))
+        for register in (60, 61, 62, 63):
+            cs.load(register, random_vector(rng))
+        stochastic(cs, 60 + context % 4, 60 + (context + 1) % 4, 56 + context % 4, out_fmt=1 + context % 3)
+        cs.store(56 + context % 4)
+
     # context separation of one register number
     cs.begin(CHECK)
-    for context in range(4):
+    for context in range(16):
         cs.issue(ctxsw(context, cs.model.stream))
         for register in range(64):
             if cs.defined(register):
@@ -921,6 +1336,23 @@ def build_stalls():
     cs.store(16)
     for k in range(4):
         cs.store(8 * k)
+
+    # four write-backs into each bank while reads of that bank keep its buffer from draining
+    for bank in range(4):
+        written = [bank + 4 * m for m in range(4)]
+        readers = [bank + 4 * m for m in range(4, 16)]
+        others = [(bank + 1) % 4 + 4 * m for m in range(4, 16)]
+        k = 0
+        for m, register in enumerate(written):
+            cs.issue(fma((bank + 2) % 4 + 4 * m, (bank + 3) % 4 + 4 * m, k % 4, dst=register, wb=1, start=1,
+                         out_fmt=m))
+            cs.issue(fma(readers[m], others[m], (k + 1) % 4, start=1))
+            k += 2
+        for m in range(16):
+            cs.issue(fma(readers[(m + 4) % 12], others[(m + 4) % 12], k % 4, start=1))
+            k += 1
+        for register in written:
+            cs.store(register)
     cs.write()
 
 
@@ -994,7 +1426,7 @@ def build_registers():
     cs = CaseSet("registers", 909)
 
     cs.begin(PREAMBLE)
-    preamble(cs, range(8))
+    preamble(cs, range(32))
 
     cs.begin(PLAIN)
     cs.issue(fma(0, 1, 0, start=1))
@@ -1009,6 +1441,27 @@ def build_registers():
     cs.begin(PLAIN)
     cs.issue(fma(5, 6, 1, dst=9, wb=1, start=1))
     cs.store(9)
+
+    # slot hits: eight registers fill the eight slots, and four of them are then used beside a
+    # missing register of their own bank, which costs no cycle only when they hit; the victim
+    # order is round robin, so the four kept are the last four filled, and a ctxsw empties
+    # every slot before the other four are kept; two same-bank misses cost a cycle each
+    kept = (8, 9, 10, 11, 12, 13, 14, 15)
+    partner = (16, 17, 18, 19, 20, 21, 22, 23)
+    operations = []
+    for order in ((0, 1, 2, 3, 4, 5, 6, 7), (4, 5, 6, 7, 0, 1, 2, 3)):
+        operations.append(ctxsw(0, 0))
+        for k in range(0, 8, 2):
+            operations.append((kept[order[k]], kept[order[k + 1]]))
+        for k in reversed(order[4:]):
+            operations.append((kept[k], partner[k]))
+    operations += [(24, 28), (25, 29)]
+    cs.begin(COUNTED, 2)
+    for k, operation in enumerate(operations):
+        if isinstance(operation, tuple):
+            cs.issue(fma(operation[0], operation[1], k % 4, start=1))
+        else:
+            cs.issue(operation)
 
     cs.begin(HOLD)
     for k in range(8):
