@@ -27,7 +27,7 @@ run_signoff() {
 }
 
 slice_db=build/vfu_slice/results/asap7/vfu_slice/base/3_place.odb
-top_netlist=build/vfu/results/asap7/vfu/base/1_synth.v
+top_netlist=build/vfu/results/asap7/vfu/base/1_2_yosys.v
 
 # layout
 (
