@@ -17,3 +17,19 @@ r03   vfu         placement     +23.9    0.0        -11.2          not run   not
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_.
 The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03).
+
+Own checks seen to fail
+-----------------------
+
+Every check the project writes was run once on a bad input, in a scratch copy
+under build/, and failed as it should:
+
+======================================== ===========================================================
+check                                    bad input and result
+======================================== ===========================================================
+model/test_vfu_model.py                  one expected value changed: 28 passed, 1 failed
+tests/lane/run.sh                        one expected bit flipped in record 3001: BENCH FAIL, exit 1
+tests/xcheck/run.sh                      ``st_valid`` left undriven in the store port: XCHECK FAIL
+tests/lockstep/run.sh                    the trial RTL's ID value changed: 3 of 10 cases fail
+scripts/check_floorplan.tcl              ``wr_data[5]`` moved to the east edge: pin edges FAIL, exit 1
+======================================== ===========================================================

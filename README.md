@@ -24,11 +24,11 @@ come from the runs recorded under runs/ and the commits named with them.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | bench `test=workload`, c09a09e |
-| issue to register write | at most 12 cycles | 12 | bench `test=workload`, c09a09e |
-| dependent accumulate interval | exactly 2 cycles | 2 | bench `test=workload`, c09a09e |
-| testbench cases | all pass | 10 of 10 | `make bench`, c09a09e |
-| port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases | `make lockstep`, c09a09e |
+| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | bench `test=workload`, 7c9b8d9 |
+| issue to register write | at most 12 cycles | 12 | bench `test=workload`, 7c9b8d9 |
+| dependent accumulate interval | exactly 2 cycles | 2 | bench `test=workload`, 7c9b8d9 |
+| testbench cases | all pass | 10 of 10 | `make bench`, 7c9b8d9 |
+| port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases | `make lockstep`, 7c9b8d9 |
 | slice setup slack at SS, placed | no worse than -59 ps at this stage | -48.0 ps | r01, 6c33f6d |
 | top setup slack at SS, placed | no worse than -59 ps at this stage | +23.9 ps | r03, c09a09e |
 | slice cells, synthesized | planned 45,000 (first estimate 27,000), ceiling 54,000 | 44,818 | r01, 6c33f6d |
@@ -37,6 +37,9 @@ come from the runs recorded under runs/ and the commits named with them.
 | slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r01, r03 |
 | channels between slices | at most 12 um | 12.0 um | r03 |
 | SLVT share | at most 25% of cells | 0.2% (slice), 0.1% (top) | r01, r03 |
+| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, 7c9b8d9 |
+| coverage, top | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, 7c9b8d9 |
+| coverage, slice | 90% of lines and branches | 100% lines, 100% branches | `signoff --only coverage`, 7c9b8d9 |
 | routed timing, IR drop, DRC, LVS, scan chains | as the specification gives | not run | none |
 
 Open items stand in [signoff/pending](signoff/pending) and, for the
