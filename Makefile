@@ -90,3 +90,20 @@ xcheck:
 # every CI check, the README's test command
 ci:
 	scripts/ci.sh
+
+# partition clock tree, routing and final views
+.PHONY: slice-cts slice-route slice-final
+
+SLICE_STAGE_FLOW = $(SLICE_FLOW) SKIP_REPORT_METRICS=1
+
+slice-cts: slice-place
+	$(SLICE_STAGE_FLOW) cts
+
+slice-route: slice-cts
+	$(SLICE_STAGE_FLOW) route
+
+slice-final: slice-route
+	$(SLICE_STAGE_FLOW) finish
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report
+	IMAGE_ODB=$(SLICE_RESULTS)/6_final.odb IMAGE_PNG=build/vfu_slice/vfu_slice_route.png IMAGE_RESOLUTION=0.12 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/save_image.tcl

@@ -104,19 +104,19 @@ Stochastic rounding
 For a BF16, E4M3 or E5M2 result, the lane's generator gives a 16-bit random
 value r, and x (the exact sum, not the rounded accumulator) is rounded as
 follows. Let m be the format's mantissa width and E the exponent of x, so that
-2^E <= |x| < 2^(E+1). The rounding position is
+``2^E <= abs(x) < 2^(E+1)``. The rounding position is ::
 
     q = max(E, emin) - m
 
 so that below the format's normal range the position is the lowest subnormal
-bit. Then
+bit. Then ::
 
-    t = floor(|x| 2^(16-q))
-    |result| = floor((t + r) / 2^16) 2^q
+    t = floor(abs(x) 2^(16-q))
+    abs(result) = floor((t + r) / 2^16) 2^q
 
 with the sign of x. The value r is thus added in the 16 bits below the rounding
 position, and everything below those 16 bits is truncated. The result rounds
-away from zero with probability frac(|x| 2^-q), quantized to 1/65536. A
+away from zero with probability ``frac(abs(x) 2^-q)``, quantized to 1/65536. A
 rounding that carries out of a binade gives the next power of two, which is
 representable.
 
@@ -462,13 +462,13 @@ stitched, the RTL ties every ``scan_out`` low.
 Memories
 --------
 
-============== ===================== ========== ================================== ===================
-wrapper        macro                 count      organization                       use
-============== ===================== ========== ================================== ===================
-``vfu_sram_256x128`` ``fakeram_256x128`` 4 a slice  256 words of 128 bits, single port register bank
-``vfu_sram_128x64``  ``fakeram7_128x64`` 1          128 words of 64 bits               operation queue
-``vfu_sram_64x256``  ``fakeram7_64x256`` 2          64 words of 256 bits               generator state
-============== ===================== ========== ================================== ===================
+==================== ===================== =========== ================================== ===============
+wrapper              macro                 count       organization                       use
+==================== ===================== =========== ================================== ===============
+``vfu_sram_256x128`` ``fakeram_256x128``   4 a slice   256 words of 128 bits, single port register bank
+``vfu_sram_128x64``  ``fakeram7_128x64``   1           128 words of 64 bits               operation queue
+``vfu_sram_64x256``  ``fakeram7_64x256``   2           64 words of 256 bits               generator state
+==================== ===================== =========== ================================== ===============
 
 Each macro reads or writes once a cycle when ``ce_in`` is high, with read data
 valid after the clock edge that samples the address. A write does not change

@@ -3,9 +3,11 @@ Runs
 
 Each row is a flow run that decided something. Slack is the worst setup slack
 at SS with 5% derates and 35 ps uncertainty, from placement parasitics and
-ideal clocks. Hold is the worst hold slack at FF before any hold repair. Cells
-exclude taps and fillers. Overflow and DRC count come with routing, which no
-run has reached yet.
+ideal clocks, or at global route with a built tree from r04 on. Hold is the
+worst hold slack at FF, before any hold repair up to r03 and after the tree's
+repair from r04 on. Cells exclude taps and fillers. r04-1 stopped in detailed
+routing on unreachable bank pins, and r04-2 was still routing when the
+session ended.
 
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 run   level       stage         WNS ps   TNS ps     hold FF ps     overflow  DRC        cells area um2 RTL, flow
@@ -13,9 +15,12 @@ run   level       stage         WNS ps   TNS ps     hold FF ps     overflow  DRC
 r01   vfu_slice   placement     -48.0    -387.3     -10.4          not run   not run    43948 5781     6c33f6d, b4e2121
 r02   vfu         placement     -165.8   -158980.1  -5.1           not run   not run    22250 3553     6c33f6d, b4e2121
 r03   vfu         placement     +23.9    0.0        -11.2          not run   not run    22292 3484     c09a09e, b4e2121
+r04-1 vfu_slice   detail route  +10.1    0.0        +10.0          0         failed     52591 n/a      7c9b8d9, r04 flow
+r04-2 vfu_slice   global route  +10.2    0.0        +10.0          0         cut off    52150 n/a      7c9b8d9, r04 flow
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
-Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_.
+Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
+`r04 <r04_slice_route.rst>`_.
 The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03).
 
 Own checks seen to fail

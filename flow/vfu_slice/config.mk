@@ -30,3 +30,23 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vfu_slice/spare_cells.tcl
+
+# clock tree
+# The tree is built of BUFx12 against M5 wire. Timing repair after the tree
+# runs in the hook, against port budgets that the constraints take from the
+# built tree, so the stock repair at this step is skipped.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/vfu_slice/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/vfu_slice/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC_FILE = $(CURDIR)/constraints/vfu_slice.sdc
+
+# timing repair after the tree and at global route
+# Both corners are repaired. The bank pins need about 50 ps of hold at every
+# corner, and hold read 4 to 6 ps worse in flat timing than in the block alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

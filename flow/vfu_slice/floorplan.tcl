@@ -44,7 +44,9 @@ set bank_height [um [$bank_master getHeight]]
 set pin_band $::env(SLICE_PIN_BAND_UM)
 set back_gap $::env(SLICE_BANK_BACK_GAP_UM)
 set channel [expr {($core_width - 4 * $bank_width - $back_gap) / 2}]
-set bank_y [snap [expr {$core_top - $pin_band - $bank_height}] 0.27]
+# The banks' pins are small M4 squares, which the router reaches only on an
+# M4 track. Rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um.
+set bank_y [snap [expr {$core_top - $pin_band - $bank_height}] 2.16]
 
 set bank_x [list \
   $core_left \

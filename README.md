@@ -18,8 +18,10 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 
 The design is at its trial netlist: full-size RTL of both levels, the
 testbench, constraints by mode, and both levels placed on their designed
-floorplans. Clock trees, routing, scan stitching, flat timing and the whole
-sign-off run are not done yet, so nothing is signed off. The figures below
+floorplans. The partition's clock tree is built and globally routed with
+setup and hold met (run r04), but its detailed routing was cut off. Routing
+of the top, scan stitching, flat timing and the whole sign-off run are not
+done yet, so nothing is signed off. The figures below
 come from the runs recorded under runs/ and the commits named with them.
 
 | target | specification | measured | run, commit |
@@ -31,6 +33,7 @@ come from the runs recorded under runs/ and the commits named with them.
 | port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases | `make lockstep`, 7c9b8d9 |
 | slice setup slack at SS, placed | no worse than -59 ps at this stage | -48.0 ps | r01, 6c33f6d |
 | top setup slack at SS, placed | no worse than -59 ps at this stage | +23.9 ps | r03, c09a09e |
+| slice at global route, tree built | setup and hold met | +10.2 ps setup at SS, +10.0 ps hold at FF, 0 overflow | r04-2, 7c9b8d9 |
 | slice cells, synthesized | planned 45,000 (first estimate 27,000), ceiling 54,000 | 44,818 | r01, 6c33f6d |
 | top's own cells, synthesized | planned 19,000 (first estimate 12,000), ceiling 24,000 | 18,683 | r03, c09a09e |
 | slice starting utilization | 52% | 52.0% | r01 |
@@ -79,6 +82,7 @@ library only).
 | `make bench` | the testbench's ten cases on the RTL |
 | `make lockstep` | the testbench on the current and trial RTL side by side |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
+| `make slice-cts`, `make slice-route`, `make slice-final` | the partition's clock tree, routing, and final report with GDS |
 | `make slice-check`, `make top-check` | the floorplan and scan targets on a placed database |
 
 Build results go to `build/`, which may be a link to a scratch disk.
