@@ -45,8 +45,8 @@ come from the runs recorded under runs/ and the commits named with them.
 | coverage, slice | 90% of lines and branches | 100% lines, 100% branches | `signoff --only coverage`, 7c9b8d9 |
 | routed timing, IR drop, DRC, LVS, scan chains | as the specification gives | not run | none |
 
-Open items stand in [signoff/pending](signoff/pending) and, for the
-testbench, in tb/pending. The runs and their records are in
+Open items stand in [signoff/pending](signoff/pending). The testbench has no
+open item, so tb/pending is absent. The runs and their records are in
 [runs/](runs/README.rst).
 
 ## Known weaknesses
