@@ -3,6 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+sources=${BENCH_SOURCES:-rtl/*.sv rtl/models/*.sv tb/vfu_tb.sv}
 runs=(
   "+test=workload"
   "+test=accumulate"
@@ -18,7 +19,7 @@ runs=(
 
 mkdir -p "$build"
 if ! verilator --binary --timing -Wno-fatal --top-module vfu_tb -j 4 -Mdir "$build/obj" -o vfu_tb \
-    rtl/*.sv rtl/models/*.sv tb/vfu_tb.sv > "$build/build.log" 2>&1; then
+    $sources > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "bench build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
