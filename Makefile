@@ -9,65 +9,124 @@ NUM_CORES ?= 8
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
-
-SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vfu_slice/config.mk WORK_HOME=$(CURDIR)/build/vfu_slice
-SLICE_RESULTS = build/vfu_slice/results/asap7/vfu_slice/base
-
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vfu/config.mk WORK_HOME=$(CURDIR)/build/vfu
-TOP_RESULTS = build/vfu/results/asap7/vfu/base
-
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' SKIP_REPORT_METRICS=1
 OPENROAD = openroad -exit -no_init -no_splash
+IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/save_image.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-check
-.PHONY: top-synth top-floorplan top-place top-check
-.PHONY: flow-place
+# The top reads the partition's views from the routed layout. CI, which stops
+# at placement, gives SLICE_VIEW_SET=early_views for views of the placed one.
+SLICE_VIEW_SET ?= views
+SLICE_VIEWS = $(CURDIR)/build/vfu_slice/$(SLICE_VIEW_SET)
 
-# partition
-slice-synth:
-	$(SLICE_FLOW) synth
-	REPORT_ODB=$(SLICE_RESULTS)/1_synth.odb REPORT_UTILIZATION=0.52 REPORT_ASPECT=1.3 REPORT_MARGIN_UM=2.16 \
-	  $(OPENROAD) flow/report_cells.tcl | tee $(SLICE_RESULTS)/cells.txt
+slice_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vfu_slice/config.mk WORK_HOME=$(CURDIR)/build/vfu_slice
+slice_RESULTS = build/vfu_slice/results/asap7/vfu_slice/base
+slice_DESIGN = vfu_slice
+slice_SYNTH_INPUTS =
+slice_CELLS_REPORT = REPORT_UTILIZATION=0.52 REPORT_ASPECT=1.3 REPORT_MARGIN_UM=2.16
+slice_IMAGE_RESOLUTION = 0.12
+slice_CHECK = 
 
-slice-floorplan: slice-synth
-	$(SLICE_FLOW) floorplan
+top_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vfu/config.mk WORK_HOME=$(CURDIR)/build/vfu SLICE_VIEWS=$(SLICE_VIEWS)
+top_RESULTS = build/vfu/results/asap7/vfu/base
+top_DESIGN = vfu
+top_SYNTH_INPUTS = $(addprefix $(SLICE_VIEWS)/vfu_slice,.lef _slow.lib _typical.lib _fast.lib)
+top_CELLS_REPORT =
+top_IMAGE_RESOLUTION = 0.15
+top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 
-slice-place: slice-floorplan
-	$(SLICE_FLOW) place
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
-	IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE_PNG=build/vfu_slice/vfu_slice_place.png IMAGE_RESOLUTION=0.12 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/save_image.tcl
+# stages
+# Each stage runs again when the content of its inputs or of the stage before
+# changes, whatever the files' dates (scripts/stage.sh).
+STAGE = scripts/stage.sh
+STAMPS = build/stamps
+RTL = $(sort $(wildcard rtl/*.sv rtl/models/*.sv))
 
-slice-views: slice-place
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl CORNERS=typical RUN_LOG_NAME_STEM=views_typical
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+define level
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-check
 
-slice-check:
-	CHECK_LEVEL=vfu_slice CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_RESULTS=$(SLICE_RESULTS) \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+$(1)-synth:
+	$$(STAGE) $$(STAMPS)/$(1)-synth $$($(1)_RESULTS)/1_synth.odb \
+	  "$$(RTL) flow/synth.tcl flow/common.mk flow/$$($(1)_DESIGN)/config.mk constraints/$$($(1)_DESIGN).sdc $$($(1)_SYNTH_INPUTS)" \
+	  $$(MAKE) --no-print-directory $(1)-synth-run
 
-# top
+$(1)-synth-run:
+	$$($(1)_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	REPORT_ODB=$$($(1)_RESULTS)/1_synth.odb $$($(1)_CELLS_REPORT) $$(OPENROAD) flow/report_cells.tcl | tee $$($(1)_RESULTS)/cells.txt
+
+$(1)-floorplan: $(1)-synth
+	$$(STAGE) $$(STAMPS)/$(1)-floorplan $$($(1)_RESULTS)/2_floorplan.odb \
+	  "$$(STAMPS)/$(1)-synth $$(wildcard flow/$$($(1)_DESIGN)/floorplan.tcl flow/$$($(1)_DESIGN)/pins.tcl flow/$$($(1)_DESIGN)/pdn.tcl) flow/pin_rows.tcl flow/tapcell.tcl flow/scan_swap.tcl" \
+	  $$($(1)_FLOW) do-floorplan
+
+$(1)-place: $(1)-floorplan
+	$$(STAGE) $$(STAMPS)/$(1)-place $$($(1)_RESULTS)/3_place.odb \
+	  "$$(STAMPS)/$(1)-floorplan flow/scan_stitch.tcl $$(wildcard flow/$$($(1)_DESIGN)/global_place_post.tcl flow/$$($(1)_DESIGN)/spare_cells.tcl)" \
+	  $$(MAKE) --no-print-directory $(1)-place-run
+
+$(1)-place-run:
+	$$($(1)_FLOW) do-place
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	IMAGE_ODB=$$($(1)_RESULTS)/3_place.odb IMAGE_PNG=build/$$($(1)_DESIGN)/$$($(1)_DESIGN)_place.png \
+	  IMAGE_RESOLUTION=$$($(1)_IMAGE_RESOLUTION) $$(IMAGE)
+
+$(1)-cts: $(1)-place
+	$$(STAGE) $$(STAMPS)/$(1)-cts $$($(1)_RESULTS)/4_cts.odb \
+	  "$$(STAMPS)/$(1)-place $$(wildcard flow/$$($(1)_DESIGN)/cts_*.tcl flow/clock_*.tcl)" \
+	  $$($(1)_FLOW) do-cts
+
+$(1)-route: $(1)-cts
+	$$(STAGE) $$(STAMPS)/$(1)-route $$($(1)_RESULTS)/5_route.odb "$$(STAMPS)/$(1)-cts" \
+	  $$($(1)_FLOW) do-route
+
+$(1)-final: $(1)-route
+	$$(STAGE) $$(STAMPS)/$(1)-final $$($(1)_RESULTS)/6_final.gds \
+	  "$$(STAMPS)/$(1)-route flow/report_route.tcl" \
+	  $$(MAKE) --no-print-directory $(1)-final-run
+
+$(1)-final-run:
+	$$($(1)_FLOW) do-finish do-gds
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report
+	IMAGE_ODB=$$($(1)_RESULTS)/6_final.odb IMAGE_PNG=build/$$($(1)_DESIGN)/$$($(1)_DESIGN)_route.png \
+	  IMAGE_RESOLUTION=$$($(1)_IMAGE_RESOLUTION) $$(IMAGE)
+
+# one corner a session, from the routed layout
+$(1)-views: $(1)-final
+	$$(STAGE) $$(STAMPS)/$(1)-views build/$$($(1)_DESIGN)/views/$$($(1)_DESIGN)_fast.lib \
+	  "$$(STAMPS)/$(1)-final flow/write_views.tcl" \
+	  $$(MAKE) --no-print-directory $(1)-views-run VIEW_STAGE=6_final VIEW_SET=views
+
+$(1)-views-run:
+	$$(foreach corner,slow typical fast,$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/write_views.tcl CORNERS=$$(corner) \
+	  VIEW_STAGE=$$(VIEW_STAGE) VIEW_SET=$$(VIEW_SET) RUN_LOG_NAME_STEM=$$(VIEW_SET)_$$(corner) &&) true
+
+$(1)-check: $(1)-place
+	CHECK_LEVEL=$$($(1)_DESIGN) CHECK_ODB=$$($(1)_RESULTS)/3_place.odb CHECK_RESULTS=$$($(1)_RESULTS) $$($(1)_CHECK) \
+	  $$(OPENROAD) scripts/check_floorplan.tcl
+endef
+
+$(eval $(call level,slice))
+$(eval $(call level,top))
+
+# views of the placed partition, for a top that starts early
+.PHONY: slice-early-views
+slice-early-views: slice-place
+	$(STAGE) $(STAMPS)/slice-early-views build/vfu_slice/early_views/vfu_slice_fast.lib \
+	  "$(STAMPS)/slice-place flow/write_views.tcl" \
+	  $(MAKE) --no-print-directory slice-views-run VIEW_STAGE=3_place VIEW_SET=early_views
+
+ifeq ($(SLICE_VIEW_SET),early_views)
+top-synth: slice-early-views
+else
 top-synth: slice-views
-	$(TOP_FLOW) synth
-	REPORT_ODB=$(TOP_RESULTS)/1_synth.odb $(OPENROAD) flow/report_cells.tcl | tee $(TOP_RESULTS)/cells.txt
+endif
 
-top-floorplan: top-synth
-	$(TOP_FLOW) floorplan
-
-top-place: top-floorplan
-	$(TOP_FLOW) place
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
-	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=build/vfu/vfu_place.png IMAGE_RESOLUTION=0.15 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/save_image.tcl
-
-top-check:
-	CHECK_LEVEL=vfu CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_RESULTS=$(TOP_RESULTS) \
-	  CHECK_SLICE_ODB=$(SLICE_RESULTS)/3_place.odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl
-
-# the flow through placement of both levels
-flow-place: slice-place top-place
+# hand-off views of both levels
+.PHONY: handoff
+handoff: slice-views top-views
+	$(foreach level,slice top,mkdir -p build/handoff/$($(level)_DESIGN) && \
+	  cp $($(level)_RESULTS)/6_final.gds $($(level)_RESULTS)/6_final.v $($(level)_RESULTS)/6_final.spef \
+	    $($(level)_RESULTS)/6_final.sdc build/$($(level)_DESIGN)/views/* build/handoff/$($(level)_DESIGN)/ &&) true
+	ls -l build/handoff/*
 
 # function checks
 .PHONY: model-test lane-test bench lockstep xcheck ci
@@ -90,20 +149,3 @@ xcheck:
 # every CI check, the README's test command
 ci:
 	scripts/ci.sh
-
-# partition clock tree, routing and final views
-.PHONY: slice-cts slice-route slice-final
-
-SLICE_STAGE_FLOW = $(SLICE_FLOW) SKIP_REPORT_METRICS=1
-
-slice-cts: slice-place
-	$(SLICE_STAGE_FLOW) cts
-
-slice-route: slice-cts
-	$(SLICE_STAGE_FLOW) route
-
-slice-final: slice-route
-	$(SLICE_STAGE_FLOW) finish
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report
-	IMAGE_ODB=$(SLICE_RESULTS)/6_final.odb IMAGE_PNG=build/vfu_slice/vfu_slice_route.png IMAGE_RESOLUTION=0.12 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/save_image.tcl

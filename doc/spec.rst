@@ -456,8 +456,33 @@ writes only enables, so the gates have no RTL wrapper of their own.
 Each slice has eight scan chains. The top joins chain k of every slice in
 series with its own core-clock chains, with a lockup latch where a chain
 passes from one slice to the next, and keeps the ``pclk`` flops on a ninth
-chain. No chain ends on a synchronizer's first stage. Until the chains are
-stitched, the RTL ties every ``scan_out`` low.
+chain. No chain ends on a synchronizer's first stage. The RTL leaves
+``scan_in`` unread and ties every ``scan_out`` low, and the chains are
+stitched in the layout.
+
+The stitch runs after global placement and orders the flops by location, so
+that flops added by a later change join the chains in the same way. The flops
+are cut into one strip a chain across the edge that holds the scan pins (north
+in the slice, west at the top). A chain runs out along one half of its strip
+and back along the other, so that it starts and ends near its pins. The ASAP7
+scan flop has only an inverted output, so every stage inverts.
+
+===== ============================================ =====================
+chain slice                                        top
+===== ============================================ =====================
+0-7   ``scan_in[k]``, 654 or 655 flops,            ``scan_in[k]``, 620 or 621 core-clock
+      ``scan_out[k]``                              flops, then chain k of ``u_slice0`` to
+                                                   ``u_slice3``, ``scan_out[k]``
+8     (none)                                       ``scan_in[8]``, the 46 ``pclk`` flops,
+                                                   ``scan_out[8]``
+===== ============================================ =====================
+
+At the top, each chain enters each slice through a ``DLLx1`` lockup latch,
+open while ``clk`` is low, because the slice's registers are clocked at the end
+of a tree of their own. The 16 spare flops of a slice are on its chains. The
+stitch writes the length of every chain next to the database
+(``scan_chains.txt``), and a shift simulation of the final netlists checks
+that every chain flushes.
 
 Memories
 --------

@@ -317,26 +317,98 @@ if {$level eq "vfu_slice"} {
 # Every flop but the asynchronous-reset synchronizer stages must be a scan flop.
 set plain {}
 set scan_flops 0
-set tied 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
-    set si [[$inst findITerm SI] getNet]
-    if {$si eq "NULL" || [string match scan_in_low_* [$si getName]] || [string match spare_* [$si getName]]} {
-      incr tied
-    }
   } elseif {[regexp {^DFF[HL]Q} $master]} {
     lappend plain [$inst getName]
   }
 }
 report scan_flops [expr {![llength $plain] && $scan_flops > 0}] \
   "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
-if {$tied == $scan_flops} {
-  report scan_chains unchecked "chains are not stitched yet: every scan input is tied"
-} else {
-  report scan_chains 0 "$tied of $scan_flops scan inputs tied, and this script does not trace stitched chains"
+
+# chains
+# Each chain is traced from its scan input through buffers to the next scan
+# element: a flop's SI, a lockup latch, a slice's scan input or the scan output.
+proc next_elements {net} {
+  set found {}
+  set nets [list $net]
+  for {set hop 0} {$hop < 64 && [llength $nets]} {incr hop} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } elseif {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {$master eq "vfu_slice" && [string match scan_in* $pin]} {
+        lappend found [list slice $inst $pin]
+      }
+    }
+  }
+  return $found
 }
+
+set chain_count [expr {$level eq "vfu" ? 9 : 8}]
+set chained 0
+set broken {}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm scan_in\[$chain\]]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set flops 0
+  set latches 0
+  set slices 0
+  set last ""
+  set end ""
+  while {$net ne "NULL" && $flops < 100000} {
+    set elements [next_elements $net]
+    if {[llength $elements] != 1} {
+      set end "[llength $elements] scan elements after [expr {$last eq {} ? {the input} : [$last getName]}]"
+      break
+    }
+    lassign [lindex $elements 0] kind object pin
+    if {$kind eq "port"} {
+      set end $object
+      break
+    } elseif {$kind eq "flop"} {
+      incr flops
+      set last $object
+      set net [[$object findITerm QN] getNet]
+    } elseif {$kind eq "latch"} {
+      incr latches
+      set net [[$object findITerm Q] getNet]
+    } else {
+      if {$pin ne "scan_in\[$chain\]"} {
+        set end "enters [$object getName] on $pin"
+        break
+      }
+      incr slices
+      set net [[$object findITerm scan_out\[$chain\]] getNet]
+    }
+  }
+  incr chained $flops
+  lappend lengths $flops
+  set expected_slices [expr {$level eq "vfu" && $chain < 8 ? 4 : 0}]
+  if {$end ne "scan_out\[$chain\]" || $slices != $expected_slices || $latches != $slices ||
+      ($last ne "" && [string match *_sync?stage1_q* [$last getName]])} {
+    lappend broken "chain $chain: $flops flops, $latches latches, $slices slices, ends at $end"
+  }
+}
+report scan_chains [expr {![llength $broken] && $chained == $scan_flops}] \
+  "$chain_count chains of [join $lengths /] flops hold $chained of $scan_flops scan flops [join $broken {; }]"
 
 puts "$failures failed"
 exit [expr {$failures > 0}]

@@ -34,7 +34,7 @@ top_netlist=build/vfu/results/asap7/vfu/base/1_2_yosys.v
   check slice_place make slice-place
   check slice_floorplan_check make slice-check
   check signoff_slice_early run_signoff build/ci/so_slice_early signoff/vfu_slice.toml --early "$slice_db"
-  check top_synth make top-synth
+  check top_synth make top-synth SLICE_VIEW_SET=early_views
   check signoff_top_early run_signoff build/ci/so_top_early signoff/vfu.toml --early "$top_netlist"
 ) &
 layout=$!

@@ -69,14 +69,14 @@ from = ["u_apb.count_hold_q"]
 to = ["u_apb.apb_rdata"]
 reason = "the held count stays still while the acknowledge is up; the read data register, named after apb_rdata, takes it only after the synchronized acknowledge"
 
-# slice scan outputs
-[[crossing]]
-scheme = "static"
-from = ["u_slice3.scan_out"]
-reason = "the slices tie scan_out low until the chains are stitched, so their views carry no arc from it"
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["u_slice*_scan_lockup_*"]
+reason = "each scan chain enters a slice through a lockup latch, open while the core clock is low, because the slice's registers are clocked at the end of a tree of their own"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the clock gates' test enables and the chains are added in the layout; the RTL ties scan_out low until the chains are stitched"
+reason = "scan flops, the clock gates' test enables and the chains are added in the layout, where the chains are stitched by location; the RTL leaves scan_in unread and ties scan_out low"

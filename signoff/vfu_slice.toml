@@ -68,4 +68,4 @@ output_pct = [0.0, 50.0]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the clock gates' test enables and the chains are added in the layout; the RTL ties scan_out low until the chains are stitched"
+reason = "scan flops, the clock gates' test enables and the chains are added in the layout, where the chains are stitched by location; the RTL leaves scan_in unread and ties scan_out low"

@@ -29,7 +29,7 @@ export PDN_TCL = $(FLOW_DIR)/vfu_slice/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vfu_slice/spare_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vfu_slice/global_place_post.tcl
 
 # clock tree
 # The tree is built of BUFx12 against M5 wire. Timing repair after the tree

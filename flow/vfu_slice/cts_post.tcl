@@ -71,6 +71,10 @@ report_clock_skew -hold
 report_tree "tree built"
 
 # setup and hold repair against the tree
+# The platform's dont-use list bars the hold buffers (HB*xp67) with the weak
+# cells. They give about twice the delay of a BUFx2 in the same area, so hold
+# repair gets them back.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
