@@ -149,3 +149,8 @@ xcheck:
 # every CI check, the README's test command
 ci:
 	scripts/ci.sh
+
+# both levels to GDS, sign-off and the project's own checks on the layouts
+.PHONY: signoff
+signoff: top-views
+	scripts/signoff_all.sh

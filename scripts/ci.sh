@@ -6,25 +6,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.result
 
-check() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)" | tee build/ci/$name.result
-  else
-    echo "FAIL $name ($((SECONDS - start)) s), see $log" | tee build/ci/$name.result
-    tail -n 25 "$log" | sed 's/^/  /'
-  fi
-}
-
-run_signoff() {
-  local out=$1
-  shift
-  signoff run "$@" --out "$out" | tee "$out.log"
-  tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
-}
+check_dir=build/ci
+source scripts/checks.sh
 
 slice_db=build/vfu_slice/results/asap7/vfu_slice/base/3_place.odb
 top_netlist=build/vfu/results/asap7/vfu/base/1_2_yosys.v
@@ -33,6 +16,7 @@ top_netlist=build/vfu/results/asap7/vfu/base/1_2_yosys.v
 (
   check slice_place make slice-place
   check slice_floorplan_check make slice-check
+  check scan_shift_slice tests/scan/run.sh --self-test vfu_slice "$slice_db" build/vfu_slice/results/asap7/vfu_slice/base/scan_chains.txt
   check signoff_slice_early run_signoff build/ci/so_slice_early signoff/vfu_slice.toml --early "$slice_db"
   check top_synth make top-synth SLICE_VIEW_SET=early_views
   check signoff_top_early run_signoff build/ci/so_top_early signoff/vfu.toml --early "$top_netlist"
@@ -51,8 +35,4 @@ check signoff_slice_mutants run_signoff build/ci/so_slice_mutants signoff/vfu_sl
 
 wait "$layout"
 
-passed=$(cat build/ci/*.result | grep -c '^PASS')
-failed=$(cat build/ci/*.result | grep -c '^FAIL')
-grep -h '^FAIL' build/ci/*.result
-echo "$passed passed, $failed failed"
-[ "$failed" = 0 ]
+tally

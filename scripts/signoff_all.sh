@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# Sign-off of both levels in every mode, then the project's own checks on the
+# final layouts. The partition's run must come first, since the top's levels
+# check reads its verdict.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+check_dir=build/signoff_checks
+mkdir -p "$check_dir"
+rm -f "$check_dir"/*.result
+source scripts/checks.sh
+
+slice=build/vfu_slice/results/asap7/vfu_slice/base
+top=build/vfu/results/asap7/vfu/base
+jobs=${SIGNOFF_JOBS:-8}
+
+check signoff_vfu_slice run_signoff build/signoff/vfu_slice signoff/vfu_slice.toml -j "$jobs"
+check signoff_vfu run_signoff build/signoff/vfu signoff/vfu.toml -j "$jobs"
+check scan_shift_vfu_slice tests/scan/run.sh vfu_slice $slice/6_final.odb $slice/scan_chains.txt
+check scan_shift_vfu tests/scan/run.sh vfu $top/6_final.odb $top/scan_chains.txt $slice/6_final.odb $slice/scan_chains.txt
+check flat_timing scripts/flat_timing.sh
+check targets scripts/targets.sh
+
+tally
