@@ -74,9 +74,14 @@ $(1)-cts: $(1)-place
 	  "$$(STAMPS)/$(1)-place $$(wildcard flow/$$($(1)_DESIGN)/cts_*.tcl flow/clock_*.tcl)" \
 	  $$($(1)_FLOW) do-cts
 
+# routing, then the scripted ECO on the routed database
 $(1)-route: $(1)-cts
-	$$(STAGE) $$(STAMPS)/$(1)-route $$($(1)_RESULTS)/5_route.odb "$$(STAMPS)/$(1)-cts" \
-	  $$($(1)_FLOW) do-route
+	$$(STAGE) $$(STAMPS)/$(1)-route $$($(1)_RESULTS)/5_route.odb "$$(STAMPS)/$(1)-cts flow/eco.tcl" \
+	  $$(MAKE) --no-print-directory $(1)-route-run
+
+$(1)-route-run:
+	$$($(1)_FLOW) do-route
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(1)-final: $(1)-route
 	$$(STAGE) $$(STAMPS)/$(1)-final $$($(1)_RESULTS)/6_final.gds \

@@ -558,6 +558,26 @@ above the slices is about 108 um tall. The monitor's keep-out then has its
 west side 227.2 um from the top's southwest corner, 81.1 um into
 ``u_slice1``.
 
+Freeze
+~~~~~~
+
+The RTL is frozen at commit ``c09a09e``, the last RTL change, and the freeze
+is declared with the first pass to GDS. From then on the RTL, the outlines,
+the macro places and the pins are fixed, and a later RTL change needs a reason
+from a report, a review or a failing test. The outlines at freeze are:
+
+========= ====================== ====================== ================================
+level     die                    core                   area (die, core)
+========= ====================== ====================== ================================
+slice     131.922 x 171.450 um   127.602 x 167.130 um   22,618 um2, 21,326 um2
+top       568.008 x 284.040 um   563.706 x 279.720 um   161,337 um2, 157,680 um2
+========= ====================== ====================== ================================
+
+The core lies 2.16 um inside the die on every side. The banks stand at fixed
+places in the slice (``flow/vfu_slice/floorplan.tcl``), the slices, the queue
+and the state memories at fixed places in the top (``flow/vfu/floorplan.tcl``),
+and every pin at the place its level's pin script gives.
+
 Power
 -----
 

@@ -99,6 +99,12 @@ proc add_cell {master name input_net output_net location} {
   return $cell
 }
 
+# Names of new cells and nets carry no brackets, which parasitics files
+# would read as bus bits.
+proc plain_name {port} {
+  return [string map {[ _ ] {}} $port]
+}
+
 # net that a scan input feeds: the port buffer's output, or a new buffer's
 proc scan_source {port} {
   set bterm [$::scan_block findBTerm $port]
@@ -109,8 +115,8 @@ proc scan_source {port} {
       return [[$inst getFirstOutput] getNet]
     }
   }
-  set buffered [odb::dbNet_create $::scan_block ${port}_scan]
-  add_cell $::scan_buffer ${port}_scan_buffer $net $buffered [centre $bterm]
+  set buffered [odb::dbNet_create $::scan_block [plain_name $port]_scan]
+  add_cell $::scan_buffer [plain_name $port]_buffer $net $buffered [centre $bterm]
   return $buffered
 }
 
@@ -141,7 +147,7 @@ proc scan_sink {port net} {
       odb::dbInst_destroy $tie
     }
   }
-  add_cell $::scan_buffer ${port}_scan_buffer $net $port_net [centre $bterm]
+  add_cell $::scan_buffer [plain_name $port]_buffer $net $port_net [centre $bterm]
 }
 
 proc remove_unloaded_tie {net} {
@@ -255,5 +261,8 @@ if {[llength $apb_flops]} {
 }
 close $report
 close $order
+
+# supplies of the cells added here and before
+global_connect
 
 puts "scan stitch: [llength $core_flops] core clock flops in 8 chains, [llength $apb_flops] apb clock flops, [llength $slices] slices on the chains"

@@ -37,4 +37,13 @@ tests/lane/run.sh                        one expected bit flipped in record 3001
 tests/xcheck/run.sh                      ``st_valid`` left undriven in the store port: XCHECK FAIL
 tests/lockstep/run.sh                    the trial RTL's ID value changed: 3 of 10 cases fail
 scripts/check_floorplan.tcl              ``wr_data[5]`` moved to the east edge: pin edges FAIL, exit 1
+scripts/check_floorplan.tcl              the placed slice before stitching: scan_chains FAIL, 0 of 5,236 flops
+                                         on chains; a top whose chain 5 ended on two first stages: FAIL
+tests/scan/run.sh                        unstitched slice: 8 of 8 chains stuck at 0; ``--self-test`` ties one
+                                         SI low in a copy: exactly that chain fails (slice and top)
+scripts/flat_timing.sh                   the top's SPEF missing: inputs FAIL, exit 1
+scripts/targets.tcl                      30% of a slice copy's cells swapped to SLVT: 31.9% FAIL; one cell
+                                         moved into the monitor hole: keep-out FAIL
+scripts/ir_split.py                      reports with 1.95% in the slice and 1.30% in the top: top share
+                                         and rail sum FAIL; a report without the ir check: FAIL
 ======================================== ===========================================================

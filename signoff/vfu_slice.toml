@@ -64,6 +64,12 @@ modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# inputs kept for later use
+[[allow]]
+what = "unread_input"
+names = ["op_sat", "scan_mode"]
+reason = "op_sat is the reserved operation bit carried to the slice for the E5M2 saturation change, read by no logic until that change; scan_mode is kept so that the slice has the top's scan controls, and the slice has no reset synchronizer for it to bypass"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -11,7 +11,7 @@ export SDC_FILE = $(CURDIR)/constraints/vfu.sdc
 # memories and slices
 # The slice's bank macro is listed too, because the slang frontend checks
 # every module it reads, the black box's sources included.
-SLICE_VIEWS = $(CURDIR)/build/vfu_slice/views
+SLICE_VIEWS ?= $(CURDIR)/build/vfu_slice/views
 export ADDITIONAL_LEFS = \
   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
@@ -21,6 +21,7 @@ MEMORY_LIBS = \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_slice_slow.lib
+export ADDITIONAL_GDS = $(CURDIR)/build/vfu_slice/results/asap7/vfu_slice/base/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_slice_typical.lib
@@ -44,3 +45,30 @@ export TOP_MIDDLE_PINS_UM = 40
 # The strip holds under 6% cells, so routability-driven inflation only keeps
 # reverting to its snapshot there; the top places by timing and wire length.
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree
+# The tree is built of BUFx12 against M5 wire, and timing repair after it runs
+# in the hook against port budgets taken from the built tree. The slices'
+# clock pins lead the top's registers by the slices' own insertion delay, the
+# mean clock arrival at a slice's registers after its tree: 324 ps at SS (284
+# to 405) and 217 ps at FF (177 to 288), measured on the partition at its
+# clock tree stage. The hook balances to the SS figure and reports the FF one.
+# Views of the placed slice time its registers at the clock pin, so a top
+# built on them gives the pins no lead.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/vfu/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/vfu/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(CURDIR)/constraints/vfu.sdc
+PLACED_SLICE_VIEWS = $(findstring early_views,$(SLICE_VIEWS))
+export TOP_SLICE_CLOCK_ADVANCE_PS = $(if $(PLACED_SLICE_VIEWS),0,324)
+export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,217)
+
+# timing repair after the tree and at global route
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -14,6 +14,10 @@ proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
+proc snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
 proc instance_of {master_name pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -34,18 +38,22 @@ set core_top [um [$core yMax]]
 set centre [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
 
 # slices
-# One row along the south edge, all R0, u_slice0 in the west.
+# One row along the south edge, all R0, u_slice0 in the west. The slices'
+# pins are on M5, so every slice's origin stays on the 48 nm M5 track pitch,
+# which takes the channels from 12 um down to 11.982 um.
 set slice_master [[ord::get_db] findMaster vfu_slice]
 set slice_width [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
 set channel $::env(SLICE_CHANNEL_UM)
+set pitch [snap_down [expr {$slice_width + $channel}] 0.048]
 set x $core_left
 foreach name [instance_of vfu_slice *] {
   place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0 -exact
-  set x [expr {$x + $slice_width + $channel}]
+  set x [expr {$x + $pitch}]
 }
 set strip_bottom [expr {$core_bottom + $slice_height}]
-puts [format "slice row %.3f um wide, strip from %.3f um" [expr {$x - $channel - $core_left}] $strip_bottom]
+puts [format "slice row %.3f um wide, channels %.3f um, strip from %.3f um" \
+  [expr {$x - $pitch + $slice_width - $core_left}] [expr {$pitch - $slice_width}] $strip_bottom]
 
 # generator state memories
 # Lanes 0 to 7 (slices 0 and 1) use u_state_lo and lanes 8 to 15 use
@@ -54,7 +62,9 @@ puts [format "slice row %.3f um wide, strip from %.3f um" [expr {$x - $channel -
 set state_master [[ord::get_db] findMaster fakeram7_64x256]
 set state_width [um [$state_master getWidth]]
 set state_height [um [$state_master getHeight]]
-set state_y [snap [expr {$core_top - $state_height - $::env(TOP_PIN_BAND_UM)}] 0.27]
+# The memories' pins are on M4, so their rows stay on 2.16 um, where the
+# 0.27 um rows and the 48 nm M4 tracks meet.
+set state_y [snap_down [expr {$core_top - $state_height - $::env(TOP_PIN_BAND_UM)}] 2.16]
 set state_lo [instance_of fakeram7_64x256 *u_state_lo*]
 set state_hi [instance_of fakeram7_64x256 *u_state_hi*]
 set lo_x [snap [expr {$core_left + $slice_width + $channel / 2 - $state_width / 2}] 0.054]
@@ -68,7 +78,7 @@ set queue_master [[ord::get_db] findMaster fakeram7_128x64]
 set queue_width [um [$queue_master getWidth]]
 set queue_height [um [$queue_master getHeight]]
 set queue_x [snap [expr {$centre - $::env(TOP_QUEUE_OFFSET_UM) - $queue_width}] 0.054]
-set queue_y [snap [expr {$core_top - $queue_height - $::env(TOP_PIN_BAND_UM)}] 0.27]
+set queue_y [snap_down [expr {$core_top - $queue_height - $::env(TOP_PIN_BAND_UM)}] 2.16]
 place_macro -macro_name [instance_of fakeram7_128x64 *] -location [list $queue_x $queue_y] -orientation MY -exact
 
 # monitor keep-out

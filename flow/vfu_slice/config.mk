@@ -46,6 +46,9 @@ export SLICE_SDC_FILE = $(CURDIR)/constraints/vfu_slice.sdc
 # corner, and hold read 4 to 6 ps worse in flat timing than in the block alone.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Sign-off found 28 collector pins up to 24 ps over the 320 ps slew limit
+# after routing (r05), so repair keeps a 10% slew margin.
+export SLEW_MARGIN = 10
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
