@@ -35,8 +35,20 @@ proc unconnected_supply_pins {block} {
   }
   return $count
 }
+# global_connect leaves dont-touch cells (the spare gates) alone, so their
+# flag is lifted around it.
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
 set before [unconnected_supply_pins $block]
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
 puts "eco: supply pins off their nets, $before before and [unconnected_supply_pins $block] after"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
