@@ -17,10 +17,13 @@ r02   vfu         placement     -165.8   -158980.1  -5.1           not run   not
 r03   vfu         placement     +23.9    0.0        -11.2          not run   not run    22292 3484     c09a09e, b4e2121
 r04-1 vfu_slice   detail route  +10.1    0.0        +10.0          0         failed     52591 n/a      7c9b8d9, r04 flow
 r04-2 vfu_slice   global route  +10.2    0.0        +10.0          0         cut off    52150 n/a      7c9b8d9, r04 flow
+r05   vfu_slice   GDS, sign-off +26.6    0.0        +3.8           0         0          50963 6609     c09a09e, 77eae9e
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
-`r04 <r04_slice_route.rst>`_.
+`r04 <r04_slice_route.rst>`_, `r05 <r05_slice_route.rst>`_, `r06 <r06_top_route.rst>`_.
+From r05 on, slack, hold and DRC are sign-off's on the routed layout with
+extracted parasitics, and cells are sign-off's placed count.
 The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03).
 
 Own checks seen to fail

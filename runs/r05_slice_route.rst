@@ -62,3 +62,35 @@ drivers, then rerouted the 648 nets it touched. Its detailed routing showed
 556,075 markers after 30% of the first pass and was stopped. The ECO that
 was kept changes no geometry: it renames and joins supplies only, so the
 hold, slew and clock-slew misses above stay open for the next pass.
+
+The ECO was then run once more with the spare gates' dont-touch flag lifted
+around ``global_connect``, since the first left their supply pins off their
+nets and sign-off's IR check could not count their current (r05b). The run
+kept as the partition's result is r05c, on the database after that ECO:
+
+::
+
+  SIGNOFF OPEN vfu_slice (not signed off): 25 passed; open: clocks,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, goals,
+  faults, record
+
+==================================== =================== =====================
+figure (sign-off, r05c)              value               limit
+==================================== =================== =====================
+setup slack, func, SS                +26.6 ps            0
+hold slack, func, FF and SS          +3.8 ps, +13.3 ps   0
+mean clock arrival, SS, TT, FF       262, 196, 160 ps
+clock skew, port-register skew       65.6 ps, 42.4 ps    port registers 58.8 ps
+clock-pin slew at TT                 74.9 ps             60 ps (open)
+signal slew at SS                    335.5 ps            320 ps (open)
+placed cells, utilization            50,963, 57.7%       54,000
+power on the sustained workload      41.4 mW (33.8 mW banks)
+static IR drop                       0.83% (5.8 mV)      2.0% share of 3%
+DRC, LVS, routing                    0 markers, pass     stock-block classes
+bench, coverage, mutants             pass, 100%/100%, 100%
+==================================== =================== =====================
+
+The shift simulation of the final netlist (``tests/scan/run.sh``) passed: 8
+chains of 654 and 655 flops flush at their lengths with the inversion their
+parity gives. The picture after routing is vfu_slice_route.png, made by
+flow/save_image.tcl and scaled to 600 pixels.
