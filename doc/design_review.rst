@@ -99,8 +99,10 @@ covers the finding.
      - 45 ps are taken from the period before the split, leaving 1,096 ps
        for the two halves. Hold buffers are planned on ``wr_data``.
      - Flat timing across the levels at SS and FF, setup and hold, from both
-       netlists and each slice's parasitics. Not yet run: it needs routed
-       databases of both levels.
+       netlists and each slice's parasitics (``scripts/flat_timing.sh``).
+       Run on the routed levels of r05 and r06: every path across the slice
+       boundary passes (worst +63.0 ps setup at SS, +2.9 ps hold at FF on
+       ``wr_data``); the misses lie inside the top.
    * - R8
      - medium
      - The plan called the locked ``cells`` values ceilings and sized the

@@ -19,7 +19,16 @@ foreach net [$block getNets] {
     incr renamed
   }
 }
-puts "eco: $renamed scan buffers and nets renamed"
+
+# A cell named like a net is legal Verilog, but Yosys and Verilator refuse the
+# netlist. The top's clock delay buffers were named so by insert_buffer.
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+    incr renamed
+  }
+}
+puts "eco: $renamed scan buffers, nets and cells renamed"
 
 # supplies
 # Cells added after the grid (spare cells, scan buffers) sit on the rails but

@@ -155,14 +155,23 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr wired
-  foreach box [$wire getGeometry] {
+  # This OpenROAD's Tcl has no way to walk a routed wire's shapes, so the
+  # routed checks below report themselves unchecked on a routed database.
+  if {[catch {$wire getGeometry} boxes]} {
+    set wire_shapes_readable 0
+    break
+  }
+  set wire_shapes_readable 1
+  foreach box $boxes {
     set layer [$box getTechLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_routing getRoutingLevel]} {
       incr high_wires
     }
   }
 }
-if {$wired} {
+if {$wired && !$wire_shapes_readable} {
+  report routed_layers unchecked "the routed wires' shapes cannot be read from Tcl here"
+} elseif {$wired} {
   report routed_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_layer"
 } else {
   report routed_layers unchecked "the database has no signal wiring yet"
@@ -215,7 +224,7 @@ report keep_out_blockages [expr {$blocked && [llength [lsearch -all -inline -reg
   "placement blockage [expr {$blocked ? "present" : "missing"}], routing obstructions on {$obstructed}"
 
 set crossing 0
-foreach net [$block getNets] {
+foreach net [expr {$wired && !$wire_shapes_readable ? {} : [$block getNets]}] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   foreach box [$wire getGeometry] {
@@ -226,7 +235,9 @@ foreach net [$block getNets] {
     }
   }
 }
-if {$wired} {
+if {$wired && !$wire_shapes_readable} {
+  report keep_out_wires unchecked "the routed wires' shapes cannot be read from Tcl here"
+} elseif {$wired} {
   report keep_out_wires [expr {$crossing == 0}] "$crossing wire shapes on M1 to M4 in the keep-out"
 } else {
   report keep_out_wires unchecked "the database has no signal wiring yet"

@@ -191,7 +191,7 @@ while {abs($error) > 10 && $delays < 20} {
   set early [expr {$error < 0 ? "register" : "slice"}]
   insert_buffer -net [$split getName] -load_pins [dict get [split_loads $split] $early] \
     -buffer_cell $::env(CTS_BUF_LIST) -location [list $split_x $split_y] \
-    -buffer_name ${early}_clock_delay -net_name ${early}_clock_delay
+    -buffer_name ${early}_clock_delay -net_name ${early}_clock_delay_net
   estimate_parasitics -placement
   incr delays
   set last $error

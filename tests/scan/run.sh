@@ -67,6 +67,13 @@ to_verilog() {
       cp "$input" "$output" || error "cannot copy $input"
       ;;
   esac
+
+  # Verilator refuses an instance named like a net, which Verilog allows and
+  # the flow's insert_buffer can give, so such instances get a suffix.
+  awk 'NR == FNR { if ($1 == "wire") { name = $2; sub(/;$/, "", name); wires[name] = 1 } next }
+       $1 ~ /^[A-Za-z_]/ && ($2 in wires) && $3 ~ /^\(/ { $2 = $2 "_cell" }
+       { print }' "$output" "$output" > "$output.renamed" || error "cannot rename instances in $output"
+  mv "$output.renamed" "$output"
 }
 
 to_verilog "$netlist_in" "$work/$level.v"

@@ -1,0 +1,116 @@
+r06: vfu to GDS and its first whole sign-off run
+================================================
+
+The top was taken from synthesis (c09a09e) to GDS on the views of the routed
+partition of r05, one corner a session. Its floorplan was redone first: at
+the top's global route, pin access stopped on ``u_slice1..3/clk``
+(DRT-0073), because the slices' M5 pins sat 18 nm off the top's M5 tracks,
+and the memories' rows were on the 0.27 um site grid but not on the 48 nm M4
+tracks of their pins. The slices now stand 143.904 um apart (channels 11.982
+um) and the memories on 2.16 um rows.
+
+Clock tree. The slices' and memories' clock pins are taken off before the
+tree. The slices get a branch of their own from the trunk's first split, and
+delay buffers at the split make the top's registers trail the slices' pins by
+the slices' own insertion delay (324 ps at SS, the partition's mean register
+arrival at its tree stage). The memories hang on the ungated net that clocks
+them nearest the registers' mean.
+
+======================================== ===============================================
+figure, SS after the tree                value
+======================================== ===============================================
+top registers (5,001), min, mean, max    628.3, 675.4, 801.9 ps
+slice clock pins                         348.5 to 350.0 ps (lead 325.5 to 326.9 ps)
+memories against the registers' mean     -48.5, -44.6 and -23.0 ps
+same at FF                               registers 426.1 ps mean, slice lead 181.6 to
+                                         183.0 ps against the slice's 217 ps
+setup and hold after repair, SS          -121.0 ps, +3.2 ps (FF hold +0.9 ps)
+======================================== ===============================================
+
+The worst setup paths run from ports into clock-gate enables:
+
+::
+
+  Startpoint: st_ready (input port clocked by clk)
+  Endpoint: u_store_port/_10029_ (rising clock gating-check end-point clocked by clk)
+                        712.0  712.0   clock network delay (propagated)
+                        590.0 1302.0 v input external delay
+                              1630.6   data arrival time
+                        421.5 1597.5   clock network delay (propagated)
+                               -121.0   slack (VIOLATED)
+
+The port budget counts from the registers' mean arrival (712 ps), but the
+gate that Yosys made from the store head's enable is clocked 290 ps earlier,
+ahead of its own gated subtree. The delay buffers that give the slices their
+lead make the top's tree deep, which widens that gap. ``ld_valid`` into the
+load port's gate misses the same way by less. Gate cloning was tried at the
+tree and made both worse, because the enables come from the east edge and the
+middle of the strip. The fix needs the store head out of clock gating in
+synthesis, or its gate clocked later with its subtree shortened by as much.
+
+Global route: 0 overflow, 8.7% of resources, 1,812 hold buffers added by its
+repair, 27.1 min.
+
+Detailed route: 62 min on 10 threads, 0 markers at the end, 502,851 um of
+wire. The ECO renamed nothing at the top on this pass, since the top's stitch
+already used plain names, and joined the supplies of the cells added after
+the grid.
+
+First whole sign-off run (r06a). The shift simulation of the final netlists
+(``tests/scan/run.sh``) passed: chains 0 to 7 of 3,236 to 3,241 flops each,
+through the top's own flops, four slices and their lockup latches, and chain 8
+of 46 ``pclk`` flops, all flush at their lengths.
+
+=============================== ========================================================================
+check                           r06a
+=============================== ========================================================================
+lock, design, bench, coverage   pass
+size, mutants, sdc              pass
+constrained, exceptions         pass
+placement, grid, corners        pass (their pending rows had nothing left to hold)
+rtl, structure, crossings,      could not run: ``Cannot add cell \\register_clock_delay9847 because a
+equiv, power, ir, gatesim       signal with the same name was already created``. The top's tree hook
+                                named its delay buffers and their nets alike through insert_buffer.
+parasitics                      6 of 31,286 nets partly annotated, the same six
+electrical                      41 pins over 320 ps at SS, worst 381.5 ps
+slack                           setup -67.2 ps at SS (``st_ready`` into the store head's gate), hold
+                                -16.1 ps at FF on 80 store-ring endpoints, -6.7 ps at TT
+clocks                          port-register skew 66.3 ps against 58.8 (64 of 1,628, ``port_op_q``
+                                latest); clock-pin slew 123.0 ps at TT at 13 ``wr_data`` flops
+macros                          the slice's LEF differs in its obstructions from the one the top was
+                                laid out with
+=============================== ========================================================================
+
+The ECO now renames any cell named like a net, and the tree hook names the
+delay nets apart; the top's ECO, final report, GDS and sign-off were started
+again with that change.
+
+Flat timing (``scripts/flat_timing.sh``) on the routed netlists and the
+flow's extracted parasitics of both levels:
+
+====================================== =================== ===================
+item                                   SS                  FF
+====================================== =================== ===================
+setup, worst                           -22.5 ps            (not judged)
+hold, worst                            -36.3 ps            -16.6 ps
+setup into and out of the slices       +63.0 ps, +186.3 ps
+hold into and out of the slices        +100.2 ps, +47.6 ps +2.9 ps, +34.5 ps
+top registers, mean clock arrival      617.6 ps            392.2 ps
+slice registers, mean                  545.6 to 589.8 ps   358.1 to 395.7 ps
+all levels, spread                     162.2 ps            98.4 ps
+====================================== =================== ===================
+
+Every path across the slice boundary passes. The setup miss is the store
+head's gate again, and the hold misses are ``scan_in`` port paths inside the
+top, whose input delay counts from the registers' mean while the first flops
+of the chains are clocked early. The slices' registers run 30 to 70 ps ahead
+of the top's at SS: the lead was set from the partition's tree stage (324 ps),
+while the routed partition's registers sit 239 to 244 ps past its clock pin.
+
+Targets (``scripts/targets.sh``): SLVT 2.44% of the slice's cells, 0.93% of
+the top's and 2.24% of the unit's; no top or slice cell in the monitor's
+keep-out at 227.203 um; starting utilization 51.99%; aspect 1.300 and 0.500;
+channels 11.982 um. The floorplan check's ``slice_hole`` item fails by the
+18 nm that the slices moved to the track pitch, and its routed-wire items are
+not checked, because this OpenROAD's Tcl cannot walk a wire's shapes. The IR
+split could not be judged, since r06a gave no IR figure for the top.

@@ -7,7 +7,7 @@ lane, and writes results as FP32 (nearest even) or as BF16, E4M3 or E5M2 with
 stochastic rounding. It is built for ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as a
 top level, `vfu`, that places one hardened partition, `vfu_slice`, four times.
 
-![placed vfu_slice](runs/vfu_slice_place.png)
+![routed vfu_slice](runs/vfu_slice_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour is [doc/interface.rst](doc/interface.rst), the design review is
@@ -16,55 +16,92 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 
 ## Status
 
-The design is at its trial netlist: full-size RTL of both levels, the
-testbench, constraints by mode, and both levels placed on their designed
-floorplans. The partition's clock tree is built and globally routed with
-setup and hold met (run r04), but its detailed routing was cut off. Routing
-of the top, scan stitching, flat timing and the whole sign-off run are not
-done yet, so nothing is signed off. The figures below
-come from the runs recorded under runs/ and the commits named with them.
+Both levels have been taken through placement, clock tree, routing, a
+scripted ECO and GDS, and each has had a whole `signoff` run in both modes
+(`func` and `shift`). Nothing is signed off yet. The partition's run is
+SIGNOFF OPEN: 25 checks pass, and two (clock-pin slew at 12 flops and signal
+slew at 28 pins) are open in [signoff/pending](signoff/pending). The top's
+run is described under its own heading below. The RTL is frozen at commit
+c09a09e, with the outlines in the specification's Freeze section: the slice
+is 131.922 x 171.450 um (core 127.602 x 167.130 um, 21,326 um2) and the top
+568.008 x 284.040 um (core 563.706 x 279.720 um, 157,680 um2). The figures
+below come from the runs recorded under runs/, with the commit of the RTL and
+of the flow.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | bench `test=workload`, 7c9b8d9 |
-| issue to register write | at most 12 cycles | 12 | bench `test=workload`, 7c9b8d9 |
-| dependent accumulate interval | exactly 2 cycles | 2 | bench `test=workload`, 7c9b8d9 |
-| testbench cases | all pass | 10 of 10 | `make bench`, 7c9b8d9 |
+| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | sign-off bench, r05, c09a09e |
+| issue to register write | at most 12 cycles | 12 | sign-off bench, r05 |
+| dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r05 |
 | port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases | `make lockstep`, 7c9b8d9 |
-| slice setup slack at SS, placed | no worse than -59 ps at this stage | -48.0 ps | r01, 6c33f6d |
-| top setup slack at SS, placed | no worse than -59 ps at this stage | +23.9 ps | r03, c09a09e |
-| slice at global route, tree built | setup and hold met | +10.2 ps setup at SS, +10.0 ps hold at FF, 0 overflow | r04-2, 7c9b8d9 |
-| slice cells, synthesized | planned 45,000 (first estimate 27,000), ceiling 54,000 | 44,818 | r01, 6c33f6d |
-| top's own cells, synthesized | planned 19,000 (first estimate 12,000), ceiling 24,000 | 18,683 | r03, c09a09e |
-| slice starting utilization | 52% | 52.0% | r01 |
-| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r01, r03 |
-| channels between slices | at most 12 um | 12.0 um | r03 |
-| SLVT share | at most 25% of cells | 0.2% (slice), 0.1% (top) | r01, r03 |
-| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, 7c9b8d9 |
-| coverage, top | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, 7c9b8d9 |
-| coverage, slice | 90% of lines and branches | 100% lines, 100% branches | `signoff --only coverage`, 7c9b8d9 |
-| routed timing, IR drop, DRC, LVS, scan chains | as the specification gives | not run | none |
+| slice setup at SS, routed, 5% OCV | not negative | +26.6 ps | r05, 77eae9e |
+| slice hold at FF and SS, routed | not negative | +3.8 ps, +13.3 ps | r05, 77eae9e |
+| slice clock-pin slew at TT | at most 60 ps | 74.9 ps (12 pins), open | r05 |
+| slice signal slew | at most 320 ps | 335.5 ps (28 pins at SS), open | r05 |
+| slice skew at port registers | within 58.8 ps of the mean | 42.4 ps | r05 |
+| slice static IR drop | at most 2.0% (its share of 3%) | 0.83% | r05 |
+| slice power, sustained workload | (reported) | 41.4 mW, of it 33.8 mW in the banks | r05 |
+| slice DRC, LVS, routing | clean but stock-block classes | 0 markers, pass, pass | r05 |
+| slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r05 |
+| slice cells, placed | ceiling 54,000 | 50,963 | r05 |
+| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 18,683 | r03, c09a09e |
+| slice starting utilization | 52% | 52.0% | r05 |
+| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r05, r06 |
+| channels between slices | at most 12 um | 11.982 um | r06 |
+| SLVT share | at most 25% of cells | 2.5% (slice) | r05 |
+| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r05, r06 |
+| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r05, r06 |
+| top setup at SS, routed | not negative | -67.2 ps (``st_ready`` into a clock gate) | r06a, 75c4125 |
+| top hold at FF, routed | not negative | -16.1 ps (80 store-ring endpoints) | r06a |
+| top skew at port registers | within 58.8 ps of the mean | 66.3 ps (64 of 1,628) | r06a |
+| top clock-pin slew at TT | at most 60 ps | 123.0 ps (13 pins) | r06a |
+| top scan chains | 9 chains that flush | 9 of 9 (3,236 to 3,241 flops through four slices, and 46) | `tests/scan/run.sh`, r06 |
+| paths across the slice boundary, flat | not negative | +63.0 ps setup at SS, +2.9 ps hold at FF | `scripts/flat_timing.sh`, r05 and r06 |
+| SLVT share, whole unit | at most 25% | 2.24% | `scripts/targets.sh`, r06 |
+| static IR drop, top and sum | 1.0% in the top, 3% in all | not measured | r06a |
 
-Open items stand in [signoff/pending](signoff/pending). The testbench has no
-open item, so tb/pending is absent. The runs and their records are in
-[runs/](runs/README.rst).
+### The top
+
+The top's whole run (r06a) passes bench, coverage, mutants, size, SDC,
+constraints, exceptions, placement, grid and corners. Seven checks could not
+read its final netlist, because the clock tree hook named its delay buffers
+like their nets. The ECO now renames such cells, and a second run of the
+top's ECO, final report and sign-off was started with it. Setup misses by
+67.2 ps on `st_ready` into the clock gate of the 512 `st_data` flops, which
+sits ahead of a 290 ps gated subtree, and hold misses by 16.1 ps on the store
+ring at FF. Every open item is in [signoff/pending](signoff/pending) with its
+figure and cause, and runs/r06_top_route.rst has the run.
 
 ## Known weaknesses
 
 - ASAP7 has one RC set, so the slow and fast corners differ only in their
-  cell libraries.
-- The top is timed against views of the placed slice with ideal clocks, so its
-  slack is an estimate until the slice is routed and flat timing is run.
-- Scan flops are in place but the chains are not stitched. Their scan inputs
-  are tied, so shift mode is constrained but has not been simulated.
-- ``apb_ready`` and ``apb_slverr`` are their flops ANDed with the synchronized
+  cell libraries. The memories have typical views only, with a 10% derate.
+- The monitor keep-out at the top lies 18 nm east of the slice's hole,
+  because the slices now stand on the 48 nm M5 track pitch while the hole was
+  placed for 12 um channels. The floorplan check's `slice_hole` item fails on
+  this; the slice's hole must grow by one track in its next pass.
+- The top's tree gives the slices' pins a lead of 324 ps, measured on the
+  partition at its tree stage. The routed partition's mean register arrival
+  reads 262 ps at SS in sign-off, so the slices' registers are clocked about
+  60 ps ahead of the top's. The lead is balanced at SS only and is about 35 ps
+  short at FF.
+- The top's registers are clocked about 700 ps after its clock port, since
+  they trail the slices' branch. Its clock gates are clocked about 290 ps
+  earlier than their registers, so enables from ports (`st_ready`,
+  `ld_valid`) miss their gating checks (run r06).
+- A scripted ECO that repaired hold and slew on the routed partition was
+  stopped with 556,075 router markers; the ECO in the flow changes names and
+  supply connections only.
+- `apb_ready` and `apb_slverr` are their flops ANDed with the synchronized
   APB reset, so that no access completes in the first edge of an asynchronous
   reset. They are not driven by a flop alone.
-- The lockstep run compares ``st_data`` only while ``st_valid`` is high,
+- The lockstep run compares `st_data` only while `st_valid` is high,
   because the data outside a transfer is not specified.
 - Verilator simulates two states, so the testbench's unknown-value checks act
-  only in the Icarus four-state run (tests/xcheck), which is short.
-- Clock gates are inserted by synthesis as ICGx1 cells, with no RTL wrapper.
+  only in the Icarus four-state run (tests/xcheck), which is short. The scan
+  shift simulation runs from three initial states in place of unknowns.
+- Clock gates are inserted by synthesis as ICGx1 cells, with no RTL wrapper,
+  although the requirements ask for one.
 
 ## Tools
 
@@ -82,7 +119,14 @@ library only).
 | `make bench` | the testbench's ten cases on the RTL |
 | `make lockstep` | the testbench on the current and trial RTL side by side |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
-| `make slice-cts`, `make slice-route`, `make slice-final` | the partition's clock tree, routing, and final report with GDS |
+| `make slice-route`, `make top-route` | clock tree, routing and the scripted ECO |
+| `make slice-final`, `make top-final` | final report, GDS and the routed picture |
+| `make slice-views`, `make top-views` | LEF and Liberty of a routed level, one corner a session |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, the scan shift simulation, flat timing and the target scripts |
 | `make slice-check`, `make top-check` | the floorplan and scan targets on a placed database |
 
-Build results go to `build/`, which may be a link to a scratch disk.
+Each flow stage runs again only when the content of its inputs or of the
+stage before it changes (scripts/stage.sh), so a fresh checkout over an old
+build/ folder redoes nothing that is current. Build results go to `build/`,
+which may be a link to a scratch disk.
