@@ -51,3 +51,18 @@ scripts/targets.tcl                      30% of a slice copy's cells swapped to 
 scripts/ir_split.py                      reports with 1.95% in the slice and 1.30% in the top: top share
                                          and rail sum FAIL; a report without the ir check: FAIL
 ======================================== ===========================================================
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff NUM_CORES=4`` was started at 08:16 from a fresh clone of
+commit 77eae9e, with an empty build folder, beside the runs above. The
+partition's stages took: synthesis 3.0 min, floorplan 1.7 min, placement 10.2
+min, clock tree 34.3 min of wall time, of which about 23 min were spent
+paused while the top's detailed routing ran on the same cores, and routing
+began at 09:05 (global route, then detailed route). It was paused again from
+09:18 to 09:35 for the top's sign-off run. At 09:35 a second make in the same
+folder, given another thread count, redid the partition's floorplan and
+placement under the running route stage, so the run is no record past that
+point. It had not reached the top when the session ended, so no stage of the
+top, no sign-off run and none of the project's scripts ran in it.
