@@ -68,6 +68,9 @@ export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,217)
 # timing repair after the tree and at global route
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Sign-off found 41 pins up to 61.5 ps over the 320 ps slew limit after
+# routing (r06a), so repair keeps a 10% slew margin, as in the partition.
+export SLEW_MARGIN = 10
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
