@@ -18,7 +18,7 @@ r03   vfu         placement     +23.9    0.0        -11.2          not run   not
 r04-1 vfu_slice   detail route  +10.1    0.0        +10.0          0         failed     52591 n/a      7c9b8d9, r04 flow
 r04-2 vfu_slice   global route  +10.2    0.0        +10.0          0         cut off    52150 n/a      7c9b8d9, r04 flow
 r05   vfu_slice   GDS, sign-off +26.6    0.0        +3.8           0         0          50963 6609     c09a09e, 77eae9e
-r06   vfu         GDS, sign-off -67.2    -67.2      -16.1          0         not run    29954 n/a      c09a09e, 75c4125
+r06   vfu         GDS, sign-off -67.2    -67.2      -16.1          0         0          29954 4379     c09a09e, 75c4125
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,

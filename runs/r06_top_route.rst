@@ -81,9 +81,25 @@ macros                          the slice's LEF differs in its obstructions from
                                 laid out with
 =============================== ========================================================================
 
+Its verdict, once its DRC had run on 331 of the die's 1,653 windows (69
+minutes of the run's 88):
+
+::
+
+  SIGNOFF FAIL vfu (not signed off): 10 passed; failed: placement, grid,
+  routing, antenna, drc, lvs, corners, record; open: gatesim, equiv, rtl,
+  structure, crossings, macros, power, ir, parasitics, slack, clocks,
+  electrical, levels
+
+Each check in the failed list passed its own items and failed only on a
+stale pending row, which the pending file no longer has. DRC found no marker
+outside the 18 rules that stock blocks break too (88,873 markers there).
+``levels`` stays open while the partition's run is OPEN.
+
 The ECO now renames any cell named like a net, and the tree hook names the
-delay nets apart; the top's ECO, final report, GDS and sign-off were started
-again with that change.
+delay nets apart. The top's final report and GDS were made again from the
+renaming ECO, and the checks that r06a could not run were run on them (r06b,
+below).
 
 Flat timing (``scripts/flat_timing.sh``) on the routed netlists and the
 flow's extracted parasitics of both levels:

@@ -62,8 +62,10 @@ of the flow.
 
 ### The top
 
-The top's whole run (r06a) passes bench, coverage, mutants, size, SDC,
-constraints, exceptions, placement, grid and corners. Seven checks could not
+The top's whole run (r06a) ended SIGNOFF FAIL only on stale pending rows: it
+passes bench, coverage, mutants, size, SDC, constraints, exceptions,
+placement, grid, corners, routing, LVS and DRC (no marker outside the classes
+that stock blocks break). Seven checks could not
 read its final netlist, because the clock tree hook named its delay buffers
 like their nets. The ECO now renames such cells, and a second run of the
 top's ECO, final report and sign-off was started with it. Setup misses by
