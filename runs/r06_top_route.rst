@@ -130,3 +130,45 @@ channels 11.982 um. The floorplan check's ``slice_hole`` item fails by the
 18 nm that the slices moved to the track pitch, and its routed-wire items are
 not checked, because this OpenROAD's Tcl cannot walk a wire's shapes. The IR
 split could not be judged, since r06a gave no IR figure for the top.
+
+r06b: the checks that r06a could not run, on the final report and GDS made
+again from the renaming ECO (``signoff run --only`` with its own folder):
+
+::
+
+  SIGNOFF FAIL vfu (not signed off): 0 passed; failed: gatesim, crossings,
+  power, parasitics; open: equiv, rtl, structure, ir, slack, clocks,
+  electrical
+
+Gate-level simulation of the final top with four slices, crossings, power and
+parasitics passed (each failed only on its stale pending row). The misses:
+
+======================= ===========================================================================
+check                   r06b
+======================= ===========================================================================
+structure               33 unread inputs: ``apb_addr[1:0]`` and ``apb_wdata[31:1]``, which no
+                        register reads; now allowed with that reason
+equiv                   ``32 of 1564 macro inputs differ from the synthesised netlist:
+                        u_slice3/scan_in[0]`` and the rest, fed by the lockup latches that the
+                        layout adds, which have no partner in the synthesized netlist
+rtl                     ``4201 of 5022 registers' next states differ from the RTL:
+                        u_gen_state.seed_q[0]``; ``630 of 1564 macro inputs differ from the RTL:
+                        u_slice3/op_rd_addr[4]``. Equivalence with the synthesized netlist finds
+                        only the scan rewiring, so the difference lies between the RTL and the
+                        synthesized top, or in how the check models the slices; not found yet
+ir                      1.33% on VSS and 1.20% on VDD against the top's 1.0% share, worst at
+                        ``u_scoreboard`` in the strip's middle, just above the slices
+slack, clocks,          as r06a
+electrical
+======================= ===========================================================================
+
+The IR split (``scripts/ir_split.py``) on both levels' reports:
+
+::
+
+  PASS ir_vfu_slice_VDD        0.468%, its share at most 2.0%
+  PASS ir_vfu_slice_VSS        0.829%, its share at most 2.0%
+  FAIL ir_vfu_VDD              1.201%, its share at most 1.0%
+  FAIL ir_vfu_VSS              1.330%, its share at most 1.0%
+  PASS ir_sum_VDD              1.669% (slice 0.468 + top 1.201), at most 3.0%
+  PASS ir_sum_VSS              2.158% (slice 0.829 + top 1.330), at most 3.0%

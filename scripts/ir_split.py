@@ -25,7 +25,8 @@ def rail_drops(path, name):
     if check is None:
         state = "was not run" if "ir" in report.get("not_run", []) else "is missing"
         raise Unreadable(f"{path}: the ir check {state}")
-    if check.get("status") not in ("pass", "fail"):
+    # an open check ran and failed, with its miss on the pending list
+    if check.get("status") not in ("pass", "fail", "open"):
         raise Unreadable(f"{path}: the ir check is {check.get('status')!r}: {check.get('notes')}")
 
     figures = {key: figure["value"] if isinstance(figure, dict) else figure

@@ -69,6 +69,12 @@ from = ["u_apb.count_hold_q"]
 to = ["u_apb.apb_rdata"]
 reason = "the held count stays still while the acknowledge is up; the read data register, named after apb_rdata, takes it only after the synchronized acknowledge"
 
+# apb inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[1]", "apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "accesses are word-aligned, so the two low address bits are ignored, and CTRL.HOLD in bit 0 is the only writable bit, so the other write-data bits are ignored, as the register table of the interface manual gives"
+
 # scan lockup latches
 [[allow]]
 what = "latch"

@@ -58,20 +58,24 @@ of the flow.
 | top scan chains | 9 chains that flush | 9 of 9 (3,236 to 3,241 flops through four slices, and 46) | `tests/scan/run.sh`, r06 |
 | paths across the slice boundary, flat | not negative | +63.0 ps setup at SS, +2.9 ps hold at FF | `scripts/flat_timing.sh`, r05 and r06 |
 | SLVT share, whole unit | at most 25% | 2.24% | `scripts/targets.sh`, r06 |
-| static IR drop, top and sum | 1.0% in the top, 3% in all | not measured | r06a |
+| static IR drop, top | at most 1.0% (its share of 3%) | 1.33% VSS, 1.20% VDD | r06b |
+| static IR drop, both levels added | at most 3% a rail | 2.16% VSS, 1.67% VDD | `scripts/ir_split.py`, r05 and r06b |
 
 ### The top
 
 The top's whole run (r06a) ended SIGNOFF FAIL only on stale pending rows: it
 passes bench, coverage, mutants, size, SDC, constraints, exceptions,
 placement, grid, corners, routing, LVS and DRC (no marker outside the classes
-that stock blocks break). Seven checks could not
-read its final netlist, because the clock tree hook named its delay buffers
-like their nets. The ECO now renames such cells, and a second run of the
-top's ECO, final report and sign-off was started with it. Setup misses by
-67.2 ps on `st_ready` into the clock gate of the 512 `st_data` flops, which
-sits ahead of a 290 ps gated subtree, and hold misses by 16.1 ps on the store
-ring at FF. Every open item is in [signoff/pending](signoff/pending) with its
+that stock blocks break). Seven checks could not read its final netlist,
+because the clock tree hook named its delay buffers like their nets. The ECO
+now renames such cells, and a second run of those checks (r06b) passes
+gate-level simulation of the final top with four slices, crossings, power and
+parasitics. Setup misses by 67.2 ps on `st_ready` into the clock gate of the
+512 `st_data` flops, which sits ahead of a 290 ps gated subtree, and hold
+misses by 16.1 ps on the store ring at FF. The top's IR drop (1.33%) is over
+its 1.0% share, and the RTL comparison finds 4,201 registers that differ from
+the RTL while equivalence with the synthesized netlist finds only the scan
+rewiring; that cause is not found yet. Every open item is in [signoff/pending](signoff/pending) with its
 figure and cause, and runs/r06_top_route.rst has the run.
 
 ## Known weaknesses
