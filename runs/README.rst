@@ -25,7 +25,9 @@ Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r04 <r04_slice_route.rst>`_, `r05 <r05_slice_route.rst>`_, `r06 <r06_top_route.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count.
-The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03).
+The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03),
+and the routed ones vfu_slice_route.png (r05) and vfu_route.png (r06), each
+made by flow/save_image.tcl and scaled down with ImageMagick.
 
 Own checks seen to fail
 -----------------------
