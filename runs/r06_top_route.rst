@@ -20,9 +20,9 @@ them nearest the registers' mean.
 figure, SS after the tree                value
 ======================================== ===============================================
 top registers (5,001), min, mean, max    628.3, 675.4, 801.9 ps
-slice clock pins                         348.5 to 350.0 ps (lead 325.5 to 326.9 ps)
+slice clock pins                         348.5 to 350.0 ps (advance 325.5 to 326.9 ps)
 memories against the registers' mean     -48.5, -44.6 and -23.0 ps
-same at FF                               registers 426.1 ps mean, slice lead 181.6 to
+same at FF                               registers 426.1 ps mean, slice advance 181.6 to
                                          183.0 ps against the slice's 217 ps
 setup and hold after repair, SS          -121.0 ps, +3.2 ps (FF hold +0.9 ps)
 ======================================== ===============================================
@@ -42,7 +42,7 @@ The worst setup paths run from ports into clock-gate enables:
 The port budget counts from the registers' mean arrival (712 ps), but the
 gate that Yosys made from the store head's enable is clocked 290 ps earlier,
 ahead of its own gated subtree. The delay buffers that give the slices their
-lead make the top's tree deep, which widens that gap. ``ld_valid`` into the
+advance make the top's tree deep, which widens that gap. ``ld_valid`` into the
 load port's gate misses the same way by less. Gate cloning was tried at the
 tree and made both worse, because the enables come from the east edge and the
 middle of the strip. The fix needs the store head out of clock gating in
@@ -120,7 +120,7 @@ Every path across the slice boundary passes. The setup miss is the store
 head's gate again, and the hold misses are ``scan_in`` port paths inside the
 top, whose input delay counts from the registers' mean while the first flops
 of the chains are clocked early. The slices' registers run 30 to 70 ps ahead
-of the top's at SS: the lead was set from the partition's tree stage (324 ps),
+of the top's at SS: the advance was set from the partition's tree stage (324 ps),
 while the routed partition's registers sit 239 to 244 ps past its clock pin.
 
 Targets (``scripts/targets.sh``): SLVT 2.44% of the slice's cells, 0.93% of

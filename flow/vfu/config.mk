@@ -50,12 +50,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # clock tree
 # The tree is built of BUFx12 against M5 wire, and timing repair after it runs
 # in the hook against port budgets taken from the built tree. The slices'
-# clock pins lead the top's registers by the slices' own insertion delay, the
-# mean clock arrival at a slice's registers after its tree: 324 ps at SS (284
-# to 405) and 217 ps at FF (177 to 288), measured on the partition at its
-# clock tree stage. The hook balances to the SS figure and reports the FF one.
+# clock pins run ahead of the top's registers by the slices' own insertion
+# delay, the mean clock arrival at a slice's registers after its tree: 324 ps
+# at SS (284 to 405) and 217 ps at FF (177 to 288), measured on the partition
+# at its clock tree stage. The hook balances to the SS figure and reports the
+# FF one.
 # Views of the placed slice time its registers at the clock pin, so a top
-# built on them gives the pins no lead.
+# built on them gives the pins no advance.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/vfu/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/vfu/cts_post.tcl

@@ -160,9 +160,9 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
-# lead against the slices' insertion delay
+# advance against the slices' insertion delay
 # Buffers are added at the split ahead of the register tree or of the branch,
-# whichever is early, until the lead is within half a buffer delay of the
+# whichever is early, until the advance is within half a buffer delay of the
 # setting. The registers' mean moves with the arrival at the register tree's
 # first pin, which is cheaper to read at each step than every register.
 proc split_loads {split} {
@@ -178,14 +178,14 @@ set register_pin [sta::find_pin [lindex [dict get [split_loads $split] register]
 set slice_pins [lmap pin $pins {sta::find_pin "[[$pin getInst] getName]/clk"}]
 set register_start [clock_arrival $register_pin slow]
 set register_mean [mean [register_arrivals slow]]
-proc slice_lead_error {register_pin register_start register_mean slice_pins} {
+proc slice_advance_error {register_pin register_start register_mean slice_pins} {
   set registers [expr {$register_mean + [clock_arrival $register_pin slow] - $register_start}]
   set slices [mean [lmap pin $slice_pins {clock_arrival $pin slow}]]
   return [expr {$registers - $slices - $::env(TOP_SLICE_CLOCK_ADVANCE_PS)}]
 }
 
-set error [slice_lead_error $register_pin $register_start $register_mean $slice_pins]
-puts [format "slice lead error %.1f ps" $error]
+set error [slice_advance_error $register_pin $register_start $register_mean $slice_pins]
+puts [format "slice advance error %.1f ps" $error]
 set delays 0
 while {abs($error) > 10 && $delays < 20} {
   set early [expr {$error < 0 ? "register" : "slice"}]
@@ -195,8 +195,8 @@ while {abs($error) > 10 && $delays < 20} {
   estimate_parasitics -placement
   incr delays
   set last $error
-  set error [slice_lead_error $register_pin $register_start $register_mean $slice_pins]
-  puts [format "%s delay buffer %d, slice lead error %.1f ps" $early $delays $error]
+  set error [slice_advance_error $register_pin $register_start $register_mean $slice_pins]
+  puts [format "%s delay buffer %d, slice advance error %.1f ps" $early $delays $error]
   if {$error * $last < 0} {
     break
   }
@@ -212,7 +212,7 @@ foreach corner {slow fast} {
   foreach pin $pins {
     set name "[[$pin getInst] getName]/clk"
     set arrival [clock_arrival [sta::find_pin $name] $corner]
-    puts [format "%s: %s at %.1f ps, lead %.1f ps, %+.1f ps against the slice's %.0f ps" $corner $name \
+    puts [format "%s: %s at %.1f ps, advance %.1f ps, %+.1f ps against the slice's %.0f ps" $corner $name \
       $arrival [expr {$register_mean - $arrival}] [expr {$register_mean - $arrival - $advance}] $advance]
   }
   foreach pin $::memory_clock_pins {

@@ -86,10 +86,10 @@ figure and cause, and runs/r06_top_route.rst has the run.
   because the slices now stand on the 48 nm M5 track pitch while the hole was
   placed for 12 um channels. The floorplan check's `slice_hole` item fails on
   this; the slice's hole must grow by one track in its next pass.
-- The top's tree gives the slices' pins a lead of 324 ps, measured on the
+- The top's tree gives the slices' pins an advance of 324 ps, measured on the
   partition at its tree stage. The routed partition's mean register arrival
   reads 262 ps at SS in sign-off, so the slices' registers are clocked about
-  60 ps ahead of the top's. The lead is balanced at SS only and is about 35 ps
+  60 ps ahead of the top's. The advance is balanced at SS only and is about 35 ps
   short at FF.
 - The top's registers are clocked about 700 ps after its clock port, since
   they trail the slices' branch. Its clock gates are clocked about 290 ps
