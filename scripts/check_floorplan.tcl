@@ -148,34 +148,18 @@ foreach bterm [$block getBTerms] {
 report routing_layers [expr {$top_layer eq $planned_layer && ![llength $high_pins]}] \
   "flow's top layer $top_layer, planned $planned_layer, [llength $high_pins] pins above it"
 
-set high_wires 0
+# routed wires
+# This OpenROAD's Tcl cannot walk a routed wire's shapes, so the layers of
+# routed wires and their absence from the keep-out stay unchecked here.
 set wired 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  incr wired
-  # This OpenROAD's Tcl has no way to walk a routed wire's shapes, so the
-  # routed checks below report themselves unchecked on a routed database.
-  if {[catch {$wire getGeometry} boxes]} {
-    set wire_shapes_readable 0
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set wired 1
     break
   }
-  set wire_shapes_readable 1
-  foreach box $boxes {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_routing getRoutingLevel]} {
-      incr high_wires
-    }
-  }
 }
-if {$wired && !$wire_shapes_readable} {
-  report routed_layers unchecked "the routed wires' shapes cannot be read from Tcl here"
-} elseif {$wired} {
-  report routed_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_layer"
-} else {
-  report routed_layers unchecked "the database has no signal wiring yet"
-}
+set wires_unchecked [expr {$wired ? "the routed wires' shapes cannot be read from Tcl here" : "the database has no signal wiring yet"}]
+report routed_layers unchecked $wires_unchecked
 
 # monitor keep-out
 # The top's keep-out has its west side at a share of the top's width; each
@@ -223,25 +207,7 @@ set obstructed [lsort -unique $obstructed]
 report keep_out_blockages [expr {$blocked && [llength [lsearch -all -inline -regexp $obstructed {^M[1-4]$}]] == 4}] \
   "placement blockage [expr {$blocked ? "present" : "missing"}], routing obstructions on {$obstructed}"
 
-set crossing 0
-foreach net [expr {$wired && !$wire_shapes_readable ? {} : [$block getNets]}] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach box [$wire getGeometry] {
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL" || [$layer getRoutingLevel] > 4} continue
-    if {[boxes_overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keep_out]} {
-      incr crossing
-    }
-  }
-}
-if {$wired && !$wire_shapes_readable} {
-  report keep_out_wires unchecked "the routed wires' shapes cannot be read from Tcl here"
-} elseif {$wired} {
-  report keep_out_wires [expr {$crossing == 0}] "$crossing wire shapes on M1 to M4 in the keep-out"
-} else {
-  report keep_out_wires unchecked "the database has no signal wiring yet"
-}
+report keep_out_wires unchecked $wires_unchecked
 
 # macros
 if {$level eq "vfu_slice"} {
