@@ -20,6 +20,7 @@ set spare_flops {SDFHx1_ASAP7_75t_L 4}
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set tie_pin L
 set clock [[$block findBTerm clk] getNet]
+set untouchable {}
 
 foreach lane {0 1 2 3} {
   # centre of the lane's rounding and pack cells
@@ -44,7 +45,7 @@ foreach lane {0 1 2 3} {
   [$tie findITerm $tie_pin] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
+  lappend untouchable $tie
 
   # spare gates, every input tied low
   set index 0
@@ -59,7 +60,7 @@ foreach lane {0 1 2 3} {
       }
       $gate setLocation [expr {$x + ($index % 6) * 2 * $dbu}] [expr {$y + ($index / 6) * $dbu}]
       $gate setPlacementStatus PLACED
-      $gate setDoNotTouch 1
+      lappend untouchable $gate
       incr index
     }
   }
@@ -77,4 +78,11 @@ foreach lane {0 1 2 3} {
     $flop setPlacementStatus PLACED
   }
   puts "spare cells for u_lane$lane: $index gates and $copies flops near [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
+}
+
+# Supplies are joined before the gates become dont-touch, because
+# global_connect leaves dont-touch cells alone.
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
 }
