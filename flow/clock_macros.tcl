@@ -50,6 +50,83 @@ proc report_tree {label} {
   }
 }
 
+# clock driver sizing
+# The tree builder buffers below a gate only where its registers need it and
+# leaves the synthesized ICGx1 to drive the rest: twelve registers on one gate
+# saw 74.9 ps of clock-pin slew at TT (r05) against the 60 ps limit, and a
+# leaf buffer of the top 123 ps (r06a). Every gate and buffer of the tree is
+# upsized, keeping its threshold voltage, until the slew at its loads is
+# within the target at the slow corner, judged at the register and memory
+# clock pins that it drives. repair_against_tree legalizes after.
+proc load_slew {driver} {
+  set worst 0
+  foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    # only register and memory clock pins count; the trunk is left as built
+    if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc clock_drivers {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+      if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend found $inst
+        lappend nets $output
+      }
+    }
+  }
+  return $found
+}
+
+proc size_clock_drivers {port target_ps} {
+  set ladders {
+    ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+  }
+  set resized 0
+  foreach driver [clock_drivers $port] {
+    if {![regexp {^((ICG|BUF)x[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> size kind vt]} continue
+    set ladder [dict get $ladders $kind]
+    set first [lsearch -exact $ladder $size]
+    if {$first < 0} continue
+    set step $first
+    set before [load_slew $driver]
+    set slew $before
+    while {$slew > $target_ps && $step < [llength $ladder] - 1} {
+      incr step
+      $driver swapMaster [[ord::get_db] findMaster [lindex $ladder $step]_ASAP7_75t_$vt]
+      set slew [load_slew $driver]
+    }
+    if {$step != $first} {
+      incr resized
+      puts [format "clock driver %s %s to %s: load slew %.1f to %.1f ps" [$driver getName] \
+        $size [lindex $ladder $step] $before $slew]
+    }
+    if {$slew > $target_ps} {
+      utl::warn FLW 931 [format "clock driver %s keeps %.1f ps at its loads" [$driver getName] $slew]
+    }
+  }
+  puts "$resized clock drivers upsized for a load slew of $target_ps ps"
+  # the swaps leave the estimated parasitics stale
+  estimate_parasitics -placement
+}
+
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints find only once the tree exists. The platform's dont-use list
 # bars the hold buffers (HB*xp67) with the weak cells. They give about twice

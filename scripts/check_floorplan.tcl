@@ -172,7 +172,9 @@ if {$level eq "vfu"} {
   set keep_out_x [expr {$fraction * $die_width}]
 } else {
   set top_width [expr {4 * $die_width + 3 * $channel + 2 * $top_edge}]
-  set keep_out_x [expr {$fraction * $top_width - ($top_edge + $die_width + $channel)}]
+  # the top steps its slices on the 48 nm M5 track pitch
+  set slice_step [expr {floor(($die_width + $channel) / 0.048 + 1e-6) * 0.048}]
+  set keep_out_x [expr {$fraction * $top_width - ($top_edge + $slice_step)}]
 }
 set keep_out [list [expr {round($keep_out_x * $dbu)}] [$die yMin] \
   [expr {round(($keep_out_x + $keep_out_size) * $dbu)}] [expr {[$die yMin] + round($keep_out_size * $dbu)}]]

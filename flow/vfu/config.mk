@@ -26,6 +26,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_s
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_slice_typical.lib
 
+# The store head and the load port's two holding registers take their enables
+# from st_ready and ld_valid, late in the cycle: behind a clock gate, clocked a
+# tree's depth before the registers, those paths missed (r06a, -67.2 ps at
+# SS). They keep their enables as muxes. The head register keeps the name of
+# the port that it drives (st_data).
+export CLOCK_GATE_EXCLUDE = vfu_store_port*/w:st_data vfu_load_port*/w:first_q vfu_load_port*/w:second_q
+
 # floorplan
 # Four slices of 131.922 um with three 12 um channels and a 2.16 um edge on
 # each side give a width of 568.008 um; the height is half of it, on the row
@@ -63,15 +70,24 @@ export POST_CTS_TCL = $(FLOW_DIR)/vfu/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(CURDIR)/constraints/vfu.sdc
 PLACED_SLICE_VIEWS = $(findstring early_views,$(SLICE_VIEWS))
-export TOP_SLICE_CLOCK_ADVANCE_PS = $(if $(PLACED_SLICE_VIEWS),0,324)
-export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,217)
+# The routed partition's registers sit 239 to 244 ps past its clock pin at SS.
+# From the top's tree to its routed layout, the advance shrank by 34 ps (r06:
+# 326 ps after the tree, about 292 ps in flat timing), so the tree aims at
+# 241 + 34 ps. The fast figure is only reported, scaled by the partition's
+# FF to SS insertion (160 to 262 ps).
+export TOP_SLICE_CLOCK_ADVANCE_PS = $(if $(PLACED_SLICE_VIEWS),0,275)
+export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,168)
 
 # timing repair after the tree and at global route
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# 80 store-ring endpoints lost 17 ps of hold between the tree and sign-off at
+# FF (r06a), between registers behind different clock gates
+export HOLD_SLACK_MARGIN = 20
 # Sign-off found 41 pins up to 61.5 ps over the 320 ps slew limit after
 # routing (r06a), so repair keeps a 10% slew margin, as in the partition.
 export SLEW_MARGIN = 10
+# clock gates are upsized until their loads see this slew at SS (cts_post.tcl)
+export CLOCK_GATE_SLEW_PS = 55
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -100,6 +100,7 @@ foreach pin $::memory_clock_pins {
     [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}] $best_offset]
 }
 estimate_parasitics -placement
+size_clock_drivers clk $::env(CLOCK_GATE_SLEW_PS)
 
 # slice branch
 # The slices' registers lie TOP_SLICE_CLOCK_ADVANCE_PS behind their clock

@@ -49,6 +49,8 @@ export HOLD_SLACK_MARGIN = 10
 # Sign-off found 28 collector pins up to 24 ps over the 320 ps slew limit
 # after routing (r05), so repair keeps a 10% slew margin.
 export SLEW_MARGIN = 10
+# clock gates are upsized until their loads see this slew at SS (cts_post.tcl)
+export CLOCK_GATE_SLEW_PS = 55
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

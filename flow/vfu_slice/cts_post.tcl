@@ -30,6 +30,7 @@ foreach pin $::bank_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 estimate_parasitics -placement
+size_clock_drivers clk $::env(CLOCK_GATE_SLEW_PS)
 
 # constraints, setup and hold repair against the built tree
 repair_against_tree $::env(SLICE_SDC_FILE)

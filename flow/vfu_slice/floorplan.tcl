@@ -69,9 +69,16 @@ set channel_top $::env(SLICE_CHANNEL_UM)
 set top_edge $::env(TOP_EDGE_UM)
 set hole_size $::env(MONITOR_SIZE_UM)
 set top_width [expr {4 * $die_width + 3 * $channel_top + 2 * $top_edge}]
-set slice1_x [expr {$top_edge + $die_width + $channel_top}]
+# The top steps its slices on the 48 nm M5 track pitch, which narrows each
+# channel below SLICE_CHANNEL_UM; u_slice1's origin follows that step. The
+# hole's sides then go outward to the 54 nm placement sites, so that it covers
+# the keep-out wherever the step puts it.
+set slice_step [expr {floor(($die_width + $channel_top) / 0.048 + 1e-6) * 0.048}]
+set slice1_x [expr {$top_edge + $slice_step}]
 set hole_x [expr {$::env(MONITOR_FRACTION) * $top_width - $slice1_x}]
-set hole [list [dbu $hole_x] 0 [dbu [expr {$hole_x + $hole_size}]] [dbu $hole_size]]
+set hole_left [expr {floor($hole_x / 0.054) * 0.054}]
+set hole_right [expr {ceil(($hole_x + $hole_size) / 0.054) * 0.054}]
+set hole [list [dbu $hole_left] 0 [dbu $hole_right] [dbu $hole_size]]
 puts [format "monitor hole at x %.3f um, top width %.3f um" $hole_x $top_width]
 
 odb::dbBlockage_create $block {*}$hole
