@@ -17,15 +17,15 @@ vfu,wire_length_um,502852
 vfu_slice,bench_accumulate_interval_cycles,2
 vfu_slice,bench_fma_issues_per_cycle,0.9844
 vfu_slice,bench_issue_to_write_cycles,12
-vfu_slice,cell_area_um2,6608.9
+vfu_slice,cell_area_um2,6666.81
 vfu_slice,core_area_um2,21326.1
 vfu_slice,die_area_um2,22618
 vfu_slice,excepted_endpoints,0
 vfu_slice,exceptions,2
-vfu_slice,hold_slack_ns,0.003816
+vfu_slice,hold_slack_ns,-0.007751
 vfu_slice,period_ns,1.176
-vfu_slice,power_mw,41.4171
-vfu_slice,setup_slack_ns,0.026555
+vfu_slice,power_mw,41.4428
+vfu_slice,setup_slack_ns,0.020909
 vfu_slice,synth_cells,44818
 vfu_slice,timed_endpoints,22492
-vfu_slice,wire_length_um,266000
+vfu_slice,wire_length_um,266669

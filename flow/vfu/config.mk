@@ -70,13 +70,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/vfu/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(CURDIR)/constraints/vfu.sdc
 PLACED_SLICE_VIEWS = $(findstring early_views,$(SLICE_VIEWS))
-# The routed partition's registers sit 239 to 244 ps past its clock pin at SS.
-# From the top's tree to its routed layout, the advance shrank by 34 ps (r06:
-# 326 ps after the tree, about 292 ps in flat timing), so the tree aims at
-# 241 + 34 ps. The fast figure is only reported, scaled by the partition's
-# FF to SS insertion (160 to 262 ps).
-export TOP_SLICE_CLOCK_ADVANCE_PS = $(if $(PLACED_SLICE_VIEWS),0,275)
-export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,168)
+# The routed partition's registers sat 239 to 244 ps past its clock pin at SS
+# in flat timing (r05), and r07's sit 5 ps later (mean 267.2 against 262.0 ps
+# in the partition's own final timing). From the top's tree to its routed
+# layout the advance shrank by 34 ps (r06: 326 ps after the tree, about 292 ps
+# in flat timing), so the tree aims at 246 + 34 ps. The fast figure is only
+# reported, scaled by the partition's FF to SS insertion (160 to 262 ps).
+export TOP_SLICE_CLOCK_ADVANCE_PS = $(if $(PLACED_SLICE_VIEWS),0,280)
+export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,171)
 
 # timing repair after the tree and at global route
 export SETUP_SLACK_MARGIN = 10
