@@ -38,7 +38,13 @@ Sign-off (r07a, whole, both modes):
   open: electrical
 
 ``clocks`` failed only on its pending row, which had nothing left to hold:
-the clock-pin slew is now 43.2 ps at TT against 60. Its row is removed.
+the clock-pin slew is now 43.2 ps at TT against 60. Its row was removed, the
+hold miss got a row of its own, and the whole run was repeated on the same
+layout (r07b), so that the top's ``levels`` check reads a current verdict:
+
+::
+
+  SIGNOFF OPEN vfu_slice (not signed off): 25 passed; open: slack, electrical
 
 ========================== ======================== =========================== =================
 figure                     r05                      r07a                        bar

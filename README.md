@@ -7,7 +7,7 @@ lane, and writes results as FP32 (nearest even) or as BF16, E4M3 or E5M2 with
 stochastic rounding. It is built for ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as a
 top level, `vfu`, that places one hardened partition, `vfu_slice`, four times.
 
-![routed vfu_slice](runs/vfu_slice_route.png)
+![routed vfu_slice, r07](runs/vfu_slice_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour is [doc/interface.rst](doc/interface.rst), the design review is
@@ -18,10 +18,11 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 
 Both levels have been taken through placement, clock tree, routing, a
 scripted ECO and GDS, and each has had a whole `signoff` run in both modes
-(`func` and `shift`). Nothing is signed off yet. The partition's run is
-SIGNOFF OPEN: 25 checks pass, and two (clock-pin slew at 12 flops and signal
-slew at 28 pins) are open in [signoff/pending](signoff/pending). The top's
-run is described under its own heading below. The RTL is frozen at commit
+(`func` and `shift`). Nothing is signed off yet. The partition's latest run
+(r07b) is SIGNOFF OPEN: it passes 25 checks, and two are open in
+[signoff/pending](signoff/pending): hold at FF misses by 7.8 ps on six
+input-port paths, and one collector net of 88 loads reaches 360.5 ps of slew
+against 320. The top's run is described under its own heading below. The RTL is frozen at commit
 c09a09e, with the outlines in the specification's Freeze section: the slice
 is 131.922 x 171.450 um (core 127.602 x 167.130 um, 21,326 um2) and the top
 568.008 x 284.040 um (core 563.706 x 279.720 um, 157,680 um2). The figures
@@ -30,22 +31,22 @@ of the flow.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | sign-off bench, r05, c09a09e |
-| issue to register write | at most 12 cycles | 12 | sign-off bench, r05 |
-| dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r05 |
+| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | sign-off bench, r07, c09a09e |
+| issue to register write | at most 12 cycles | 12 | sign-off bench, r07 |
+| dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r07 |
 | port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases | `make lockstep`, 7c9b8d9 |
-| slice setup at SS, routed, 5% OCV | not negative | +26.6 ps | r05, 77eae9e |
-| slice hold at FF and SS, routed | not negative | +3.8 ps, +13.3 ps | r05, 77eae9e |
-| slice clock-pin slew at TT | at most 60 ps | 74.9 ps (12 pins), open | r05 |
-| slice signal slew | at most 320 ps | 335.5 ps (28 pins at SS), open | r05 |
-| slice skew at port registers | within 58.8 ps of the mean | 42.4 ps | r05 |
-| slice static IR drop | at most 2.0% (its share of 3%) | 0.83% | r05 |
-| slice power, sustained workload | (reported) | 41.4 mW, of it 33.8 mW in the banks | r05 |
-| slice DRC, LVS, routing | clean but stock-block classes | 0 markers, pass, pass | r05 |
-| slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r05 |
-| slice cells, placed | ceiling 54,000 | 50,963 | r05 |
+| slice setup at SS, routed, 5% OCV | not negative | +20.9 ps | r07a, ceb84ab |
+| slice hold at FF and SS, routed | not negative | -7.8 ps (6 input-port paths), -2.1 ps; open | r07a |
+| slice clock-pin slew at TT | at most 60 ps | 43.2 ps | r07a |
+| slice signal slew | at most 320 ps | 360.5 ps (34 pins of one net at SS), open | r07a |
+| slice skew at port registers | within 58.8 ps of the mean | 33.1 ps | r07a |
+| slice static IR drop | at most 2.0% (its share of 3%) | 1.09% | r07a |
+| slice power, sustained workload | (reported) | 41.4 mW, of it 33.8 mW in the banks | r07a |
+| slice DRC, LVS, routing | clean but stock-block classes | 0 markers, pass, pass | r07a |
+| slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r07 |
+| slice cells, placed | ceiling 54,000 | 51,472 | r07a |
 | top's own cells, synthesized | planned 19,000, ceiling 24,000 | 18,683 | r03, c09a09e |
-| slice starting utilization | 52% | 52.0% | r05 |
+| slice starting utilization | 52% | 52.0% | r07 |
 | slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r05, r06 |
 | channels between slices | at most 12 um | 11.982 um | r06 |
 | SLVT share | at most 25% of cells | 2.5% (slice) | r05 |
@@ -82,10 +83,6 @@ figure and cause, and runs/r06_top_route.rst has the run.
 
 - ASAP7 has one RC set, so the slow and fast corners differ only in their
   cell libraries. The memories have typical views only, with a 10% derate.
-- The monitor keep-out at the top lies 18 nm east of the slice's hole,
-  because the slices now stand on the 48 nm M5 track pitch while the hole was
-  placed for 12 um channels. The floorplan check's `slice_hole` item fails on
-  this; the slice's hole must grow by one track in its next pass.
 - The top's tree gives the slices' pins an advance of 324 ps, measured on the
   partition at its tree stage. The routed partition's mean register arrival
   reads 262 ps at SS in sign-off, so the slices' registers are clocked about
@@ -95,9 +92,14 @@ figure and cause, and runs/r06_top_route.rst has the run.
   they trail the slices' branch. Its clock gates are clocked about 290 ps
   earlier than their registers, so enables from ports (`st_ready`,
   `ld_valid`) miss their gating checks (run r06).
-- A scripted ECO that repaired hold and slew on the routed partition was
-  stopped with 556,075 router markers; the ECO in the flow changes names and
-  supply connections only.
+- Two scripted ECOs that repaired hold and slew on the routed partition
+  were stopped in detailed routing, at 556,075 (r05) and 578,953 (r07) router
+  markers: the router routes the whole block again instead of the touched
+  nets, for a cause not found. The ECO in the flow changes names and supply
+  connections only.
+- Upsizing the clock drivers after the tree also sped up some upper branches
+  of the partition's register tree, which is the likely cause of its 1,103
+  hold buffers at the tree (46 in r05).
 - `apb_ready` and `apb_slverr` are their flops ANDed with the synchronized
   APB reset, so that no access completes in the first edge of an asynchronous
   reset. They are not driven by a flop alone.
