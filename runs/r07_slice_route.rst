@@ -86,8 +86,12 @@ BUFx6f cells (8 cells), put HB1xp67 delay cells at the 50 register and bank
 inputs under 5 ps of hold slack, legalized only the new cells, removed the
 wires of the 109 nets that they touched, and routed again. Detailed routing
 reported 578,953 markers at 30% of its first pass and was stopped, as r05's
-ECO was at 556,075. The router appears to route the whole block again rather
-than the 109 nets; the cause is not found, and the script was not kept. The
+ECO was at 556,075. The router read 468,990 guides, those of every net: the
+routed database keeps the global-route guides of all 51,611 nets beside
+their wires, so the router took the whole block as its work over the wires
+already there. Removing the guides of the untouched nets before routing is
+the next thing to try; it was not tried in this session, and the script was
+not kept. The
 partition stays as routed, and the two misses stay in signoff/pending.
 
 Also run on this layout: the scan shift simulation (8 of 8 chains flush, 1,822

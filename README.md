@@ -52,51 +52,51 @@ of the flow.
 | SLVT share | at most 25% of cells | 2.5% (slice) | r05 |
 | mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r05, r06 |
 | coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r05, r06 |
-| top setup at SS, routed | not negative | -67.2 ps (``st_ready`` into a clock gate) | r06a, 75c4125 |
-| top hold at FF, routed | not negative | -16.1 ps (80 store-ring endpoints) | r06a |
-| top skew at port registers | within 58.8 ps of the mean | 66.3 ps (64 of 1,628) | r06a |
-| top clock-pin slew at TT | at most 60 ps | 123.0 ps (13 pins) | r06a |
-| top scan chains | 9 chains that flush | 9 of 9 (3,236 to 3,241 flops through four slices, and 46) | `tests/scan/run.sh`, r06 |
-| paths across the slice boundary, flat | not negative | +63.0 ps setup at SS, +2.9 ps hold at FF | `scripts/flat_timing.sh`, r05 and r06 |
+| top setup at SS, routed | not negative | -58.1 ps (`st_ready` into 489 `st_data` flops) | r08a, c3d49b3 |
+| top hold at FF, routed | not negative | -17.2 ps (141 store-ring endpoints) | r08a |
+| top skew at port registers | within 58.8 ps of the mean | passes | r08a |
+| top clock-pin slew at TT | at most 60 ps | 118.4 ps (1 pin) | r08a |
+| top signal slew | at most 320 ps | 379.7 ps (43 pins at SS) | r08a |
+| top scan chains | 9 chains that flush | 9 of 9 (3,236 to 3,241 flops through four slices, and 46) | `tests/scan/run.sh`, r08 |
+| paths across the slice boundary, flat | not negative | +52.3 ps setup at SS, +32.5 ps hold at FF | `scripts/flat_timing.sh`, r07 and r08 |
 | SLVT share, whole unit | at most 25% | 2.24% | `scripts/targets.sh`, r06 |
-| static IR drop, top | at most 1.0% (its share of 3%) | 1.33% VSS, 1.20% VDD | r06b |
+| static IR drop, top | at most 1.0% (its share of 3%) | 1.06% VSS, 1.11% VDD | r08a |
 | static IR drop, both levels added | at most 3% a rail | 2.16% VSS, 1.67% VDD | `scripts/ir_split.py`, r05 and r06b |
 
 ### The top
 
-The top's whole run (r06a) ended SIGNOFF FAIL only on stale pending rows: it
-passes bench, coverage, mutants, size, SDC, constraints, exceptions,
-placement, grid, corners, routing, LVS and DRC (no marker outside the classes
-that stock blocks break). Seven checks could not read its final netlist,
-because the clock tree hook named its delay buffers like their nets. The ECO
-now renames such cells, and a second run of those checks (r06b) passes
-gate-level simulation of the final top with four slices, crossings, power and
-parasitics. Setup misses by 67.2 ps on `st_ready` into the clock gate of the
-512 `st_data` flops, which sits ahead of a 290 ps gated subtree, and hold
-misses by 16.1 ps on the store ring at FF. The top's IR drop (1.33%) is over
-its 1.0% share, and the RTL comparison finds 4,201 registers that differ from
-the RTL while equivalence with the synthesized netlist finds only the scan
-rewiring; that cause is not found yet. Every open item is in [signoff/pending](signoff/pending) with its
-figure and cause, and runs/r06_top_route.rst has the run.
+The top's latest run (r08) was laid out on the final views of the r07
+partition. Its sign-off ran in three parts for time (r08a with every check
+but DRC, r08-drc, and r08-logic for the RTL comparison and equivalence after
+an [[inserted]] entry that matched no port had stopped them in r08a). It
+passes bench, coverage, size, structure, crossings, placement, grid, power,
+LVS, corners, parasitics, SDC, constraints, exceptions, macros, and
+gate-level simulation of the final top with four slices. Open: setup misses
+by 58.1 ps from `st_ready` into the `st_data` flops, hold by 17.2 ps on the
+store ring at FF, one clock pin has 118.4 ps of slew, 43 pins exceed the
+signal slew limit, the slices' scan inputs differ from the synthesized
+netlist behind their lockup latches, and the RTL comparison fails on
+registers that synthesis merged because they hold equal values. Every open
+item is in [signoff/pending](signoff/pending) with its figure and cause, and
+runs/r08_top_route.rst has the run.
 
 ## Known weaknesses
 
 - ASAP7 has one RC set, so the slow and fast corners differ only in their
   cell libraries. The memories have typical views only, with a 10% derate.
-- The top's tree gives the slices' pins an advance of 324 ps, measured on the
-  partition at its tree stage. The routed partition's mean register arrival
-  reads 262 ps at SS in sign-off, so the slices' registers are clocked about
-  60 ps ahead of the top's. The advance is balanced at SS only and is about 35 ps
-  short at FF.
-- The top's registers are clocked about 700 ps after its clock port, since
-  they trail the slices' branch. Its clock gates are clocked about 290 ps
-  earlier than their registers, so enables from ports (`st_ready`,
-  `ld_valid`) miss their gating checks (run r06).
+- The top's tree aims the slices' pins at an advance of 280 ps at SS. The
+  routed partition's registers sit 234 to 238 ps past its pin, so in flat
+  timing the slices' registers run 45 to 57 ps ahead of the top's (r08). The
+  advance is balanced at SS only.
+- The top's registers are clocked about 580 ps after its clock port at SS,
+  since they trail the slices' branch. Enables from ports miss either way:
+  behind a clock gate clocked ahead of its subtree (r06, -67.2 ps) or as a
+  512-way mux select (r08, -58.1 ps).
 - Two scripted ECOs that repaired hold and slew on the routed partition
   were stopped in detailed routing, at 556,075 (r05) and 578,953 (r07) router
-  markers: the router routes the whole block again instead of the touched
-  nets, for a cause not found. The ECO in the flow changes names and supply
-  connections only.
+  markers: the routed database keeps every net's global-route guides, and
+  the router took all of them as its work. The ECO in the flow changes names
+  and supply connections only.
 - Upsizing the clock drivers after the tree also sped up some upper branches
   of the partition's register tree, which is the likely cause of its 1,103
   hold buffers at the tree (46 in r05).
