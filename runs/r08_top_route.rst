@@ -74,6 +74,18 @@ rtl, equiv                      could not run: the new [[inserted]] entry for
                                 again as r08-logic
 =============================== =============================================================
 
+Its verdict, with DRC left to its own run:
+
+::
+
+  SIGNOFF FAIL vfu (not signed off): 20 passed; failed: macros; open: equiv,
+  rtl, ir, slack, clocks, electrical, levels; not applicable: antenna,
+  faults, record; not run: frozen, drc, rebuilt
+
+``levels`` stays open while the partition's r07b is OPEN. Routing and mutants
+pass as well. Placed cells 34,215, cell area 4,896.6 um2, 520,041 um of wire,
+power 187.5 mW on the sustained workload with four slices.
+
 r08-logic (``--only rtl,equiv``, own folder): equivalence with the
 synthesized netlist differs only at the 32 slice scan inputs that the lockup
 latches drive. The RTL comparison still finds 4,204 of 5,016 registers and 630
@@ -118,3 +130,11 @@ slices' registers still run 45 to 57 ps ahead of the top's: the advance held
 at about 287 ps from the tree to the routed layout, where r06 lost 34 ps, and
 the routed partition's registers sit 234 to 238 ps past its pin, not 246. A
 next pass should aim the advance at the routed partition's figure alone.
+
+Targets (``scripts/targets.sh`` on r07 and r08): the slice's hole now covers
+the monitor keep-out (``slice_hole`` passes), channels 11.982 um, aspect 1.300
+and 0.500, SLVT 1.83% of the slice's cells, 2.43% of the top's and 1.92% of
+the unit's. The IR split fails on the top's share only (1.06% and 1.11%
+against 1.0%; with the slice's 1.09% and 0.38% the rails sum to 2.15% and
+1.49%). ``keep_out_wires`` is reported as failed at both levels, since the
+routed wires' shapes cannot be read from this OpenROAD's Tcl.

@@ -47,11 +47,11 @@ of the flow.
 | slice cells, placed | ceiling 54,000 | 51,472 | r07a |
 | top's own cells, synthesized | planned 19,000, ceiling 24,000 | 18,683 | r03, c09a09e |
 | slice starting utilization | 52% | 52.0% | r07 |
-| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r05, r06 |
-| channels between slices | at most 12 um | 11.982 um | r06 |
-| SLVT share | at most 25% of cells | 2.5% (slice) | r05 |
-| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r05, r06 |
-| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r05, r06 |
+| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r07, r08 |
+| channels between slices | at most 12 um | 11.982 um | r08 |
+| SLVT share | at most 25% of cells | 1.83% (slice) | `scripts/targets.sh`, r07 |
+| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r07b, r08a |
+| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r07b, r08a |
 | top setup at SS, routed | not negative | -58.1 ps (`st_ready` into 489 `st_data` flops) | r08a, c3d49b3 |
 | top hold at FF, routed | not negative | -17.2 ps (141 store-ring endpoints) | r08a |
 | top skew at port registers | within 58.8 ps of the mean | passes | r08a |
@@ -59,9 +59,9 @@ of the flow.
 | top signal slew | at most 320 ps | 379.7 ps (43 pins at SS) | r08a |
 | top scan chains | 9 chains that flush | 9 of 9 (3,236 to 3,241 flops through four slices, and 46) | `tests/scan/run.sh`, r08 |
 | paths across the slice boundary, flat | not negative | +52.3 ps setup at SS, +32.5 ps hold at FF | `scripts/flat_timing.sh`, r07 and r08 |
-| SLVT share, whole unit | at most 25% | 2.24% | `scripts/targets.sh`, r06 |
+| SLVT share, whole unit | at most 25% | 1.92% | `scripts/targets.sh`, r07 and r08 |
 | static IR drop, top | at most 1.0% (its share of 3%) | 1.06% VSS, 1.11% VDD | r08a |
-| static IR drop, both levels added | at most 3% a rail | 2.16% VSS, 1.67% VDD | `scripts/ir_split.py`, r05 and r06b |
+| static IR drop, both levels added | at most 3% a rail | 2.15% VSS, 1.49% VDD | `scripts/ir_split.py`, r07b and r08a |
 
 ### The top
 
@@ -110,6 +110,13 @@ runs/r08_top_route.rst has the run.
   shift simulation runs from three initial states in place of unknowns.
 - Clock gates are inserted by synthesis as ICGx1 cells, with no RTL wrapper,
   although the requirements ask for one.
+- The floorplan check cannot read routed wire shapes from this OpenROAD's
+  Tcl, so whether routing stays out of the monitor keep-out and within each
+  level's layers is not checked by the project's own script (the sign-off
+  routing check passes at both levels).
+- The synthesis comment in flow/synth.tcl gives `vfu_store_port*/w:head_q`
+  as an example selection, while the top's setting names `st_data`, the
+  port that the head register's wire takes the name of after clean-up.
 
 ## Tools
 
