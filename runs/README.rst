@@ -20,7 +20,7 @@ r04-2 vfu_slice   global route  +10.2    0.0        +10.0          0         cut
 r05   vfu_slice   GDS, sign-off +26.6    0.0        +3.8           0         0          50963 6609     c09a09e, 77eae9e
 r06   vfu         GDS, sign-off -67.2    -67.2      -16.1          0         0          29954 4379     c09a09e, 75c4125
 r07   vfu_slice   GDS, sign-off +20.9    0.0        -7.8           0         0          51472 6667     c09a09e, ceb84ab
-r08   vfu         GDS, sign-off -58.1    -12170     -17.2          0         pending    34215 4897     c09a09e, c3d49b3
+r08   vfu         GDS, sign-off -58.1    -12170     -17.2          0         0          34215 4897     c09a09e, c3d49b3
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,

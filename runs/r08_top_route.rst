@@ -82,6 +82,10 @@ Its verdict, with DRC left to its own run:
   rtl, ir, slack, clocks, electrical, levels; not applicable: antenna,
   faults, record; not run: frozen, drc, rebuilt
 
+r08-drc (``--only drc``, own folder, 55.5 min) passes: no marker outside the
+17 rules that stock blocks break too (134,247 markers there), on 331 of the
+die's 1,653 windows.
+
 ``levels`` stays open while the partition's r07b is OPEN. Routing and mutants
 pass as well. Placed cells 34,215, cell area 4,896.6 um2, 520,041 um of wire,
 power 187.5 mW on the sustained workload with four slices.

@@ -69,9 +69,10 @@ The top's latest run (r08) was laid out on the final views of the r07
 partition. Its sign-off ran in three parts for time (r08a with every check
 but DRC, r08-drc, and r08-logic for the RTL comparison and equivalence after
 an [[inserted]] entry that matched no port had stopped them in r08a). It
-passes bench, coverage, size, structure, crossings, placement, grid, power,
-LVS, corners, parasitics, SDC, constraints, exceptions, macros, and
-gate-level simulation of the final top with four slices. Open: setup misses
+passes bench, coverage, mutants, size, structure, crossings, placement,
+grid, routing, power, LVS, DRC (no marker outside the classes that stock
+blocks break), corners, parasitics, SDC, constraints, exceptions, macros,
+and gate-level simulation of the final top with four slices. Open: setup misses
 by 58.1 ps from `st_ready` into the `st_data` flops, hold by 17.2 ps on the
 store ring at FF, one clock pin has 118.4 ps of slew, 43 pins exceed the
 signal slew limit, the slices' scan inputs differ from the synthesized
