@@ -45,7 +45,7 @@ of the flow.
 | slice DRC, LVS, routing | clean but stock-block classes | 0 markers, pass, pass | r07a |
 | slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r07 |
 | slice cells, placed | ceiling 54,000 | 51,472 | r07a |
-| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 18,683 | r03, c09a09e |
+| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,612 | r08, c3d49b3 |
 | slice starting utilization | 52% | 52.0% | r07 |
 | slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r07, r08 |
 | channels between slices | at most 12 um | 11.982 um | r08 |
@@ -54,7 +54,7 @@ of the flow.
 | coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r07b, r08a |
 | top setup at SS, routed | not negative | -58.1 ps (`st_ready` into 489 `st_data` flops) | r08a, c3d49b3 |
 | top hold at FF, routed | not negative | -17.2 ps (141 store-ring endpoints) | r08a |
-| top skew at port registers | within 58.8 ps of the mean | passes | r08a |
+| top skew at port registers | within 58.8 ps of the mean | 45.2 ps | r08a |
 | top clock-pin slew at TT | at most 60 ps | 118.4 ps (1 pin) | r08a |
 | top signal slew | at most 320 ps | 379.7 ps (43 pins at SS) | r08a |
 | top scan chains | 9 chains that flush | 9 of 9 (3,236 to 3,241 flops through four slices, and 46) | `tests/scan/run.sh`, r08 |
