@@ -29,7 +29,7 @@ slice_CHECK =
 top_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vfu/config.mk WORK_HOME=$(CURDIR)/build/vfu SLICE_VIEWS=$(SLICE_VIEWS)
 top_RESULTS = build/vfu/results/asap7/vfu/base
 top_DESIGN = vfu
-top_SYNTH_INPUTS = $(addprefix $(SLICE_VIEWS)/vfu_slice,.lef _slow.lib _typical.lib _fast.lib)
+top_SYNTH_INPUTS = flow/vfu/keep_registers.tcl $(addprefix $(SLICE_VIEWS)/vfu_slice,.lef _slow.lib _typical.lib _fast.lib)
 top_CELLS_REPORT =
 top_IMAGE_RESOLUTION = 0.15
 top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
@@ -42,7 +42,7 @@ STAMPS = build/stamps
 RTL = $(sort $(wildcard rtl/*.sv rtl/models/*.sv))
 
 define level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-views $(1)-check
 
 $(1)-synth:
 	$$(STAGE) $$(STAMPS)/$(1)-synth $$($(1)_RESULTS)/1_synth.odb \
@@ -82,6 +82,11 @@ $(1)-route: $(1)-cts
 $(1)-route-run:
 	$$($(1)_FLOW) do-route
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# timing ECO on the routed database: slew and hold on the extracted wires
+$(1)-eco: $(1)-route
+	$$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl" \
+	  $$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 $(1)-final: $(1)-route
 	$$(STAGE) $$(STAMPS)/$(1)-final $$($(1)_RESULTS)/6_final.gds \

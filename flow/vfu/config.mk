@@ -26,6 +26,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_s
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vfu_slice_typical.lib
 
+# registers marked keep before synthesis, so that equal ones are not merged
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/vfu/keep_registers.tcl
+
 # The store head and the load port's two holding registers take their enables
 # from st_ready and ld_valid, late in the cycle: behind a clock gate, clocked a
 # tree's depth before the registers, those paths missed (r06a, -67.2 ps at
@@ -76,8 +79,14 @@ PLACED_SLICE_VIEWS = $(findstring early_views,$(SLICE_VIEWS))
 # layout the advance shrank by 34 ps (r06: 326 ps after the tree, about 292 ps
 # in flat timing), so the tree aims at 246 + 34 ps. The fast figure is only
 # reported, scaled by the partition's FF to SS insertion (160 to 262 ps).
-export TOP_SLICE_CLOCK_ADVANCE_PS = $(if $(PLACED_SLICE_VIEWS),0,280)
-export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,171)
+# In flat timing on r07 and r08 the slices' registers still ran 45 to 57 ps
+# ahead of the top's at SS, so the aim comes down by about 45 ps to 235 ps
+# (the fast figure scaled alike).
+export TOP_SLICE_CLOCK_ADVANCE_PS = $(if $(PLACED_SLICE_VIEWS),0,235)
+export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,144)
+# store head registers clocked this much after the registers' mean at SS
+# (cts_post.tcl), within the 58.8 ps that port registers may stand from it
+export TOP_STORE_HEAD_CLOCK_LATE_PS = 35
 
 # timing repair after the tree and at global route
 export SETUP_SLACK_MARGIN = 10

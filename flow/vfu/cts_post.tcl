@@ -102,6 +102,39 @@ foreach pin $::memory_clock_pins {
 estimate_parasitics -placement
 size_clock_drivers clk $::env(CLOCK_GATE_SLEW_PS)
 
+# registers hung on trunk nets
+# The tree builder left two registers alone on nets that otherwise drive tree
+# buffers (r08), and the reset synchronizer's first stage, at the far end of
+# such a net, saw 118.4 ps of clock-pin slew at TT against 60. Each register
+# clock pin on a net that also drives buffers gets a buffer of its own beside
+# it, so that the trunk's long wire ends on a buffer's input.
+set stray 0
+foreach net [root_tree_nets clk] {
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers} continue
+  foreach iterm $registers {
+    lassign [centre_of $iterm] x y
+    set name "[[$iterm getInst] getName]/CLK"
+    insert_buffer -net [$net getName] -load_pins [list $name] -buffer_cell $::env(CTS_BUF_LIST) \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name trunk_register_clock -net_name trunk_register_clock_net
+    puts "$name on trunk net [$net getName] gets its own buffer"
+    incr stray
+  }
+}
+puts "$stray registers taken off trunk nets"
+estimate_parasitics -placement
+
 # slice branch
 # The slices' registers lie TOP_SLICE_CLOCK_ADVANCE_PS behind their clock
 # pins, so the pins are driven from the trunk where it first splits, through
@@ -202,6 +235,53 @@ while {abs($error) > 10 && $delays < 20} {
     break
   }
 }
+
+# store head late
+# st_ready arrives from the port half a period after the registers' mean
+# clock and selects the 512 store-head multiplexers; the head registers,
+# ungated, were clocked about 45 ps before the mean and missed setup by
+# 58.1 ps at SS (r08a). Every leaf net that clocks head registers gets
+# buffers in front of those registers alone until they sit within half a
+# buffer delay of TOP_STORE_HEAD_CLOCK_LATE_PS after the registers' mean at
+# SS. Their outputs
+# go to the st_data ports, whose budget leaves hundreds of ps, and the hold
+# repair below pays for the later capture from the staging and ring
+# registers.
+set register_mean [mean [register_arrivals slow]]
+set head_nets {}
+foreach pin [sta::all_registers -clock clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match {u_store_port/st_data*} [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  dict lappend head_nets [[$iterm getNet] getName] $iterm
+}
+set head_buffers 0
+proc head_lateness {iterms register_mean} {
+  return [expr {[mean [lmap iterm $iterms {pin_arrival $iterm}]] - $register_mean}]
+}
+# a round puts one buffer on each net still short of the aim by more than
+# half a buffer delay
+for {set round 1} {$round <= 6} {incr round} {
+  set added 0
+  dict for {net_name iterms} $head_nets {
+    if {[head_lateness $iterms $register_mean] >= $::env(TOP_STORE_HEAD_CLOCK_LATE_PS) - 12} continue
+    set names [lmap iterm $iterms {expr {"[[$iterm getInst] getName]/CLK"}}]
+    set x [mean [lmap iterm $iterms {lindex [centre_of $iterm] 0}]]
+    set y [mean [lmap iterm $iterms {lindex [centre_of $iterm] 1}]]
+    insert_buffer -net [[[lindex $iterms 0] getNet] getName] -load_pins $names -buffer_cell $::env(CTS_BUF_LIST) \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name store_head_clock_delay -net_name store_head_clock_delay_net
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+  incr head_buffers $added
+}
+dict for {net_name iterms} $head_nets {
+  puts [format "store head: %d registers first on %s at %+.1f ps from the mean" \
+    [llength $iterms] $net_name [head_lateness $iterms $register_mean]]
+}
+puts "store head: $head_buffers clock buffers on [dict size $head_nets] leaf nets"
 
 # tree figures
 foreach corner {slow fast} {
