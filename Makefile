@@ -39,14 +39,18 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # changes, whatever the files' dates (scripts/stage.sh).
 STAGE = scripts/stage.sh
 STAMPS = build/stamps
-RTL = $(sort $(wildcard rtl/*.sv rtl/models/*.sv))
+# RTL that each level's synthesis reads: the slice its own sources, the top
+# every file
+include flow/slice_sources.mk
+slice_RTL = $(patsubst $(CURDIR)/%,%,$(SLICE_SOURCES))
+top_RTL = $(sort $(wildcard rtl/*.sv rtl/models/*.sv))
 
 define level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-views $(1)-check
 
 $(1)-synth:
 	$$(STAGE) $$(STAMPS)/$(1)-synth $$($(1)_RESULTS)/1_synth.odb \
-	  "$$(RTL) flow/synth.tcl flow/common.mk flow/$$($(1)_DESIGN)/config.mk constraints/$$($(1)_DESIGN).sdc $$($(1)_SYNTH_INPUTS)" \
+	  "$$($(1)_RTL) flow/synth.tcl flow/common.mk flow/slice_sources.mk flow/$$($(1)_DESIGN)/config.mk constraints/$$($(1)_DESIGN).sdc $$($(1)_SYNTH_INPUTS)" \
 	  $$(MAKE) --no-print-directory $(1)-synth-run
 
 $(1)-synth-run:

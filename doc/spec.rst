@@ -456,9 +456,11 @@ writes only enables, so the gates have no RTL wrapper of their own.
 Each slice has eight scan chains. The top joins chain k of every slice in
 series with its own core-clock chains, with a lockup latch where a chain
 passes from one slice to the next, and keeps the ``pclk`` flops on a ninth
-chain. No chain ends on a synchronizer's first stage. The RTL leaves
-``scan_in`` unread and ties every ``scan_out`` low, and the chains are
-stitched in the layout.
+chain. No chain ends on a synchronizer's first stage. The slice's RTL leaves
+``scan_in`` unread and ties every ``scan_out`` low, and its chains are
+stitched in the layout. The top's RTL runs chain k from ``scan_in[k]``
+through the four slices, with the lockup latches between them, and the
+layout stitches the top's own flops after the last slice.
 
 The stitch runs after global placement and orders the flops by location, so
 that flops added by a later change join the chains in the same way. The flops
@@ -470,16 +472,19 @@ scan flop has only an inverted output, so every stage inverts.
 ===== ============================================ =====================
 chain slice                                        top
 ===== ============================================ =====================
-0-7   ``scan_in[k]``, 654 or 655 flops,            ``scan_in[k]``, 620 or 621 core-clock
-      ``scan_out[k]``                              flops, then chain k of ``u_slice0`` to
-                                                   ``u_slice3``, ``scan_out[k]``
+0-7   ``scan_in[k]``, 654 or 655 flops,            ``scan_in[k]``, chain k of ``u_slice0``
+      ``scan_out[k]``                              to ``u_slice3``, then about 620
+                                                   core-clock flops, ``scan_out[k]``
 8     (none)                                       ``scan_in[8]``, the 46 ``pclk`` flops,
                                                    ``scan_out[8]``
 ===== ============================================ =====================
 
-At the top, each chain enters each slice through a ``DLLx1`` lockup latch,
-open while ``clk`` is low, because the slice's registers are clocked at the end
-of a tree of their own. The 16 spare flops of a slice are on its chains. The
+At the top, a chain passes from one slice to the next, and from the last
+slice to the top's flops, through a ``DLLx1`` lockup latch, open while ``clk``
+is low, because the slice's registers are clocked at the end of a tree of
+their own. The three latches between slices are in the RTL, so that the
+slices' scan inputs are the same in the RTL, the synthesized netlist and the
+layout; the last one is added with the stitch. The 16 spare flops of a slice are on its chains. The
 stitch writes the length of every chain next to the database
 (``scan_chains.txt``), and a shift simulation of the final netlists checks
 that every chain flushes.
@@ -564,7 +569,15 @@ Freeze
 The RTL is frozen at commit ``c09a09e``, the last RTL change, and the freeze
 is declared with the first pass to GDS. From then on the RTL, the outlines,
 the macro places and the pins are fixed, and a later RTL change needs a reason
-from a report, a review or a failing test. The outlines at freeze are:
+from a report, a review or a failing test. Changes since the freeze:
+
+- ``vfu.sv``: the scan links between slices pass lockup latches in the RTL
+  (``g_scan_lockup``), and the top's flops join each chain after the last
+  slice. Reason: in sign-off run r08, the equivalence check and the RTL
+  comparison found the 32 slice scan inputs driven by latches that only the
+  layout had.
+
+The outlines at freeze are:
 
 ========= ====================== ====================== ================================
 level     die                    core                   area (die, core)

@@ -218,35 +218,34 @@ set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set order [open $::env(RESULTS_DIR)/scan_order.txt w]
 
 # core clock chains
-# Eight chains leave the scan pins' edge. At the top, chain k then passes
-# through chain k of every slice in turn, behind a lockup latch at each entry,
-# because each slice's registers are clocked at the end of a tree of its own.
+# Eight chains leave the scan pins' edge. At the top, the RTL already runs
+# chain k from scan_in[k] through chain k of every slice in turn, with a
+# lockup latch between two slices; the top's own flops are stitched after the
+# last slice, behind a lockup latch of their own, and end on scan_out[k].
 set edge [expr {[llength $slices] ? "west" : "north"}]
 set chains [order_chains $core_flops 8 $edge]
 set core_clock [[$block findBTerm clk] getNet]
 for {set chain 0} {$chain < 8} {incr chain} {
   set flops [keep_first_stage_inside [lindex $chains $chain]]
-  set net [stitch $flops [scan_source scan_in\[$chain\]]]
+  if {[llength $slices]} {
+    foreach slice $slices {
+      puts $order "$chain [$slice getName]"
+    }
+    set last_slice [lindex $slices end]
+    set slice_output [[$last_slice findITerm scan_out\[$chain\]] getNet]
+    set latch_net [odb::dbNet_create $block scan_top_lockup_${chain}_net]
+    set latch [add_cell $latch_master scan_top_lockup_$chain $slice_output $latch_net \
+      [centre [$last_slice findITerm scan_out\[$chain\]]]]
+    [$latch findITerm CLK] connect $core_clock
+    set net [stitch $flops $latch_net]
+  } else {
+    set net [stitch $flops [scan_source scan_in\[$chain\]]]
+  }
   foreach flop $flops {
     puts $order "$chain [$flop getName]"
   }
-  set length [llength $flops]
-
-  foreach slice $slices {
-    set slice_input [$slice findITerm scan_in\[$chain\]]
-    $slice_input disconnect
-    set latch_net [odb::dbNet_create $block [$slice getName]_scan_in_${chain}_lockup]
-    set latch [add_cell $latch_master [$slice getName]_scan_lockup_$chain $net $latch_net [centre $slice_input]]
-    [$latch findITerm CLK] connect $core_clock
-    $slice_input connect $latch_net
-    set net [[$slice findITerm scan_out\[$chain\]] getNet]
-    puts $order "$chain [$slice getName]"
-  }
-
-  if {![llength $slices]} {
-    scan_sink scan_out\[$chain\] $net
-  }
-  puts $report "chain $chain length $length"
+  scan_sink scan_out\[$chain\] $net
+  puts $report "chain $chain length [llength $flops]"
 }
 
 # apb clock chain

@@ -55,6 +55,8 @@ module vfu (
   logic [511:0] wr_data;
   logic [511:0] rd_data;
   logic [4:0][7:0] scan_link;
+  logic [2:0][7:0] scan_exit;
+  logic [3:1][7:0] scan_lockup_q;
 
   // slice operation word
   logic [3:0]   op_rd_en;
@@ -225,8 +227,21 @@ module vfu (
   );
 
   // slices
-  // scan chain k runs through the slices in order, and the top's own flops join it in the layout
+  // Scan chain k enters the first slice from scan_in[k] and runs through the
+  // slices in order. Between two slices it passes a lockup latch, open while
+  // clk is low, because each slice's registers are clocked at the end of a
+  // tree of their own. The top's own flops join the chain after the last
+  // slice in the layout, behind a lockup latch of their own.
   assign scan_link[0] = scan_in[7:0];
+
+  for (genvar n = 1; n < 4; n++) begin : g_scan_lockup
+    always_latch begin
+      if (!clk) begin
+        scan_lockup_q[n] = scan_exit[n-1];
+      end
+    end
+    assign scan_link[n] = scan_lockup_q[n];
+  end
 
   vfu_slice u_slice0 (
     .clk         (clk),
@@ -259,7 +274,7 @@ module vfu (
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (scan_link[0]),
-    .scan_out    (scan_link[1])
+    .scan_out    (scan_exit[0])
   );
 
   vfu_slice u_slice1 (
@@ -293,7 +308,7 @@ module vfu (
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (scan_link[1]),
-    .scan_out    (scan_link[2])
+    .scan_out    (scan_exit[1])
   );
 
   vfu_slice u_slice2 (
@@ -327,7 +342,7 @@ module vfu (
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (scan_link[2]),
-    .scan_out    (scan_link[3])
+    .scan_out    (scan_exit[2])
   );
 
   vfu_slice u_slice3 (

@@ -78,11 +78,11 @@ reason = "accesses are word-aligned, so the two low address bits are ignored, an
 # scan lockup latches
 [[allow]]
 what = "latch"
-names = ["u_slice*_scan_lockup_*"]
-reason = "each scan chain enters a slice through a lockup latch, open while the core clock is low, because the slice's registers are clocked at the end of a tree of their own"
+names = ["scan_link", "scan_top_lockup_*"]
+reason = "a scan chain passes from one slice to the next, and from the last slice to the top's own flops, through a lockup latch open while the core clock is low, because each slice's registers are clocked at the end of a tree of their own; the latches between slices are in the RTL (their outputs are scan_link), the last one is added in the layout"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the clock gates' test enables and the chains are added in the layout, where the chains are stitched by location; the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan flops, the clock gates' test enables and the top's part of each chain are added in the layout, where the top's flops are stitched by location after the last slice; the RTL runs each chain through the slices, with lockup latches between them, and the layout moves scan_out from the last slice to the top's last flop"
