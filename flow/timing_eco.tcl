@@ -6,15 +6,14 @@
 # 320 ps, and six input-port paths missed hold by up to 7.8 ps at FF; in the
 # top's r08, 43 pins missed the slew limit and 141 store-ring endpoints missed
 # hold by up to 17.2 ps. This stage times the routed layout on its extracted
-# wires, splits the slow nets, puts delay cells on the hold misses, and
-# routes only the nets whose pins changed; the router gets the guides of
-# those nets alone.
-#
-# Not yet in the chain (make LEVEL-eco runs it alone): on the partition's r07
-# layout the router's first pass reached 578,979 markers at 30% of its
-# regions, with or without the guides of the untouched nets (578,953 with
-# them), against 2,996 at that point of a routing from scratch. The cause is
-# not found; the new cells lie on free rows, clear of the memories.
+# wires, splits the slow nets and puts delay cells on the hold misses. Every
+# signal and clock net then loses its wires and is routed again along its
+# global-route guides, which the changed nets get anew: the router cannot
+# route a few nets among kept wires. On the partition's r07 layout, with the
+# guides of the untouched nets removed, its first pass tore up their wires in
+# each region it visited and ended at 1,484,087 markers, with nets whose pins
+# it could no longer reach; with every guide kept and only the changed nets'
+# wires removed, it had 578,953 markers at 40% of that pass.
 #
 # Reads 5_route.odb, writes 5_5_eco.odb and reports/5_5_eco.txt. The stage
 # fails if the router leaves a marker or an open net.
@@ -204,7 +203,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets whose pins changed lose their wires and are routed again
+# nets whose pins changed or whose cells moved
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -218,39 +217,34 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $changed] {
+global_route -end_incremental
+
+# every net is routed again along its guides
+set unguided {}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
-set unguided {}
-set cleared 0
-foreach net [$block getNets] {
-  if {[dict exists $changed [$net getName]]} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-      lappend unguided [$net getName]
-    }
-  } elseif {[llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
+    incr rerouted
   }
 }
 if {[llength $unguided]} {
-  utl::error FLW 941 "changed nets without global route: [join [lrange $unguided 0 9] {, }]"
+  utl::error FLW 941 "[llength $unguided] nets without global route: [join [lrange $unguided 0 9] {, }]"
 }
-set line "route: [dict size $changed] nets routed again, the guides of $cleared others set aside"
+set line "route: [dict size $changed] nets changed, $rerouted nets routed again along their guides"
 puts "eco: $line"
 lappend report_lines $line
 
-if {[dict size $changed]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
-  set markers [drt::detailed_route_num_drvs]
-  if {$markers > 0} {
-    utl::error FLW 942 "the ECO's routing left $markers markers"
-  }
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
+set markers [drt::detailed_route_num_drvs]
+if {$markers > 0} {
+  utl::error FLW 942 "the ECO's routing left $markers markers"
 }
 
 # every signal net with two pins or more has wires
