@@ -88,17 +88,23 @@ $(1)-route-run:
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # timing ECO on the routed database: slew and hold on the extracted wires
-$(1)-eco: $(1)-route
-	$$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl" \
+$(1)_ECO_STAGE = $$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl" \
 	  $$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
-$(1)-final: $(1)-route
+$(1)-eco: $(1)-route
+	$$($(1)_ECO_STAGE)
+
+# The platform has no metal fill, so the flow's fill step only copies the
+# routed database: the ECO's database takes its place.
+$(1)-final: $(1)-eco
 	$$(STAGE) $$(STAMPS)/$(1)-final $$($(1)_RESULTS)/6_final.gds \
-	  "$$(STAMPS)/$(1)-route flow/report_route.tcl" \
+	  "$$(STAMPS)/$(1)-eco flow/report_route.tcl" \
 	  $$(MAKE) --no-print-directory $(1)-final-run
 
 $(1)-final-run:
-	$$($(1)_FLOW) do-finish do-gds
+	$$($(1)_ECO_STAGE)
+	cp $$($(1)_RESULTS)/5_5_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
+	$$($(1)_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report
 	IMAGE_ODB=$$($(1)_RESULTS)/6_final.odb IMAGE_PNG=build/$$($(1)_DESIGN)/$$($(1)_DESIGN)_route.png \
 	  IMAGE_RESOLUTION=$$($(1)_IMAGE_RESOLUTION) $$(IMAGE)
