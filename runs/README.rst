@@ -21,16 +21,21 @@ r05   vfu_slice   GDS, sign-off +26.6    0.0        +3.8           0         0  
 r06   vfu         GDS, sign-off -67.2    -67.2      -16.1          0         0          29954 4379     c09a09e, 75c4125
 r07   vfu_slice   GDS, sign-off +20.9    0.0        -7.8           0         0          51472 6667     c09a09e, ceb84ab
 r08   vfu         GDS, sign-off -58.1    -12170     -17.2          0         0          34215 4897     c09a09e, c3d49b3
+r09   vfu         GDS, sign-off +4.4     0.0        -12.5          0         not run    31256 4594     b6d2302, b6d2302
+r10   vfu_slice   ECO, sign-off +22.6    0.0        +5.9           n/a       not run    n/a   n/a      c09a09e, 31ca1b1
+r11   vfu_slice   ECO, sign-off +22.6    0.0        +5.9           n/a       0          51537 6672     c09a09e, fd98ce4
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r04 <r04_slice_route.rst>`_, `r05 <r05_slice_route.rst>`_, `r06 <r06_top_route.rst>`_,
-`r07 <r07_slice_route.rst>`_, `r08 <r08_top_route.rst>`_.
+`r07 <r07_slice_route.rst>`_, `r08 <r08_top_route.rst>`_, `r09 <r09_top_route.rst>`_,
+`r10 and r11 <r10_slice_eco.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count.
 The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03),
-and the routed ones vfu_slice_route.png (r07) and vfu_route.png (r08), each
-made by flow/save_image.tcl and scaled down with ImageMagick.
+and the routed ones vfu_slice_route.png (r11) and vfu_route.png (r09), each
+made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
+ImageMagick.
 
 Own checks seen to fail
 -----------------------
@@ -55,6 +60,8 @@ scripts/targets.tcl                      30% of a slice copy's cells swapped to 
                                          moved into the monitor hole: keep-out FAIL
 scripts/ir_split.py                      reports with 1.95% in the slice and 1.30% in the top: top share
                                          and rail sum FAIL; a report without the ir check: FAIL
+flow/timing_eco.tcl                      a copy of the r07 partition with one net's guides removed: FLW-0941
+                                         (1 net without global route), the stage stops
 ======================================== ===========================================================
 
 make signoff from a clean checkout

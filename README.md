@@ -7,7 +7,7 @@ lane, and writes results as FP32 (nearest even) or as BF16, E4M3 or E5M2 with
 stochastic rounding. It is built for ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as a
 top level, `vfu`, that places one hardened partition, `vfu_slice`, four times.
 
-![routed vfu_slice, r07](runs/vfu_slice_route.png)
+![routed vfu_slice, r11](runs/vfu_slice_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour is [doc/interface.rst](doc/interface.rst), the design review is
@@ -16,14 +16,14 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 
 ## Status
 
-Both levels have been taken through placement, clock tree, routing, a
-scripted ECO and GDS, and each has had a whole `signoff` run in both modes
-(`func` and `shift`). Nothing is signed off yet. The partition's latest run
-(r07b) is SIGNOFF OPEN: it passes 25 checks, and two are open in
-[signoff/pending](signoff/pending): hold at FF misses by 7.8 ps on six
-input-port paths, and one collector net of 88 loads reaches 360.5 ps of slew
-against 320. The top's run is described under its own heading below. The RTL is frozen at commit
-c09a09e, with the outlines in the specification's Freeze section: the slice
+Both levels have been taken through placement, clock tree, routing and GDS,
+and each has had a whole `signoff` run in both modes (`func` and `shift`).
+The partition has also been through the scripted timing ECO (r11).
+The partition's latest run, r11b, is SIGNOFF PASS: 27 checks pass and the
+rest do not apply, after the ECO closed the hold misses on six input-port
+paths and the slew of one collector net that r07b had left open. The top's run is described under its own heading below. The RTL is frozen at commit
+c09a09e, with one later change that a sign-off report called for (the scan
+lockup latches between slices, b6d2302), and with the outlines in the specification's Freeze section: the slice
 is 131.922 x 171.450 um (core 127.602 x 167.130 um, 21,326 um2) and the top
 568.008 x 284.040 um (core 563.706 x 279.720 um, 157,680 um2). The figures
 below come from the runs recorded under runs/, with the commit of the RTL and
@@ -35,69 +35,86 @@ of the flow.
 | issue to register write | at most 12 cycles | 12 | sign-off bench, r07 |
 | dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r07 |
 | port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases | `make lockstep`, 7c9b8d9 |
-| slice setup at SS, routed, 5% OCV | not negative | +20.9 ps | r07a, ceb84ab |
-| slice hold at FF and SS, routed | not negative | -7.8 ps (6 input-port paths), -2.1 ps; open | r07a |
-| slice clock-pin slew at TT | at most 60 ps | 43.2 ps | r07a |
-| slice signal slew | at most 320 ps | 360.5 ps (34 pins of one net at SS), open | r07a |
-| slice skew at port registers | within 58.8 ps of the mean | 33.1 ps | r07a |
-| slice static IR drop | at most 2.0% (its share of 3%) | 1.09% | r07a |
-| slice power, sustained workload | (reported) | 41.4 mW, of it 33.8 mW in the banks | r07a |
-| slice DRC, LVS, routing | clean but stock-block classes | 0 markers, pass, pass | r07a |
-| slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r07 |
-| slice cells, placed | ceiling 54,000 | 51,472 | r07a |
-| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,612 | r08, c3d49b3 |
+| slice setup at SS, routed, 5% OCV | not negative | +22.6 ps | r11b, fd98ce4 |
+| slice hold at FF and SS, routed | not negative | +5.9 ps, +15.5 ps | r11b |
+| slice clock-pin slew at TT | at most 60 ps | 41.5 ps | r11b |
+| slice signal slew | at most 320 ps | 302.5 ps (worst pin, FF) | r11b |
+| slice skew at port registers | within 58.8 ps of the mean | 32.6 ps | r11b |
+| slice static IR drop | at most 2.0% (its share of 3%) | 1.10% VSS, 0.38% VDD | r11b |
+| slice power, sustained workload | (reported) | 41.4 mW | r11b |
+| slice DRC, LVS, routing | clean but stock-block classes | pass, pass, pass | r11b |
+| slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r11 |
+| slice cells, placed | ceiling 54,000 | 51,537 | r11b |
+| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,740 | r09, b6d2302 |
 | slice starting utilization | 52% | 52.0% | r07 |
 | slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r07, r08 |
 | channels between slices | at most 12 um | 11.982 um | r08 |
-| SLVT share | at most 25% of cells | 1.83% (slice) | `scripts/targets.sh`, r07 |
-| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r07b, r08a |
-| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r07b, r08a |
-| top setup at SS, routed | not negative | -58.1 ps (`st_ready` into 489 `st_data` flops) | r08a, c3d49b3 |
-| top hold at FF, routed | not negative | -17.2 ps (141 store-ring endpoints) | r08a |
-| top skew at port registers | within 58.8 ps of the mean | 45.2 ps | r08a |
-| top clock-pin slew at TT | at most 60 ps | 118.4 ps (1 pin) | r08a |
-| top signal slew | at most 320 ps | 379.7 ps (43 pins at SS) | r08a |
-| top scan chains | 9 chains that flush | 9 of 9 (3,236 to 3,241 flops through four slices, and 46) | `tests/scan/run.sh`, r08 |
-| paths across the slice boundary, flat | not negative | +52.3 ps setup at SS, +32.5 ps hold at FF | `scripts/flat_timing.sh`, r07 and r08 |
-| SLVT share, whole unit | at most 25% | 1.92% | `scripts/targets.sh`, r07 and r08 |
-| static IR drop, top | at most 1.0% (its share of 3%) | 1.06% VSS, 1.11% VDD | r08a |
-| static IR drop, both levels added | at most 3% a rail | 2.15% VSS, 1.49% VDD | `scripts/ir_split.py`, r07b and r08a |
+| SLVT share | at most 25% of cells | 1.83% (slice), 2.57% (top) | `scripts/targets.sh`, r11 and r09 |
+| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 at each level | r11b, r09-logic |
+| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r11b, r09-logic |
+| top setup at SS, routed | not negative | +4.4 ps | r09a, b6d2302 |
+| top hold at SS, TT and FF, routed | not negative | -20.6, -14.0 and -12.5 ps (`rd_staged` into `st_data` and the store ring; 137 endpoints at FF), open | r09a |
+| top skew at port registers | within 58.8 ps of the mean | 53.9 ps | r09a |
+| top clock-pin slew at TT | at most 60 ps | 109.3 ps (1 pin), open | r09a |
+| top signal slew | at most 320 ps | 376.2 ps (38 pins at SS), open | r09a |
+| top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r09 with r11 |
+| paths across the slice boundary, flat | not negative | -45.2 ps setup at SS (a scan lockup into `u_slice3`), -13.8 ps hold at FF (into `u_slice0`), open | `scripts/flat_timing.sh`, r11 and r09 |
+| SLVT share, whole unit | at most 25% | 1.93% | `scripts/targets.sh`, r11 and r09 |
+| static IR drop, top | at most 1.0% (its share of 3%) | 0.71% VSS, 0.69% VDD | r09b |
+| static IR drop, both levels added | at most 3% a rail | 1.81% VSS, 1.07% VDD | `scripts/ir_split.py`, r11b and r09b |
 
 ### The top
 
-The top's latest run (r08) was laid out on the final views of the r07
-partition. Its sign-off ran in three parts for time (r08a with every check
-but DRC, r08-drc, and r08-logic for the RTL comparison and equivalence after
-an [[inserted]] entry that matched no port had stopped them in r08a). It
-passes bench, coverage, mutants, size, structure, crossings, placement,
-grid, routing, power, LVS, DRC (no marker outside the classes that stock
-blocks break), corners, parasitics, SDC, constraints, exceptions, macros,
-and gate-level simulation of the final top with four slices. Open: setup misses
-by 58.1 ps from `st_ready` into the `st_data` flops, hold by 17.2 ps on the
-store ring at FF, one clock pin has 118.4 ps of slew, 43 pins exceed the
-signal slew limit, the slices' scan inputs differ from the synthesized
-netlist behind their lockup latches, and the RTL comparison fails on
-registers that synthesis merged because they hold equal values. Every open
-item is in [signoff/pending](signoff/pending) with its figure and cause, and
-runs/r08_top_route.rst has the run.
+The top's latest run (r09) has the scan lockup latches between slices in its
+RTL, its registers kept from merging in synthesis, the store head clocked
+after the registers' mean, M7 straps every 5.4 um and a slice advance of
+235 ps. It was laid out on the views of the r07 partition and its sign-off
+ran in parts for time, with the r11 partition's views and layout: r09-logic
+(RTL comparison, equivalence, bench, coverage, mutants, size, structure,
+crossings, placement, grid, routing), r09a (slack, clocks, electrical, power, IR, gate-level simulation,
+corners, parasitics, SDC, constraints, exceptions), r09b (power, IR and
+levels again once the partition's run had ended), r09-levels (levels alone,
+after its pending row was removed) and r09-drc (DRC, LVS, macros, lock,
+design). The RTL comparison and the equivalence check now pass (the
+pending rows of r08 are removed), as do setup (+4.4 ps at SS, -58.1 ps in
+r08), the static IR drop (0.69% on VDD and 0.71% on VSS against the 1.0%
+share, with each slice counted at its own 41.45 mW), levels (the partition's
+r11b is PASS) and the skew at port registers (53.9 ps against 58.8).
+Open: hold misses by 20.6 ps at SS and 12.5 ps at FF
+from `rd_staged` into the `st_data` flops and the store ring, 38 pins exceed
+the signal slew limit, and one register behind the store ring's clock gate
+has 109.3 ps of clock-pin slew; the top's timing ECO, which would split the
+slow nets and delay most of the hold paths, has not run on it.
+The top's DRC on r09 (r09-drc) had not finished when this table was
+written; r08's passed.
+Every open item is in [signoff/pending](signoff/pending) with its figure and
+cause, and runs/r09_top_route.rst has the run.
 
 ## Known weaknesses
 
 - ASAP7 has one RC set, so the slow and fast corners differ only in their
   cell libraries. The memories have typical views only, with a 10% derate.
-- The top's tree aims the slices' pins at an advance of 280 ps at SS. The
-  routed partition's registers sit 234 to 238 ps past its pin, so in flat
-  timing the slices' registers run 45 to 57 ps ahead of the top's (r08). The
-  advance is balanced at SS only.
-- The top's registers are clocked about 580 ps after its clock port at SS,
-  since they trail the slices' branch. Enables from ports miss either way:
-  behind a clock gate clocked ahead of its subtree (r06, -67.2 ps) or as a
-  512-way mux select (r08, -58.1 ps).
-- Two scripted ECOs that repaired hold and slew on the routed partition
-  were stopped in detailed routing, at 556,075 (r05) and 578,953 (r07) router
-  markers: the routed database keeps every net's global-route guides, and
-  the router took all of them as its work. The ECO in the flow changes names
-  and supply connections only.
+- The top's tree aims the slices' pins at an advance of 235 ps at SS (r09;
+  280 ps in r08, where flat timing showed the slices' registers 45 to 57 ps
+  ahead of the top's). The advance is balanced at SS only.
+- `st_ready` still selects the 512 store-head multiplexers. Setup is met
+  only because the head registers are clocked 23 to 48 ps after the
+  registers' mean (r09, +4.4 ps at SS), and their skew at the port, 53.9 ps,
+  is close to the 58.8 ps limit. The hold paths from `rd_staged` into the
+  head meet the setup paths from `st_ready` at the same pins, so hold delay
+  at those pins has no setup slack to spend.
+- The timing ECO routes every net of its level again along its guides (85
+  minutes for the partition), because the router could not route a few
+  changed nets among kept wires. It puts hold delay cells at the endpoint
+  only, so it cannot mend a pin where a hold path meets a tight setup path,
+  and it has not yet run on the top.
+- The check in the top's tree hook that gives a register alone on a net of
+  tree buffers its own buffer walks the ungated tree only: in r09 such a
+  register behind the store ring's clock gate (`ring_q[1479]`) saw 109.3 ps
+  of clock-pin slew at TT.
+- The top r09 was laid out on the views of the r07 partition and signed off
+  with those of its ECO'd successor, so `make` rebuilds the top on the newer
+  views rather than repeating r09 exactly.
 - Upsizing the clock drivers after the tree also sped up some upper branches
   of the partition's register tree, which is the likely cause of its 1,103
   hold buffers at the tree (46 in r05).
@@ -135,8 +152,9 @@ library only).
 | `make bench` | the testbench's ten cases on the RTL |
 | `make lockstep` | the testbench on the current and trial RTL side by side |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
-| `make slice-route`, `make top-route` | clock tree, routing and the scripted ECO |
-| `make slice-final`, `make top-final` | final report, GDS and the routed picture |
+| `make slice-route`, `make top-route` | clock tree and routing |
+| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires, every net routed again along its guides |
+| `make slice-final`, `make top-final` | final report, GDS and the routed picture, from the ECO's database |
 | `make slice-views`, `make top-views` | LEF and Liberty of a routed level, one corner a session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, the scan shift simulation, flat timing and the target scripts |
