@@ -17,17 +17,18 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 ## Status
 
 Both levels have been taken through placement, clock tree, routing and GDS,
-and each has had a whole `signoff` run in both modes (`func` and `shift`).
-The partition has also been through the scripted timing ECO (r11).
-The partition's latest run, r11b, is SIGNOFF PASS: 27 checks pass and the
-rest do not apply, after the ECO closed the hold misses on six input-port
-paths and the slew of one collector net that r07b had left open. The top's run is described under its own heading below. The RTL is frozen at commit
+and the partition also through the scripted timing ECO (r11). The
+partition's latest sign-off run, r11b, is whole and SIGNOFF PASS: 27 checks
+pass and the rest do not apply, after the ECO closed the hold misses on six
+input-port paths and the slew of one collector net that r07b had left open.
+The top's latest run, r09, was signed off in parts and is not signed off; it
+is described under its own heading below. The RTL is frozen at commit
 c09a09e, with one later change that a sign-off report called for (the scan
-lockup latches between slices, b6d2302), and with the outlines in the specification's Freeze section: the slice
-is 131.922 x 171.450 um (core 127.602 x 167.130 um, 21,326 um2) and the top
-568.008 x 284.040 um (core 563.706 x 279.720 um, 157,680 um2). The figures
-below come from the runs recorded under runs/, with the commit of the RTL and
-of the flow.
+lockup latches between slices, b6d2302), and with the outlines in the
+specification's Freeze section: the slice is 131.922 x 171.450 um (core
+127.602 x 167.130 um, 21,326 um2) and the top 568.008 x 284.040 um (core
+563.706 x 279.720 um, 157,680 um2). The figures below come from the runs
+recorded under runs/, with the commit of the RTL and of the flow.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -46,9 +47,9 @@ of the flow.
 | slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r11 |
 | slice cells, placed | ceiling 54,000 | 51,537 | r11b |
 | top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,740 | r09, b6d2302 |
-| slice starting utilization | 52% | 52.0% | r07 |
-| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | r07, r08 |
-| channels between slices | at most 12 um | 11.982 um | r08 |
+| slice starting utilization | 52% | 52.0% | `scripts/targets.sh`, r11 |
+| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r11 and r09 |
+| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r09 |
 | SLVT share | at most 25% of cells | 1.83% (slice), 2.57% (top) | `scripts/targets.sh`, r11 and r09 |
 | mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 at each level | r11b, r09-logic |
 | coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r11b, r09-logic |
