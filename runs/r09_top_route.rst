@@ -73,7 +73,10 @@ power, ir                       pass (r09b): 188.0 mW on the sustained workload,
                                 VSS (1.11% and 1.06% in r08), worst in the top's strip
 macros, lock, design            pass (r09-drc)
 lvs                             pass (r09-drc), on the GDS merged with r11's
-drc                             not finished when this record was written
+drc                             stopped unfinished at the session's end: with four jobs
+                                beside the other runs it had written about 90 window
+                                reports in 37 min (r08-drc: 331 windows with markers,
+                                55.5 min)
 levels                          pass (r09-levels): the partition's r11b is PASS; r09b
                                 failed it only on the pending row, removed before r09-levels
 =============================== =============================================================

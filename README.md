@@ -86,8 +86,9 @@ from `rd_staged` into the `st_data` flops and the store ring, 38 pins exceed
 the signal slew limit, and one register behind the store ring's clock gate
 has 109.3 ps of clock-pin slew; the top's timing ECO, which would split the
 slow nets and delay most of the hold paths, has not run on it.
-The top's DRC on r09 (r09-drc) had not finished when this table was
-written; r08's passed.
+The top's DRC on r09 ran with four jobs beside the other runs and was
+stopped unfinished when the session ended (about 90 of r08's 331 windows
+with markers had been written); r08's DRC passed.
 Every open item is in [signoff/pending](signoff/pending) with its figure and
 cause, and runs/r09_top_route.rst has the run.
 
