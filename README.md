@@ -58,6 +58,8 @@ recorded under runs/, with the commit of the RTL and of the flow.
 | top skew at port registers | within 58.8 ps of the mean | 53.9 ps | r09a |
 | top clock-pin slew at TT | at most 60 ps | 109.3 ps (1 pin), open | r09a |
 | top signal slew | at most 320 ps | 376.2 ps (38 pins at SS), open | r09a |
+| top RTL comparison, equivalence, levels | pass | pass, pass, pass | r09-logic, r09-levels |
+| top LVS, routing, DRC | clean but stock-block classes | pass, pass; DRC stopped unfinished, not judged | r09-drc, r09-logic |
 | top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r09 with r11 |
 | paths across the slice boundary, flat | not negative | -45.2 ps setup at SS (a scan lockup into `u_slice3`), -13.8 ps hold at FF (into `u_slice0`), open | `scripts/flat_timing.sh`, r11 and r09 |
 | SLVT share, whole unit | at most 25% | 1.93% | `scripts/targets.sh`, r11 and r09 |
