@@ -80,7 +80,8 @@ $(1)-cts: $(1)-place
 
 # routing, then the scripted ECO on the routed database
 $(1)-route: $(1)-cts
-	$$(STAGE) $$(STAMPS)/$(1)-route $$($(1)_RESULTS)/5_route.odb "$$(STAMPS)/$(1)-cts flow/eco.tcl" \
+	$$(STAGE) $$(STAMPS)/$(1)-route $$($(1)_RESULTS)/5_route.odb \
+	  "$$(STAMPS)/$(1)-cts flow/eco.tcl $$(wildcard flow/$$($(1)_DESIGN)/global_route_*.tcl)" \
 	  $$(MAKE) --no-print-directory $(1)-route-run
 
 $(1)-route-run:

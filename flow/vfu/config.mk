@@ -87,6 +87,9 @@ export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,144)
 # store head registers clocked this much after the registers' mean at SS
 # (cts_post.tcl), within the 58.8 ps that port registers may stand from it
 export TOP_STORE_HEAD_CLOCK_LATE_PS = 35
+# staging registers (rd_staged) clocked this much from the registers' mean at
+# SS (cts_post.tcl): r09 had them about 59 ps before it
+export TOP_STORE_STAGING_CLOCK_LATE_PS = 0
 
 # timing repair after the tree and at global route
 export SETUP_SLACK_MARGIN = 10
@@ -100,5 +103,7 @@ export SLEW_MARGIN = 10
 export CLOCK_GATE_SLEW_PS = 55
 
 # routing
+# the slices' clock branch is balanced on the global routes' layers
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vfu/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,63 +1,8 @@
 source $::env(FLOW_DIR)/clock_macros.tcl
+source $::env(FLOW_DIR)/vfu/cts_procs.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# clock arrivals
-# Each pin's rising arrival at one corner, midway between early and late, as
-# the port budgets count it.
-proc clock_arrival {pin corner} {
-  # reading the property brings the pin's arrivals up to date
-  get_property $pin arrival_max_rise
-  set times {}
-  foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ clk \^} [$path tag] -> scene] && $scene eq $corner} {
-        lappend times [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    utl::error FLW 921 "no clock arrival at [sta::get_full_name $pin] for $corner"
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
-proc register_arrivals {corner} {
-  set skipped {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master isBlock] || [string match ICG* [$master getName]]} {
-        lappend skipped [$master getName]
-      }
-    }
-  }
-  sta::worst_slack_cmd max
-  sta::worst_slack_cmd min
-  set arrivals {}
-  foreach pin [sta::all_registers -clock clk -clock_pins] {
-    if {[[[$pin instance] cell] name] ni $skipped} {
-      lappend arrivals [clock_arrival $pin $corner]
-    }
-  }
-  return $arrivals
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc pin_arrival {iterm} {
-  return [clock_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow]
-}
-
-proc centre_of {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # memories onto the register tree
 # The ungated leaves cluster in the middle of the strip, and the generator
@@ -102,53 +47,40 @@ foreach pin $::memory_clock_pins {
 estimate_parasitics -placement
 size_clock_drivers clk $::env(CLOCK_GATE_SLEW_PS)
 
-# registers hung on trunk nets
+# registers far out on their clock nets
 # The tree builder left two registers alone on nets that otherwise drive tree
 # buffers (r08), and the reset synchronizer's first stage, at the far end of
-# such a net, saw 118.4 ps of clock-pin slew at TT against 60. Each register
-# clock pin on a net that also drives buffers gets a buffer of its own beside
-# it, so that the trunk's long wire ends on a buffer's input.
+# such a net, saw 118.4 ps of clock-pin slew at TT against 60; r09 looked on
+# the ungated tree for registers beside buffers only, and a store-ring
+# register 90 um from its leaf buffer behind the ring's clock gate, with three
+# registers near the buffer, saw 109.3 ps. Every register clock pin that
+# still sees more than CLOCK_GATE_SLEW_PS at SS once the drivers are sized
+# gets a buffer of its own beside it, so that the long wire ends on a
+# buffer's input.
 set stray 0
-foreach net [root_tree_nets clk] {
-  set buffers 0
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      incr buffers
-    } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
-      lappend registers $iterm
-    }
-  }
-  if {!$buffers} continue
-  foreach iterm $registers {
-    lassign [centre_of $iterm] x y
-    set name "[[$iterm getInst] getName]/CLK"
-    insert_buffer -net [$net getName] -load_pins [list $name] -buffer_cell $::env(CTS_BUF_LIST) \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name trunk_register_clock -net_name trunk_register_clock_net
-    puts "$name on trunk net [$net getName] gets its own buffer"
-    incr stray
-  }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set name "[$inst getName]/CLK"
+  set slew [get_property [sta::find_pin $name] slew_max]
+  if {$slew <= $::env(CLOCK_GATE_SLEW_PS)} continue
+  set net [$iterm getNet]
+  lassign [centre_of $iterm] x y
+  insert_buffer -net [$net getName] -load_pins [list $name] -buffer_cell $::env(CTS_BUF_LIST) \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name far_register_clock -net_name far_register_clock_net
+  puts [format "%s at %.1f ps on %s gets its own buffer" $name $slew [$net getName]]
+  incr stray
 }
-puts "$stray registers taken off trunk nets"
+puts "$stray registers far out on their clock nets get their own buffers"
 estimate_parasitics -placement
 
 # slice branch
 # The slices' registers lie TOP_SLICE_CLOCK_ADVANCE_PS behind their clock
 # pins, so the pins are driven from the trunk where it first splits, through
 # a buffer there and a small H-tree of their own over the slices' north edges.
-proc input_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
 set split [[$block findBTerm clk] getNet]
 set split_location [list [[[$block findBTerm clk] getBBox] xMin] [[[$block findBTerm clk] getBBox] yMin]]
 while {1} {
@@ -160,19 +92,6 @@ while {1} {
 set split_x [expr {[lindex $split_location 0] / double($dbu)}]
 set split_y [expr {[lindex $split_location 1] / double($dbu)}]
 puts [format "trunk splits on %s at %.1f %.1f um" [$split getName] $split_x $split_y]
-
-proc branch_buffer {name x y input} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] $name]
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer getFirstOutput] connect $output
-  return $output
-}
 
 set by_name {}
 foreach pin $::slice_clock_pins {
@@ -236,52 +155,65 @@ while {abs($error) > 10 && $delays < 20} {
   }
 }
 
-# store head late
-# st_ready arrives from the port half a period after the registers' mean
-# clock and selects the 512 store-head multiplexers; the head registers,
-# ungated, were clocked about 45 ps before the mean and missed setup by
-# 58.1 ps at SS (r08a). Every leaf net that clocks head registers gets
-# buffers in front of those registers alone until they sit within half a
-# buffer delay of TOP_STORE_HEAD_CLOCK_LATE_PS after the registers' mean at
-# SS. Their outputs
-# go to the st_data ports, whose budget leaves hundreds of ps, and the hold
-# repair below pays for the later capture from the staging and ring
-# registers.
-set register_mean [mean [register_arrivals slow]]
-set head_nets {}
-foreach pin [sta::all_registers -clock clk -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![string match {u_store_port/st_data*} [$inst getName]]} continue
-  set iterm [$inst findITerm CLK]
-  dict lappend head_nets [[$iterm getNet] getName] $iterm
-}
-set head_buffers 0
-proc head_lateness {iterms register_mean} {
+# registers clocked late
+# Every leaf net that clocks registers of a group gets buffers in front of
+# those registers alone until they sit within half a buffer delay of the
+# group's aim, counted from the registers' mean at SS. A round puts one
+# buffer on each net still short of the aim.
+proc lateness {iterms register_mean} {
   return [expr {[mean [lmap iterm $iterms {pin_arrival $iterm}]] - $register_mean}]
 }
-# a round puts one buffer on each net still short of the aim by more than
-# half a buffer delay
-for {set round 1} {$round <= 6} {incr round} {
-  set added 0
-  dict for {net_name iterms} $head_nets {
-    if {[head_lateness $iterms $register_mean] >= $::env(TOP_STORE_HEAD_CLOCK_LATE_PS) - 12} continue
-    set names [lmap iterm $iterms {expr {"[[$iterm getInst] getName]/CLK"}}]
-    set x [mean [lmap iterm $iterms {lindex [centre_of $iterm] 0}]]
-    set y [mean [lmap iterm $iterms {lindex [centre_of $iterm] 1}]]
-    insert_buffer -net [[[lindex $iterms 0] getNet] getName] -load_pins $names -buffer_cell $::env(CTS_BUF_LIST) \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name store_head_clock_delay -net_name store_head_clock_delay_net
-    incr added
+
+proc clock_late {label pattern aim register_mean} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets {}
+  foreach pin [sta::all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![string match $pattern [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    dict lappend nets [[$iterm getNet] getName] $iterm
   }
-  if {!$added} break
-  estimate_parasitics -placement
-  incr head_buffers $added
+  set buffers 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set added 0
+    dict for {net_name iterms} $nets {
+      if {[lateness $iterms $register_mean] >= $aim - 12} continue
+      set names [lmap iterm $iterms {expr {"[[$iterm getInst] getName]/CLK"}}]
+      set x [mean [lmap iterm $iterms {lindex [centre_of $iterm] 0}]]
+      set y [mean [lmap iterm $iterms {lindex [centre_of $iterm] 1}]]
+      insert_buffer -net [[[lindex $iterms 0] getNet] getName] -load_pins $names -buffer_cell $::env(CTS_BUF_LIST) \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay_net
+      incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+    incr buffers $added
+  }
+  dict for {net_name iterms} $nets {
+    puts [format "%s: %d registers first on %s at %+.1f ps from the mean" \
+      $label [llength $iterms] $net_name [lateness $iterms $register_mean]]
+  }
+  puts "$label: $buffers clock buffers on [dict size $nets] leaf nets"
 }
-dict for {net_name iterms} $head_nets {
-  puts [format "store head: %d registers first on %s at %+.1f ps from the mean" \
-    [llength $iterms] $net_name [head_lateness $iterms $register_mean]]
-}
-puts "store head: $head_buffers clock buffers on [dict size $head_nets] leaf nets"
+
+# The store head: st_ready arrives from the port half a period after the
+# registers' mean clock and selects the 512 store-head multiplexers; the head
+# registers, ungated, were clocked about 45 ps before the mean and missed
+# setup by 58.1 ps at SS (r08a). They are clocked
+# TOP_STORE_HEAD_CLOCK_LATE_PS after the mean. Their outputs go to the
+# st_data ports, whose budget leaves hundreds of ps.
+# The staging registers (rd_staged): they load the head and the store ring,
+# and sat behind their clock gate about 59 ps before the mean, so that with
+# the head clocked late, r09 missed hold by 20.6 ps at SS on 137 of those
+# paths after routing, which the flow's hold repair had met against the
+# estimated wires. They are clocked TOP_STORE_STAGING_CLOCK_LATE_PS from the
+# mean. Their data comes from the slices' rd_data ports and goes to the head,
+# the ring and the generator state memories' write data, short paths with
+# setup slack to spare; the hold repair below meets the rest.
+set register_mean [mean [register_arrivals slow]]
+clock_late store_head {u_store_port/st_data*} $::env(TOP_STORE_HEAD_CLOCK_LATE_PS) $register_mean
+clock_late store_staging {u_store_port/rd_staged*} $::env(TOP_STORE_STAGING_CLOCK_LATE_PS) $register_mean
 
 # tree figures
 foreach corner {slow fast} {
