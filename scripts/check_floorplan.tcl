@@ -148,19 +148,6 @@ foreach bterm [$block getBTerms] {
 report routing_layers [expr {$top_layer eq $planned_layer && ![llength $high_pins]}] \
   "flow's top layer $top_layer, planned $planned_layer, [llength $high_pins] pins above it"
 
-# routed wires
-# This OpenROAD's Tcl cannot walk a routed wire's shapes, so the layers of
-# routed wires and their absence from the keep-out stay unchecked here.
-set wired 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set wired 1
-    break
-  }
-}
-set wires_unchecked [expr {$wired ? "the routed wires' shapes cannot be read from Tcl here" : "the database has no signal wiring yet"}]
-report routed_layers unchecked $wires_unchecked
-
 # monitor keep-out
 # The top's keep-out has its west side at a share of the top's width; each
 # slice carries the same hole where that place falls inside u_slice1.
@@ -209,7 +196,69 @@ set obstructed [lsort -unique $obstructed]
 report keep_out_blockages [expr {$blocked && [llength [lsearch -all -inline -regexp $obstructed {^M[1-4]$}]] == 4}] \
   "placement blockage [expr {$blocked ? "present" : "missing"}], routing obstructions on {$obstructed}"
 
-report keep_out_wires unchecked $wires_unchecked
+# routed wires
+# This OpenROAD's Tcl cannot walk a routed wire's shapes; its Python
+# interface can, in scripts/wire_shapes.py. The routed layers must stay at or
+# under the level's planned top layer, the top's wires must cross its slices
+# on that layer only, and no wire may lie on M1 to M4 in the keep-out.
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set wired 1
+    break
+  }
+}
+if {!$wired} {
+  report routed_layers unchecked "the database has no signal wiring yet"
+  report keep_out_wires unchecked "the database has no signal wiring yet"
+} else {
+  set command [list openroad -python -exit -no_init -no_splash scripts/wire_shapes.py $::env(CHECK_ODB) {*}$keep_out]
+  if {$level eq "vfu"} {
+    lappend command $planned_layer vfu_slice
+  }
+  set wires {}
+  if {[catch {exec -ignorestderr {*}$command} output]} {
+    set wires [dict create error "wire_shapes.py failed: [lindex [split $output \n] end]"]
+  } else {
+    foreach line [split $output \n] {
+      if {[string trim $line] eq ""} {
+        continue
+      } elseif {[regexp {^layers (M\d+) (\d+)$} $line -> highest shapes]} {
+        dict set wires layers [list $highest $shapes]
+      } elseif {[regexp {^(keep_out|over_blocks) (\d+) (.*)$} $line -> item count nets]} {
+        dict set wires $item [list $count $nets]
+      } else {
+        dict set wires error "can't read the line '$line' from wire_shapes.py"
+        break
+      }
+    }
+  }
+  set missing {}
+  foreach item [expr {$level eq "vfu" ? {layers keep_out over_blocks} : {layers keep_out}}] {
+    if {![dict exists $wires $item]} {
+      lappend missing $item
+    }
+  }
+  if {[dict exists $wires error] || [llength $missing]} {
+    set why [expr {[dict exists $wires error] ? [dict get $wires error] : "wire_shapes.py gave no line for $missing"}]
+    report routed_layers 0 $why
+    report keep_out_wires 0 $why
+  } else {
+    lassign [dict get $wires layers] highest shapes
+    set level_of [lmap name [list $highest $planned_layer] {[[[ord::get_db] getTech] findLayer $name] getRoutingLevel}]
+    set layers_ok [expr {[lindex $level_of 0] <= [lindex $level_of 1]}]
+    set detail "$shapes wire shapes, highest layer $highest, planned $planned_layer"
+    if {$level eq "vfu"} {
+      lassign [dict get $wires over_blocks] crossing nets
+      set layers_ok [expr {$layers_ok && $crossing == 0}]
+      append detail ", $crossing shapes below $planned_layer over the slices away from their pins ($nets)"
+    }
+    report routed_layers $layers_ok $detail
+    lassign [dict get $wires keep_out] inside nets
+    report keep_out_wires [expr {$inside == 0}] \
+      [format "%d wire shapes on M1 to M4 in the keep-out at x %.3f um (%s)" $inside $keep_out_x $nets]
+  }
+}
 
 # macros
 if {$level eq "vfu_slice"} {
