@@ -5,10 +5,14 @@ export FLAT_OUT=${FLAT_OUT:-build/targets/flat}
 mkdir -p "$FLAT_OUT"
 rm -f "$FLAT_OUT"/summary_*.txt
 
-# both corners at once, two threads each
+# func mode at both corners and shift mode at FF, where its hold binds, at
+# once, two threads each
+runs="func:slow func:fast shift:fast"
 pids=()
-for corner in slow fast; do
-  FLAT_CORNER=$corner sta -no_splash -threads 2 -exit scripts/flat_timing.tcl >"$FLAT_OUT/$corner.log" 2>&1 &
+for run in $runs; do
+  mode=${run%%:*} corner=${run##*:}
+  tag=$([ "$mode" = func ] && echo "$corner" || echo "shift_$corner")
+  FLAT_MODE=$mode FLAT_CORNER=$corner sta -no_splash -threads 2 -exit scripts/flat_timing.tcl >"$FLAT_OUT/$tag.log" 2>&1 &
   pids+=($!)
 done
 status=0
@@ -16,12 +20,14 @@ for pid in "${pids[@]}"; do
   wait "$pid" || status=1
 done
 
-for corner in slow fast; do
-  if [ -f "$FLAT_OUT/summary_$corner.txt" ]; then
-    cat "$FLAT_OUT/summary_$corner.txt"
+for run in $runs; do
+  mode=${run%%:*} corner=${run##*:}
+  tag=$([ "$mode" = func ] && echo "$corner" || echo "shift_$corner")
+  if [ -f "$FLAT_OUT/summary_$tag.txt" ]; then
+    cat "$FLAT_OUT/summary_$tag.txt"
   else
-    echo "FAIL $corner session ended without a summary, see $FLAT_OUT/$corner.log"
-    tail -n 5 "$FLAT_OUT/$corner.log"
+    echo "FAIL $mode $corner session ended without a summary, see $FLAT_OUT/$tag.log"
+    tail -n 5 "$FLAT_OUT/$tag.log"
     status=1
   fi
   echo

@@ -11,6 +11,13 @@ if {$corner ni {slow fast}} {
   exit 2
 }
 set kit_corner [dict get {slow SS fast FF} $corner]
+# func, or shift for the scan paths, which func mode sets false below
+set mode [setting FLAT_MODE func]
+if {$mode ni {func shift}} {
+  puts "FLAT_MODE must be func or shift, not $mode"
+  exit 2
+}
+set tag [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 set top_out [setting FLAT_TOP_OUT build/signoff/vfu]
 set slice_out [setting FLAT_SLICE_OUT build/signoff/vfu_slice]
 set top_netlist [setting FLAT_TOP_NETLIST $top_out/layout/final.v]
@@ -36,10 +43,10 @@ proc result {name passed text} {
 }
 
 proc finish {} {
-  upvar #0 failures failures lines lines out out corner corner
+  upvar #0 failures failures lines lines out out tag tag
   lappend lines "$failures failed"
   puts "$failures failed"
-  set handle [open $out/summary_$corner.txt w]
+  set handle [open $out/summary_$tag.txt w]
   puts $handle [join $lines \n]
   close $handle
   exit [expr {$failures > 0}]
@@ -49,7 +56,7 @@ proc ps {seconds} {
   return [format "%+.1f ps" [sta::time_sta_ui $seconds]]
 }
 
-lappend lines "flat timing of vfu at $corner ($kit_corner), mode func"
+lappend lines "flat timing of vfu at $corner ($kit_corner), mode $mode"
 foreach {label file} [list "top netlist" $top_netlist "slice netlist" $slice_netlist \
     "top parasitics" $top_spef "slice parasitics" $slice_spef constraints $sdc] {
   lappend lines [format "     %-22s %s" $label $file]
@@ -125,7 +132,7 @@ result cells [expr {![llength $unlinked]}] \
 # parasitics
 # Both levels' halves of each boundary net are joined into one network, read
 # last, because OpenSTA keeps only one network per net.
-set boundary_spef $out/boundary_$corner.spef
+set boundary_spef $out/boundary_$tag.spef
 if {[catch {exec python3 [file dirname [info script]]/boundary_spef.py --top $top_spef --block $slice_spef \
     --instances {*}$slices --out $boundary_spef} message]} {
   result boundary_parasitics 0 $message
@@ -139,11 +146,53 @@ read_spef $top_spef
 read_spef $boundary_spef
 
 # constraints
-set ::env(SIGNOFF_MODE) func
-set ::SIGNOFF_MODE func
+set ::env(SIGNOFF_MODE) $mode
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through an ICG cell whose SE is held at 1, and
+# the scan step ties each clock gate's SE to scan_en: in shift mode, with
+# scan_en held high, 22,216 registers behind gates had no clock (r09 with
+# r11). Shift mode leaves scan_en free here instead, which times the shift
+# paths into SI and the functional ones alike, at the shift period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Scan-in pins in func mode
+# The constraints hold scan_en at 0 in func mode, and a scan flop (SDFHx*)
+# then takes D: its SI pin decides nothing, and a path that ends there is a
+# shift path, which sign-off times in shift mode at the shift period, as
+# does this script with FLAT_MODE=shift. Such
+# endpoints are set false here only where the case analysis holds the flop's
+# SE pin at 0; an SI pin whose flop's SE is not held at 0 fails the row. In
+# r09 with r11, a lockup latch between slices reached u_slice3's first scan
+# flop's SI half a func cycle later and read -45.2 ps.
+if {$mode eq "func"} {
+  set si_pins [get_pins -hierarchical */SI]
+  set si_unheld {}
+  foreach pin $si_pins {
+    set se ""
+    set pins [[$pin instance] pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[get_property $other lib_pin_name] eq "SE"} {
+        set se $other
+      }
+    }
+    $pins finish
+    if {$se eq "" || [sta::pin_sim_logic_value $se] ne "0"} {
+      lappend si_unheld [get_full_name $pin]
+    }
+  }
+  result scan_in_held [expr {[llength $si_pins] > 0 && ![llength $si_unheld]}] \
+    "[llength $si_pins] scan flops' SI pins, [llength $si_unheld] of them on a flop whose SE is not held at 0 {[lrange $si_unheld 0 4]}"
+  if {![llength $si_unheld]} {
+    set_false_path -to $si_pins
+  }
+}
 
 # The banks inside the slices have a typical view only, and the top's
 # constraints derate only the top's own memories.
@@ -207,7 +256,7 @@ result annotation [expr {$bad <= $unannotated_limit}] \
  $unannotated_limit together {[lrange $examples 0 4]}; [dict get $counts dangling] drivers without loads"
 
 # worst paths
-set report_file $out/paths_$corner.txt
+set report_file $out/paths_$tag.txt
 close [open $report_file w]
 
 proc worst {name delay args} {
