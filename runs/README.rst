@@ -56,6 +56,14 @@ scripts/check_floorplan.tcl              the placed slice before stitching: scan
 tests/scan/run.sh                        unstitched slice: 8 of 8 chains stuck at 0; ``--self-test`` ties one
                                          SI low in a copy: exactly that chain fails (slice and top)
 scripts/flat_timing.sh                   the top's SPEF missing: inputs FAIL, exit 1
+scripts/flat_timing.tcl                  a copy of the constraints without scan_en's case analysis in func
+                                         mode (r09 with r11, SS): scan_in_held FAIL, 25,986 of 25,986 SI
+                                         pins on a flop whose SE is not held at 0
+scripts/wire_shapes.py                   run alone on the slice r11 with a keep-out box at 30 to 50 um:
+                                         52,099 shapes on M1 to M4 in it; on the top r09 with its
+                                         fakeram7_64x256 named in place of the slice: 23 shapes below M7
+                                         over it away from its pins (check_floorplan.tcl fails a level on
+                                         any such count, which was not itself tried on a bad input)
 scripts/targets.tcl                      30% of a slice copy's cells swapped to SLVT: 31.9% FAIL; one cell
                                          moved into the monitor hole: keep-out FAIL
 scripts/ir_split.py                      reports with 1.95% in the slice and 1.30% in the top: top share
