@@ -60,6 +60,9 @@ proc buffer_before_pair {name pair x y} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The flow's global route step erases the clock tree step's settings, so the
+# branch's new buffers take the master of its pair buffers.
+set ::env(CTS_BUF_LIST) [[[$block findInst slice_clock_0_1] getMaster] getName]
 # a pin's arrival is read only once the timing graph is built
 sta::worst_slack_cmd max
 set arrivals [report_pairs "after global route"]
