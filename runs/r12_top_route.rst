@@ -86,3 +86,21 @@ slice clock pins, SS       307.1, 304.8, 322.3 and 324.2 ps: the second pair 17 
                            routing, where the hook had the pairs 4.2 ps apart on the global
                            routes (r09: the first pair 43 ps late)
 ========================== ======================================================================
+
+Sign-off (``signoff run signoff/vfu.toml -j 10 --record``, one whole run, r12
+with the r11 partition's views, netlist and GDS) printed a result for every
+check but DRC, which was still running, with about 440 window files written,
+when the work landed, and was stopped unfinished; so the run has no verdict
+and wrote no report or record row. From its log: lock, design, bench, size,
+coverage, structure, placement, parasitics, corners, crossings, equiv, rtl,
+grid, gatesim, exceptions, constrained, power, sdc, macros, mutants, IR, LVS
+and routing pass; slack (32 of 39 items), electrical (7 of 13) and clocks
+(14 of 16) are open under their pending rows. From its timing reports: setup
+-13.5 ps at SS (``u_issue/port_op_q[26]`` into the queue memory's address,
+then -2.3 ps from the ``ld_valid`` port into ``second_q``), hold -11.0 ps at
+SS (``rd_staged[444]`` into ``st_data[444]``), -2.3 ps at TT and -0.7 ps at
+FF, 75 pins over the
+320 ps slew limit at SS, worst 917.1 ps at ``eco_slew_buffer_190/A``.
+
+The shift simulation (``tests/scan/run.sh`` on the top's and the partition's
+final databases) flushes 9 of 9 chains in 7,002 shift cycles.

@@ -17,12 +17,13 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 ## Status
 
 Both levels have been taken through placement, clock tree, routing and GDS,
-and the partition also through the scripted timing ECO (r11). The
+and through the scripted timing ECO (the partition in r11, the top in r12). The
 partition's latest sign-off run, r11b, is whole and SIGNOFF PASS: 27 checks
 pass and the rest do not apply, after the ECO closed the hold misses on six
 input-port paths and the slew of one collector net that r07b had left open.
-The top's latest run, r09, was signed off in parts and is not signed off; it
-is described under its own heading below. The RTL is frozen at commit
+The top's latest run, r12, went through the timing ECO and one whole
+sign-off run and is not signed off; it is described under its own heading
+below. The RTL is frozen at commit
 c09a09e, with one later change that a sign-off report called for (the scan
 lockup latches between slices, b6d2302), and with the outlines in the
 specification's Freeze section: the slice is 131.922 x 171.450 um (core
@@ -53,46 +54,47 @@ recorded under runs/, with the commit of the RTL and of the flow.
 | SLVT share | at most 25% of cells | 1.83% (slice), 2.57% (top) | `scripts/targets.sh`, r11 and r09 |
 | mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 at each level | r11b, r09-logic |
 | coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r11b, r09-logic |
-| top setup at SS, routed | not negative | +4.4 ps | r09a, b6d2302 |
-| top hold at SS, TT and FF, routed | not negative | -20.6, -14.0 and -12.5 ps (`rd_staged` into `st_data` and the store ring; 137 endpoints at FF), open | r09a |
+| top setup at SS, routed | not negative | -13.5 ps (`u_issue/port_op_q` into the queue memory), open | r12, dcaa639 |
+| top hold at SS, TT and FF, routed | not negative | -11.0, -2.3 and -0.7 ps (`rd_staged` into `st_data`), open | r12 |
 | top skew at port registers | within 58.8 ps of the mean | 53.9 ps | r09a |
-| top clock-pin slew at TT | at most 60 ps | 109.3 ps (1 pin), open | r09a |
-| top signal slew | at most 320 ps | 376.2 ps (38 pins at SS), open | r09a |
-| top RTL comparison, equivalence, levels | pass | pass, pass, pass | r09-logic, r09-levels |
-| top LVS, routing, DRC | clean but stock-block classes | pass, pass; DRC stopped unfinished, not judged | r09-drc, r09-logic |
-| top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r09 with r11 |
-| paths across the slice boundary, flat | not negative | -45.2 ps setup at SS (a scan lockup into `u_slice3`), -13.8 ps hold at FF (into `u_slice0`), open | `scripts/flat_timing.sh`, r11 and r09 |
+| top clocks (skew at ports, clock-pin slew) | 58.8 ps, 60 ps | 14 of 16 items pass, open (r09: 109.3 ps at one pin) | r12 |
+| top signal slew | at most 320 ps | 917.1 ps (75 pins at SS, the ECO's buffers on the operand nets), open | r12 |
+| top RTL comparison, equivalence | pass | pass, pass | r12 |
+| top LVS, routing, DRC | clean but stock-block classes | pass, pass; DRC stopped unfinished at landing, not judged | r12 |
+| top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r12 with r11 |
+| paths across the slice boundary, flat | not negative | setup +336.1 ps into and +219.4 ps out of the slices at SS; hold -0.4 ps at FF into `u_slice2`, open | `scripts/flat_timing.sh`, r11 and r12 |
 | SLVT share, whole unit | at most 25% | 1.93% | `scripts/targets.sh`, r11 and r09 |
 | static IR drop, top | at most 1.0% (its share of 3%) | 0.71% VSS, 0.69% VDD | r09b |
 | static IR drop, both levels added | at most 3% a rail | 1.81% VSS, 1.07% VDD | `scripts/ir_split.py`, r11b and r09b |
 
 ### The top
 
-The top's latest run (r09) has the scan lockup latches between slices in its
-RTL, its registers kept from merging in synthesis, the store head clocked
-after the registers' mean, M7 straps every 5.4 um and a slice advance of
-235 ps. It was laid out on the views of the r07 partition and its sign-off
-ran in parts for time, with the r11 partition's views and layout: r09-logic
-(RTL comparison, equivalence, bench, coverage, mutants, size, structure,
-crossings, placement, grid, routing), r09a (slack, clocks, electrical, power, IR, gate-level simulation,
-corners, parasitics, SDC, constraints, exceptions), r09b (power, IR and
-levels again once the partition's run had ended), r09-levels (levels alone,
-after its pending row was removed) and r09-drc (DRC, LVS, macros, lock,
-design). The RTL comparison and the equivalence check now pass (the
-pending rows of r08 are removed), as do setup (+4.4 ps at SS, -58.1 ps in
-r08), the static IR drop (0.69% on VDD and 0.71% on VSS against the 1.0%
-share, with each slice counted at its own 41.45 mW), levels (the partition's
-r11b is PASS) and the skew at port registers (53.9 ps against 58.8).
-Open: hold misses by 20.6 ps at SS and 12.5 ps at FF
-from `rd_staged` into the `st_data` flops and the store ring, 38 pins exceed
-the signal slew limit, and one register behind the store ring's clock gate
-has 109.3 ps of clock-pin slew; the top's timing ECO, which would split the
-slow nets and delay most of the hold paths, has not run on it.
-The top's DRC on r09 ran with four jobs beside the other runs and was
-stopped unfinished when the session ended (about 90 of r08's 331 windows
-with markers had been written); r08's DRC passed.
+The top's latest run, r12 (RTL b6d2302, flow dcaa639), was laid out from
+synthesis on the views of the r11 partition, and its timing ECO ran in the
+chain before the final stage. Against r09 it clocks the `rd_staged` registers
+at the registers' mean (they sat about 59 ps before it), gives every register
+that sees over 55 ps of clock-pin slew at SS its own buffer, behind clock
+gates too, and balances the slices' two pairs of clock pins on the global
+routes. Its whole sign-off run (r12, `--record`) printed a result for every
+check but DRC, which was still running when the session's work landed and
+was stopped unfinished: 23 checks pass (rtl, equiv, bench, coverage,
+mutants, gatesim, size, structure, crossings, placement, macros, grid,
+routing, LVS, power, IR, corners, parasitics, SDC, constrained, exceptions,
+design, lock), and slack, clocks and electrical are open under their pending
+rows. The shift simulation flushes 9 of 9 chains (7,002 cycles).
+Open, as measured in the flow's extraction after the ECO: setup -13.5 ps at
+SS (`u_issue/port_op_q` into the queue memory's address), hold -11.0 ps at SS
+and -3.8 ps at FF on 17 `st_data` pins where the hold path from `rd_staged`
+meets the setup path from `st_ready`, and the slew of the operand nets that
+run to all four slices: the ECO's split put buffers at the centre of each
+group of slice pins, so the long wire from the driver now ends on those
+buffers (917.1 ps at worst). Flat timing (r12 with r11) reads -0.4 ps of hold
+into `u_slice2` at FF (r09: -13.8 ps into `u_slice0`); after routing the
+second pair of slice clock pins came 17 ps late, where the hook had them
+4.2 ps apart on the global routes.
 Every open item is in [signoff/pending](signoff/pending) with its figure and
-cause, and runs/r09_top_route.rst has the run.
+cause, and runs/r12_top_route.rst has the run; runs/r09_top_route.rst has the
+previous one.
 
 ## Known weaknesses
 
@@ -101,24 +103,27 @@ cause, and runs/r09_top_route.rst has the run.
 - The top's tree aims the slices' pins at an advance of 235 ps at SS (r09;
   280 ps in r08, where flat timing showed the slices' registers 45 to 57 ps
   ahead of the top's). The advance is balanced at SS only.
-- `st_ready` still selects the 512 store-head multiplexers. Setup is met
-  only because the head registers are clocked 23 to 48 ps after the
-  registers' mean (r09, +4.4 ps at SS), and their skew at the port, 53.9 ps,
-  is close to the 58.8 ps limit. The hold paths from `rd_staged` into the
-  head meet the setup paths from `st_ready` at the same pins, so hold delay
-  at those pins has no setup slack to spend.
+- `st_ready` still selects the 512 store-head multiplexers. Their setup is
+  met only because the head registers are clocked 23 to 45 ps after the
+  registers' mean, and their skew at the port is close to the 58.8 ps limit
+  (53.9 ps in r09). The hold paths from `rd_staged` into the head meet the
+  setup paths from `st_ready` at the same pins, so hold delay at those pins
+  has little setup slack to spend: clocking `rd_staged` at the mean in r12
+  left 17 such pins, down to -11.0 ps at SS in the flow's extraction.
 - The timing ECO routes every net of its level again along its guides (85
-  minutes for the partition), because the router could not route a few
-  changed nets among kept wires. It puts hold delay cells at the endpoint
-  only, so it cannot mend a pin where a hold path meets a tight setup path,
-  and it has not yet run on the top.
-- The check in the top's tree hook that gives a register alone on a net of
-  tree buffers its own buffer walks the ungated tree only: in r09 such a
-  register behind the store ring's clock gate (`ring_q[1479]`) saw 109.3 ps
-  of clock-pin slew at TT.
-- The top r09 was laid out on the views of the r07 partition and signed off
-  with those of its ECO'd successor, so `make` rebuilds the top on the newer
-  views rather than repeating r09 exactly.
+  minutes for the partition, about 68 for the top), because the router could
+  not route a few changed nets among kept wires. It puts hold delay cells at
+  the endpoint only, so it cannot mend a pin where a hold path meets a tight
+  setup path. Its slew split puts a buffer at the centre of each group of
+  loads, which does not serve a net whose loads lie far from its driver: on
+  the top's operand nets to the four slices (r12) the driver's wire to the
+  new buffers stayed long, and their inputs saw up to 917.1 ps. Its log line
+  for a split net prints the number of groups planned, so a net with one
+  load reads "2 buffers" where one is inserted.
+- The top's tree hook gives a register its own clock buffer when it sees
+  over 55 ps at SS on placement estimates. After routing, registers under
+  that figure can still exceed 60 ps at TT: in r12, `ring_q[282]` read
+  63.8 ps in the flow's extraction.
 - Upsizing the clock drivers after the tree also sped up some upper branches
   of the partition's register tree, which is the likely cause of its 1,103
   hold buffers at the tree (46 in r05).
@@ -132,10 +137,18 @@ cause, and runs/r09_top_route.rst has the run.
   shift simulation runs from three initial states in place of unknowns.
 - Clock gates are inserted by synthesis as ICGx1 cells, with no RTL wrapper,
   although the requirements ask for one.
-- The floorplan check cannot read routed wire shapes from this OpenROAD's
-  Tcl, so whether routing stays out of the monitor keep-out and within each
-  level's layers is not checked by the project's own script (the sign-off
-  routing check passes at both levels).
+- The floorplan check reads routed wire shapes through OpenROAD's Python
+  interface (scripts/wire_shapes.py), since its Tcl cannot. A wire that ends
+  on a slice pin may overlap the slice's outline by the pin's depth plus
+  0.2 um without counting as a crossing.
+- The top's hook balances the two pairs of slice clock pins on the global
+  routes' estimates. In r12 it left them 4.2 ps apart there, and 17 ps
+  apart after routing (r09, before the hook: 19.3 and 43 ps), so a gap
+  remains that only flat timing shows.
+- Flat timing sets the scan flops' SI endpoints false in func mode, after
+  checking that the constraints hold every scan flop's SE at 0, and times
+  shift mode at FF only, with scan_en left free, because OpenSTA passes no
+  clock edge through a gate whose SE is held at 1.
 - The synthesis comment in flow/synth.tcl gives `vfu_store_port*/w:head_q`
   as an example selection, while the top's setting names `st_data`, the
   port that the head register's wire takes the name of after clean-up.
