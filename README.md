@@ -50,8 +50,9 @@ recorded under runs/, with the commit of the RTL and of the flow.
 | top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,740 | r09, b6d2302 |
 | slice starting utilization | 52% | 52.0% | `scripts/targets.sh`, r11 |
 | slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r11 and r09 |
-| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r09 |
-| SLVT share | at most 25% of cells | 1.83% (slice), 2.57% (top) | `scripts/targets.sh`, r11 and r09 |
+| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r12 |
+| no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r11 and r12 |
+| SLVT share | at most 25% of cells | 1.83% (slice), 2.77% (top) | `scripts/targets.sh`, r11 and r12 |
 | mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 at each level | r11b, r09-logic |
 | coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r11b, r09-logic |
 | top setup at SS, routed | not negative | -13.5 ps (`u_issue/port_op_q` into the queue memory), open | r12, dcaa639 |
@@ -63,7 +64,7 @@ recorded under runs/, with the commit of the RTL and of the flow.
 | top LVS, routing, DRC | clean but stock-block classes | pass, pass; DRC stopped unfinished at landing, not judged | r12 |
 | top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r12 with r11 |
 | paths across the slice boundary, flat | not negative | setup +336.1 ps into and +219.4 ps out of the slices at SS; hold -0.4 ps at FF into `u_slice2`, open | `scripts/flat_timing.sh`, r11 and r12 |
-| SLVT share, whole unit | at most 25% | 1.93% | `scripts/targets.sh`, r11 and r09 |
+| SLVT share, whole unit | at most 25% | 1.96% | `scripts/targets.sh`, r11 and r12 |
 | static IR drop, top | at most 1.0% (its share of 3%) | 0.71% VSS, 0.69% VDD | r09b |
 | static IR drop, both levels added | at most 3% a rail | 1.81% VSS, 1.07% VDD | `scripts/ir_split.py`, r11b and r09b |
 
