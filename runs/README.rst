@@ -24,16 +24,17 @@ r08   vfu         GDS, sign-off -58.1    -12170     -17.2          0         0  
 r09   vfu         GDS, sign-off +4.4     0.0        -12.5          0         not run    31256 4594     b6d2302, b6d2302
 r10   vfu_slice   ECO, sign-off +22.6    0.0        +5.9           n/a       not run    n/a   n/a      c09a09e, 31ca1b1
 r11   vfu_slice   ECO, sign-off +22.6    0.0        +5.9           n/a       0          51537 6672     c09a09e, fd98ce4
+r12   vfu         ECO, sign-off -13.5    n/a        -0.7           0         not judged 31775 4641     b6d2302, dcaa639
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r04 <r04_slice_route.rst>`_, `r05 <r05_slice_route.rst>`_, `r06 <r06_top_route.rst>`_,
 `r07 <r07_slice_route.rst>`_, `r08 <r08_top_route.rst>`_, `r09 <r09_top_route.rst>`_,
-`r10 and r11 <r10_slice_eco.rst>`_.
+`r10 and r11 <r10_slice_eco.rst>`_, `r12 <r12_top_route.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count.
 The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03),
-and the routed ones vfu_slice_route.png (r11) and vfu_route.png (r09), each
+and the routed ones vfu_slice_route.png (r11) and vfu_route.png (r12), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.
 
