@@ -32,7 +32,9 @@ Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r07 <r07_slice_route.rst>`_, `r08 <r08_top_route.rst>`_, `r09 <r09_top_route.rst>`_,
 `r10 and r11 <r10_slice_eco.rst>`_, `r12 <r12_top_route.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
-extracted parasitics, and cells are sign-off's placed count.
+extracted parasitics, and cells are sign-off's placed count; r12's cells and
+area come from the flow's final report and its TNS is not read, since its
+sign-off run was stopped in DRC and wrote no report.
 The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03),
 and the routed ones vfu_slice_route.png (r11) and vfu_route.png (r12), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
