@@ -83,13 +83,16 @@ mutants, gatesim, size, structure, crossings, placement, macros, grid,
 routing, LVS, power, IR, corners, parasitics, SDC, constrained, exceptions,
 design, lock), and slack, clocks and electrical are open under their pending
 rows. The shift simulation flushes 9 of 9 chains (7,002 cycles).
-Open, as measured in the flow's extraction after the ECO: setup -13.5 ps at
-SS (`u_issue/port_op_q` into the queue memory's address), hold -11.0 ps at SS
-and -3.8 ps at FF on 17 `st_data` pins where the hold path from `rd_staged`
-meets the setup path from `st_ready`, and the slew of the operand nets that
-run to all four slices: the ECO's split put buffers at the centre of each
-group of slice pins, so the long wire from the driver now ends on those
-buffers (917.1 ps at worst). Flat timing (r12 with r11) reads -0.4 ps of hold
+Open, from the sign-off run's timing reports: setup -13.5 ps at SS
+(`u_issue/port_op_q` into the queue memory's address); hold -11.0, -2.3 and
+-0.7 ps at SS, TT and FF from `rd_staged[444]` into `st_data[444]`, among the
+17 `st_data` pins that the ECO left where the hold path from `rd_staged` meets
+the setup path from `st_ready`; and 75 pins over the slew limit at SS on the
+operand nets that run to all four slices: the ECO's split put buffers at the
+centre of each group of slice pins, so the long wire from the driver now ends
+on those buffers (917.1 ps at worst). The clocks check's two open items were
+not read from its report, which the stopped run did not write; in the flow's
+extraction `ring_q[282]` has 63.8 ps of clock-pin slew at TT. Flat timing (r12 with r11) reads -0.4 ps of hold
 into `u_slice2` at FF (r09: -13.8 ps into `u_slice0`); after routing the
 second pair of slice clock pins came 17 ps late, where the hook had them
 4.2 ps apart on the global routes.
