@@ -33,6 +33,13 @@ top_SYNTH_INPUTS = flow/vfu/keep_registers.tcl $(addprefix $(SLICE_VIEWS)/vfu_sl
 top_CELLS_REPORT =
 top_IMAGE_RESOLUTION = 0.15
 top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
+# The top's timing ECO (flow/timing_eco.tcl) also swaps the threshold on
+# paths under 5 ps of setup, buffers register clock pins over 58 ps at SS
+# (60 ps at TT is the limit; r12's 68.3 ps at SS read 62.9 ps at TT), puts
+# hold cells back along the hold path where the data pin lacks setup slack,
+# and rebuffers nets over 272 ps (85% of the 320 ps limit) with repair_design
+# and buffer chains. The partition's ECO runs without these steps.
+top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW_REPAIR=resizer ECO_SLEW_TARGET_PS=272
 
 # stages
 # Each stage runs again when the content of its inputs or of the stage before
@@ -90,7 +97,7 @@ $(1)-route-run:
 
 # timing ECO on the routed database: slew and hold on the extracted wires
 $(1)_ECO_STAGE = $$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl" \
-	  $$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	  $$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_eco $$($(1)_ECO_ARGS)
 
 $(1)-eco: $(1)-route
 	$$($(1)_ECO_STAGE)

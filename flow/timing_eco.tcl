@@ -17,6 +17,24 @@
 #
 # Reads 5_route.odb, writes 5_5_eco.odb and reports/5_5_eco.txt. The stage
 # fails if the router leaves a marker or an open net.
+#
+# Steps that a level turns on from its ECO command line (Makefile), each off
+# by default, so that the partition's ECO runs as it did for r11:
+#   ECO_SETUP_VT_SWAP=1   cells on paths under ECO_SETUP_MARGIN_PS of setup
+#                         slack at SS go from LVT to SLVT, whose layout differs
+#                         only in the threshold layer, so no wire moves
+#   ECO_CLOCK_SLEW_PS=N   register clock pins over N ps at SS get a clock
+#                         buffer among them, on their own branch of the leaf
+#   ECO_HOLD_WALK=1       a hold miss whose data pin lacks the setup slack for
+#                         a delay cell gets it further back on its hold path,
+#                         at the first pin that has the slack
+#   ECO_SLEW_REPAIR=resizer  slow nets are rebuffered by repair_design on
+#                         placement parasitics (repeaters from the driver),
+#                         in place of one buffer at the centre of each group of
+#                         loads; a slow net that it leaves alone, or that a
+#                         port drives, gets a chain of strong buffers from its
+#                         driver along its loads
+#   ECO_SLEW_TARGET_PS=N  the slew that marks a net as slow (default 288 ps)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -25,13 +43,27 @@ set_propagated_clock [all_clocks]
 # limits
 # the specification's slew limit, with a tenth kept back for the wires of the
 # new nets, which are timed without parasitics until the final extraction
-set slew_target [expr {0.9 * 320.0}]
+set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET_PS)] ? $::env(ECO_SLEW_TARGET_PS) : 0.9 * 320.0}]
 # hold margin in ps, and the setup slack an endpoint must keep to take a cell
 set hold_margin 5.0
 set hold_setup_floor 60.0
 set slew_buffer BUFx6f_ASAP7_75t_L
 set hold_cell HB1xp67_ASAP7_75t_L
 set loads_per_buffer 24
+proc knob {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set setup_vt_swap [knob ECO_SETUP_VT_SWAP 0]
+set setup_margin [knob ECO_SETUP_MARGIN_PS 5.0]
+set clock_slew_limit [knob ECO_CLOCK_SLEW_PS 0]
+set hold_walk [knob ECO_HOLD_WALK 0]
+set slew_repair [knob ECO_SLEW_REPAIR split]
+set clock_buffer BUFx12_ASAP7_75t_L
+set driver_buffer BUFx12f_ASAP7_75t_L
+set chain_span [expr {60 * [$block getDbUnitsPerMicron]}]
 
 proc ps {time} {
   return [sta::time_sta_ui $time]
@@ -76,7 +108,7 @@ proc centre {iterms} {
 # a cell of MASTER between the net of LOADS and those loads, placed at their
 # centre; detailed placement legalizes it later
 set ::eco_cells 0
-proc insert_cell {master prefix loads} {
+proc insert_cell {master prefix loads {location {}}} {
   set block [ord::get_db_block]
   set index [incr ::eco_cells]
   set net [[lindex $loads 0] getNet]
@@ -88,9 +120,50 @@ proc insert_cell {master prefix loads} {
   }
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $output
-  $cell setLocation {*}[centre $loads]
+  if {![llength $location]} {
+    set location [centre $loads]
+  }
+  $cell setLocation {*}$location
   $cell setPlacementStatus PLACED
   return $cell
+}
+
+# A chain of MASTER cells along LOADS, which sit on one net whose driver
+# stands at DRIVER (x y): the loads, nearest the driver first, fall into
+# groups of up to SPAN in distance, and each group gets a cell that drives the
+# group and the next group's cell, beside the driver for the nearest group
+# and at the group's centre for the others. Returns the cell count.
+proc chain_cells {master prefix loads driver span} {
+  lassign $driver dx dy
+  set keyed [lsort -integer -index 1 [lmap iterm $loads {
+    lassign [centre [list $iterm]] x y
+    list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]
+  }]]
+  set groups {}
+  set group {}
+  set start 0
+  foreach item $keyed {
+    lassign $item iterm distance
+    if {[llength $group] && $distance - $start > $span} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set start $distance
+    }
+    lappend group $iterm
+  }
+  lappend groups $group
+  # farthest group first, so that each cell's input joins the nearer group;
+  # the nearest group's cell stands beside the driver
+  set next {}
+  set index [llength $groups]
+  foreach group [lreverse $groups] {
+    set location [expr {[incr index -1] ? [centre $group] : $driver}]
+    set cell [insert_cell $master $prefix [concat $group $next] $location]
+    set next [list [$cell findITerm A]]
+  }
+  return [llength $groups]
 }
 
 # cells as routed
@@ -105,9 +178,96 @@ set report_lines [summary "routed"]
 remove_fillers
 global_route -start_incremental
 
+# the odb terminal of an STA pin, and whether it belongs to a register, a
+# memory or a block
+proc db_iterm {pin} {
+  return [sta::sta_to_db_pin $pin]
+}
+proc is_storage {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] || [$master isBlock]}]
+}
+
+# The data pins of the worst path of kind KIND (max or min) into PIN, from
+# the pin before the endpoint back to the startpoint's output; the walk stops
+# at a register, memory, block or port, so it never enters a clock tree.
+proc data_pins_back {pin kind} {
+  set ends [find_timing_paths -to $pin -path_delay $kind -group_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  set pins {}
+  foreach step [lrange [[[lindex $ends 0] path] pins] 1 end] {
+    set iterm [db_iterm $step]
+    if {$iterm eq "NULL" || [$iterm getInst] eq "NULL"} break
+    if {[is_storage $iterm]} break
+    lappend pins [list $step $iterm]
+  }
+  return $pins
+}
+
+# setup
+# Cells on the worst path into each endpoint under setup_margin at SS go from
+# LVT to SLVT, a round at a time, at most three.
+if {$setup_vt_swap} {
+  set swapped 0
+  for {set round 1} {$round <= 3} {incr round} {
+    # the endpoints first: the next search frees these path ends
+    set endpoints [lmap end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {lindex [[$end path] pins] 0}]
+    set count [llength $endpoints]
+    foreach endpoint $endpoints {
+      foreach step [data_pins_back $endpoint max] {
+        set inst [[lindex $step 1] getInst]
+        set name [[$inst getMaster] getName]
+        # hold cells keep their delay, and cells barred from use stay
+        if {![string match *_ASAP7_75t_L $name] || [string match HB* $name] || [string match *xp* $name]} continue
+        set faster [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+    set line [format "setup round %d: %d endpoints under %.0f ps, %d cells to SLVT in all" $round $count $setup_margin $swapped]
+    puts "eco: $line"
+    lappend report_lines $line
+    if {!$count} break
+  }
+  lappend report_lines {*}[summary "after the threshold swap"]
+}
+
+# clock
+# Register clock pins over clock_slew_limit at SS, far out on their leaf's
+# wire, get a buffer among them on each leaf net.
+if {$clock_slew_limit > 0} {
+  set far {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+      set slew [get_property [sta::find_pin [pin_name $iterm]] slew_max]
+      if {$slew > $clock_slew_limit} {
+        dict lappend far [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set clock_buffers 0
+  foreach {name iterms} $far {
+    set cell [insert_cell $clock_buffer eco_clock_buffer $iterms]
+    [[$cell findITerm Y] getNet] setSigType CLOCK
+    incr clock_buffers
+    set line [format "clock: %s, %d register clock pins over %.0f ps, 1 buffer" $name [llength $iterms] $clock_slew_limit]
+    puts "eco: $line"
+    lappend report_lines $line
+  }
+  lappend report_lines "clock: $clock_buffers buffers"
+}
+
 # slew
 # A net whose loads see more than the target gets a buffer for each group of
-# up to loads_per_buffer loads, grouped along the net's longer side.
+# up to loads_per_buffer loads, grouped along the net's longer side (or, with
+# ECO_SLEW_REPAIR=resizer, is rebuffered after the hold cells, below).
 set slow_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -124,6 +284,7 @@ foreach net [$block getNets] {
   }
 }
 set slew_buffers 0
+if {$slew_repair eq "split"} {
 foreach entry $slow_nets {
   lassign $entry net loads worst
   set name [$net getName]
@@ -142,6 +303,7 @@ foreach entry $slow_nets {
   lappend report_lines $line
 }
 lappend report_lines "slew: $slew_buffers buffers on [llength $slow_nets] nets"
+}
 
 # hold
 # Register, memory and block data pins under the margin get delay cells at
@@ -170,8 +332,27 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach miss $misses {
     lassign $miss iterm slack setup
     if {$setup ne "INF" && $setup < $hold_setup_floor} {
-      dict set short [pin_name $iterm] [format "%.1f ps hold, %.1f ps setup" $slack $setup]
-      continue
+      set back ""
+      if {$hold_walk} {
+        # the first pin back on the hold path with the setup slack to spare
+        foreach step [data_pins_back [sta::find_pin [pin_name $iterm]] min] {
+          lassign $step pin candidate
+          if {[get_property $pin direction] ne "input"} continue
+          set spare [get_property $pin slack_max]
+          if {$spare ne "INF" && $spare < $hold_setup_floor} continue
+          set back $candidate
+          break
+        }
+      }
+      if {$back eq ""} {
+        dict set short [pin_name $iterm] [format "%.1f ps hold, %.1f ps setup" $slack $setup]
+        continue
+      }
+      dict unset short [pin_name $iterm]
+      set line [format "hold: %s, %.1f ps hold, %.1f ps setup: delay cell at %s" [pin_name $iterm] $slack $setup [pin_name $back]]
+      puts "eco: $line"
+      lappend report_lines $line
+      set iterm $back
     }
     insert_cell $hold_cell eco_hold_cell [list $iterm]
     incr hold_cells
@@ -189,10 +370,95 @@ foreach {name why} $short {
 }
 lappend report_lines "hold: $hold_cells delay cells"
 
-# only the new cells move
+# slew, by the resizer
+# Every signal net but the slow ones is held, and repair_design rebuffers
+# those on placement parasitics against the target (global-route parasitics
+# are refused once the hold cells have changed nets in the incremental
+# global route, EST-0005). A slow net that it
+# leaves as it was gets a chain of strong buffers from its driver along its
+# loads (one beside the driver where the loads lie together); the hold cells
+# above may sit at its loads.
+if {$slew_repair eq "resizer"} {
+  set slow_names {}
+  foreach entry $slow_nets {
+    set net [lindex $entry 0]
+    set driver [$net getFirstOutput]
+    dict set slow_names [$net getName] [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+  }
+  # a slow net driven by an input port gets a chain of buffers along its
+  # loads, since repair_design leaves such nets alone
+  foreach entry $slow_nets {
+    set net [lindex $entry 0]
+    if {[$net getFirstOutput] ne "NULL"} continue
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port $bterm
+      }
+    }
+    if {$port eq ""} continue
+    set current {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend current $iterm
+      }
+    }
+    set box [$port getBBox]
+    set cells [chain_cells $driver_buffer eco_chain_buffer $current \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $chain_span]
+    set line [format "slew: %s, driven by its port: a chain of %d buffers along its loads" [$net getName] $cells]
+    puts "eco: $line"
+    lappend report_lines $line
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[dict exists $slow_names [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  set cells_before [llength [$block getInsts]]
+  estimate_parasitics -placement
+  set_max_transition $slew_target [current_design]
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set line "slew: [llength $slow_nets] nets over [format %.0f $slew_target] ps, [expr {[llength [$block getInsts]] - $cells_before}] buffers from repair_design"
+  puts "eco: $line"
+  lappend report_lines $line
+  set drive_buffers 0
+  foreach entry $slow_nets {
+    lassign $entry net loads worst
+    set name [$net getName]
+    set now [$block findNet $name]
+    if {$now eq "NULL"} continue
+    set driver [$now getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [dict get $slow_names $name]} continue
+    set current {}
+    foreach iterm [$now getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend current $iterm
+      }
+    }
+    if {[llength $current] != [llength $loads]} continue
+    set inst [$driver getInst]
+    set cells [chain_cells $driver_buffer eco_chain_buffer $current [centre [list $driver]] $chain_span]
+    incr drive_buffers $cells
+    set line [format "slew: %s, %d loads at up to %.1f ps, left by repair_design: a chain of %d buffers from %s" \
+      $name [llength $current] $worst $cells [$inst getName]]
+    puts "eco: $line"
+    lappend report_lines $line
+  }
+  lappend report_lines "slew: $drive_buffers buffers in chains"
+}
+
+# only the new cells and those resized to another width move
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
