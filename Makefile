@@ -37,9 +37,11 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # paths under 5 ps of setup, buffers register clock pins over 58 ps at SS
 # (60 ps at TT is the limit; r12's 68.3 ps at SS read 62.9 ps at TT), puts
 # hold cells back along the hold path where the data pin lacks setup slack,
-# and rebuffers nets over 272 ps (85% of the 320 ps limit) with repair_design
-# and buffer chains. The partition's ECO runs without these steps.
-top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW_REPAIR=resizer ECO_SLEW_TARGET_PS=272
+# and rebuffers nets over 256 ps (80% of the 320 ps limit: in r13, at 85%,
+# three pins of nets under it before the ECO ended over 320 ps) with
+# repair_design and buffer chains. The partition's ECO runs without these
+# steps.
+top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW_REPAIR=resizer ECO_SLEW_TARGET_PS=256
 
 # stages
 # Each stage runs again when the content of its inputs or of the stage before

@@ -175,6 +175,60 @@ foreach inst [$block getInsts] {
 extract 5_5_eco_before
 set report_lines [summary "routed"]
 
+# each net's pins as routed, to tell later which nets the ECO has changed
+proc net_pins {net} {
+  return [lsort [concat [lmap iterm [$net getITerms] {pin_name $iterm}] [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set routed_pins {}
+if {$slew_repair eq "resizer"} {
+  foreach net [$block getNets] {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Times the nets that the ECO has not changed on their extracted wires again,
+# and leaves the others on the parasitics they have: the routed extraction is
+# copied without the sections of changed nets, and read.
+proc reannotate {} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $::routed_pins $name] && [dict get $::routed_pins $name] eq [net_pins $net]} {
+      dict set kept [string map {\\ {}} $name] 1
+    }
+  }
+  set in [open $::env(RESULTS_DIR)/5_5_eco_before.spef]
+  set out [open $::env(RESULTS_DIR)/5_5_eco_kept.spef w]
+  set names {}
+  set mapping 0
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$line eq "*NAME_MAP"} {
+      set mapping 1
+    } elseif {$mapping && [regexp {^\*[A-Z]} $line]} {
+      set mapping 0
+    } elseif {$mapping && [regexp {^(\*\d+) (.*)$} $line -> index name]} {
+      dict set names $index [string map {\\ {}} $name]
+    }
+    if {[regexp {^\*D_NET (\S+)} $line -> index]} {
+      set name [expr {[dict exists $names $index] ? [dict get $names $index] : [string map {\\ {}} $index]}]
+      set skip [expr {![dict exists $kept $name]}]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+    if {$skip && $line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  read_spef $::env(RESULTS_DIR)/5_5_eco_kept.spef
+  return $dropped
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -267,7 +321,7 @@ if {$clock_slew_limit > 0} {
 # slew
 # A net whose loads see more than the target gets a buffer for each group of
 # up to loads_per_buffer loads, grouped along the net's longer side (or, with
-# ECO_SLEW_REPAIR=resizer, is rebuffered after the hold cells, below).
+# ECO_SLEW_REPAIR=resizer, is rebuffered by the resizer, below).
 set slow_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -305,79 +359,15 @@ foreach entry $slow_nets {
 lappend report_lines "slew: $slew_buffers buffers on [llength $slow_nets] nets"
 }
 
-# hold
-# Register, memory and block data pins under the margin get delay cells at
-# the pin, one a round until the margin is met, at most four, and only while
-# the pin keeps hold_setup_floor of setup slack. Timing is read again after
-# each round; the new nets have no wires yet.
-set hold_cells 0
-set short {}
-for {set round 1} {$round <= 4} {incr round} {
-  set misses {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] && ![$master isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
-      set pin [sta::find_pin [pin_name $iterm]]
-      if {[get_property $pin is_clock]} continue
-      set slack [get_property $pin slack_min]
-      if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin} continue
-      lappend misses [list $iterm $slack [get_property $pin slack_max]]
-    }
-  }
-  if {![llength $misses]} break
-  set added 0
-  foreach miss $misses {
-    lassign $miss iterm slack setup
-    if {$setup ne "INF" && $setup < $hold_setup_floor} {
-      set back ""
-      if {$hold_walk} {
-        # the first pin back on the hold path with the setup slack to spare
-        foreach step [data_pins_back [sta::find_pin [pin_name $iterm]] min] {
-          lassign $step pin candidate
-          if {[get_property $pin direction] ne "input"} continue
-          set spare [get_property $pin slack_max]
-          if {$spare ne "INF" && $spare < $hold_setup_floor} continue
-          set back $candidate
-          break
-        }
-      }
-      if {$back eq ""} {
-        dict set short [pin_name $iterm] [format "%.1f ps hold, %.1f ps setup" $slack $setup]
-        continue
-      }
-      dict unset short [pin_name $iterm]
-      set line [format "hold: %s, %.1f ps hold, %.1f ps setup: delay cell at %s" [pin_name $iterm] $slack $setup [pin_name $back]]
-      puts "eco: $line"
-      lappend report_lines $line
-      set iterm $back
-    }
-    insert_cell $hold_cell eco_hold_cell [list $iterm]
-    incr hold_cells
-    incr added
-  }
-  set line [format "hold round %d: %d pins under %.0f ps, %d delay cells" $round [llength $misses] $hold_margin $added]
-  puts "eco: $line"
-  lappend report_lines $line
-  if {!$added} break
-}
-foreach {name why} $short {
-  set line "hold: $name left, $why"
-  puts "eco: $line"
-  lappend report_lines $line
-}
-lappend report_lines "hold: $hold_cells delay cells"
-
 # slew, by the resizer
 # Every signal net but the slow ones is held, and repair_design rebuffers
-# those on placement parasitics against the target (global-route parasitics
-# are refused once the hold cells have changed nets in the incremental
-# global route, EST-0005). A slow net that it
-# leaves as it was gets a chain of strong buffers from its driver along its
-# loads (one beside the driver where the loads lie together); the hold cells
-# above may sit at its loads.
+# those on placement parasitics against the target (in a trial, parasitics
+# from the incremental global route stopped with EST-0005 once the ECO had
+# inserted cells). A
+# slow net that it leaves as it was gets a chain of strong buffers from its
+# driver along its loads (one beside the driver where the loads lie
+# together). This comes before the hold cells: in r13, whose hold cells came
+# first, the chains sped up paths that had met hold on slow wires.
 if {$slew_repair eq "resizer"} {
   set slow_names {}
   foreach entry $slow_nets {
@@ -451,7 +441,79 @@ if {$slew_repair eq "resizer"} {
     lappend report_lines $line
   }
   lappend report_lines "slew: $drive_buffers buffers in chains"
+  # the hold cells below are placed on the extracted wires of the nets left
+  # as routed, and on placement parasitics for the rest
+  set dropped [reannotate]
+  set line "slew: $dropped changed nets timed on placement parasitics, the rest on the routed extraction"
+  puts "eco: $line"
+  lappend report_lines $line
+  lappend report_lines {*}[summary "after the slew repair"]
 }
+
+# hold
+# Register, memory and block data pins under the margin get delay cells at
+# the pin, one a round until the margin is met, at most four, and only while
+# the pin keeps hold_setup_floor of setup slack. Timing is read again after
+# each round; the new nets have no wires yet.
+set hold_cells 0
+set short {}
+for {set round 1} {$round <= 4} {incr round} {
+  set misses {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] && ![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin [sta::find_pin [pin_name $iterm]]
+      if {[get_property $pin is_clock]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin} continue
+      lappend misses [list $iterm $slack [get_property $pin slack_max]]
+    }
+  }
+  if {![llength $misses]} break
+  set added 0
+  foreach miss $misses {
+    lassign $miss iterm slack setup
+    if {$setup ne "INF" && $setup < $hold_setup_floor} {
+      set back ""
+      if {$hold_walk} {
+        # the first pin back on the hold path with the setup slack to spare
+        foreach step [data_pins_back [sta::find_pin [pin_name $iterm]] min] {
+          lassign $step pin candidate
+          if {[get_property $pin direction] ne "input"} continue
+          set spare [get_property $pin slack_max]
+          if {$spare ne "INF" && $spare < $hold_setup_floor} continue
+          set back $candidate
+          break
+        }
+      }
+      if {$back eq ""} {
+        dict set short [pin_name $iterm] [format "%.1f ps hold, %.1f ps setup" $slack $setup]
+        continue
+      }
+      dict unset short [pin_name $iterm]
+      set line [format "hold: %s, %.1f ps hold, %.1f ps setup: delay cell at %s" [pin_name $iterm] $slack $setup [pin_name $back]]
+      puts "eco: $line"
+      lappend report_lines $line
+      set iterm $back
+    }
+    insert_cell $hold_cell eco_hold_cell [list $iterm]
+    incr hold_cells
+    incr added
+  }
+  set line [format "hold round %d: %d pins under %.0f ps, %d delay cells" $round [llength $misses] $hold_margin $added]
+  puts "eco: $line"
+  lappend report_lines $line
+  if {!$added} break
+}
+foreach {name why} $short {
+  set line "hold: $name left, $why"
+  puts "eco: $line"
+  lappend report_lines $line
+}
+lappend report_lines "hold: $hold_cells delay cells"
 
 # only the new cells and those resized to another width move
 set locked {}
