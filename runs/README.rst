@@ -25,18 +25,23 @@ r09   vfu         GDS, sign-off +4.4     0.0        -12.5          0         not
 r10   vfu_slice   ECO, sign-off +22.6    0.0        +5.9           n/a       not run    n/a   n/a      c09a09e, 31ca1b1
 r11   vfu_slice   ECO, sign-off +22.6    0.0        +5.9           n/a       0          51537 6672     c09a09e, fd98ce4
 r12   vfu         ECO, sign-off -13.5    n/a        -0.7           0         not judged 31775 4641     b6d2302, dcaa639
+r13   vfu         ECO, timing   +7.5     n/a        -8.4           n/a       not run    31907 4665     b6d2302, 76843af
+r14   vfu         ECO, sign-off +15.4    0.0        -6.0           n/a       0          31964 4676     b6d2302, c516409
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r04 <r04_slice_route.rst>`_, `r05 <r05_slice_route.rst>`_, `r06 <r06_top_route.rst>`_,
 `r07 <r07_slice_route.rst>`_, `r08 <r08_top_route.rst>`_, `r09 <r09_top_route.rst>`_,
-`r10 and r11 <r10_slice_eco.rst>`_, `r12 <r12_top_route.rst>`_.
+`r10 and r11 <r10_slice_eco.rst>`_, `r12 <r12_top_route.rst>`_, `r13 and r14 <r13_top_eco.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its
-sign-off run was stopped in DRC and wrote no report.
+sign-off run was stopped in DRC and wrote no report. r13 and r14 redo only
+the timing ECO and the final stage on r12's routed database; r13's figures
+come from a sign-off run of slack, electrical and clocks only, and the cells
+of both from the flow's final report.
 The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03),
-and the routed ones vfu_slice_route.png (r11) and vfu_route.png (r12), each
+and the routed ones vfu_slice_route.png (r11) and vfu_route.png (r14), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.
 

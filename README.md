@@ -8,6 +8,7 @@ stochastic rounding. It is built for ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as a
 top level, `vfu`, that places one hardened partition, `vfu_slice`, four times.
 
 ![routed vfu_slice, r11](runs/vfu_slice_route.png)
+![routed vfu, r14](runs/vfu_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour is [doc/interface.rst](doc/interface.rst), the design review is
@@ -17,13 +18,13 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 ## Status
 
 Both levels have been taken through placement, clock tree, routing and GDS,
-and through the scripted timing ECO (the partition in r11, the top in r12). The
-partition's latest sign-off run, r11b, is whole and SIGNOFF PASS: 27 checks
-pass and the rest do not apply, after the ECO closed the hold misses on six
-input-port paths and the slew of one collector net that r07b had left open.
-The top's latest run, r12, went through the timing ECO and one whole
-sign-off run and is not signed off; it is described under its own heading
-below. The RTL is frozen at commit
+and through the scripted timing ECO (the partition in r11, the top in r14).
+The partition's latest sign-off run, r11b, is whole and SIGNOFF PASS: 27
+checks pass and the rest do not apply, after the ECO closed the hold misses
+on six input-port paths and the slew of one collector net that r07b had left
+open. The top's latest layout, r14, is r12's routed database with the timing
+ECO run again; its whole sign-off run is not signed off, and it is described
+under its own heading below. The RTL is frozen at commit
 c09a09e, with one later change that a sign-off report called for (the scan
 lockup latches between slices, b6d2302), and with the outlines in the
 specification's Freeze section: the slice is 131.922 x 171.450 um (core
@@ -52,53 +53,58 @@ recorded under runs/, with the commit of the RTL and of the flow.
 | slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r11 and r09 |
 | channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r12 |
 | no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r11 and r12 |
-| SLVT share | at most 25% of cells | 1.83% (slice), 2.77% (top) | `scripts/targets.sh`, r11 and r12 |
+| SLVT share | at most 25% of cells | 1.83% (slice), 2.87% (top) | `scripts/targets.sh`, r11 and r14 |
 | mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 at each level | r11b, r09-logic |
 | coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r11b, r09-logic |
-| top setup at SS, routed | not negative | -13.5 ps (`u_issue/port_op_q` into the queue memory), open | r12, dcaa639 |
-| top hold at SS, TT and FF, routed | not negative | -11.0, -2.3 and -0.7 ps (`rd_staged` into `st_data`), open | r12 |
-| top skew at port registers | within 58.8 ps of the mean | 53.9 ps | r09a |
-| top clocks (skew at ports, clock-pin slew) | 58.8 ps, 60 ps | 14 of 16 items pass, open (r09: 109.3 ps at one pin) | r12 |
-| top signal slew | at most 320 ps | 917.1 ps (75 pins at SS, the ECO's buffers on the operand nets), open | r12 |
-| top RTL comparison, equivalence | pass | pass, pass | r12 |
-| top LVS, routing, DRC | clean but stock-block classes | pass, pass; DRC stopped unfinished at landing, not judged | r12 |
-| top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r12 with r11 |
-| paths across the slice boundary, flat | not negative | setup +336.1 ps into and +219.4 ps out of the slices at SS; hold -0.4 ps at FF into `u_slice2`, open | `scripts/flat_timing.sh`, r11 and r12 |
-| SLVT share, whole unit | at most 25% | 1.96% | `scripts/targets.sh`, r11 and r12 |
-| static IR drop, top | at most 1.0% (its share of 3%) | 0.71% VSS, 0.69% VDD | r09b |
-| static IR drop, both levels added | at most 3% a rail | 1.81% VSS, 1.07% VDD | `scripts/ir_split.py`, r11b and r09b |
+| top setup at SS, routed | not negative | +15.4 ps | r14, c516409 |
+| top hold at SS, TT and FF, routed | not negative | +8.1 and +3.9 ps; -6.0 ps at FF into `wr_data[99]`, open | r14 |
+| top skew at port registers | within 58.8 ps of the mean | 55.1 ps at SS (`st_data[85]`) | r14 |
+| top clocks (skew at ports, clock-pin slew) | 58.8 ps, 60 ps | 16 of 16 items pass | r14 |
+| top signal slew | at most 320 ps | 324.9 ps at SS (1 pin), 338.3 ps at FF (19 pins on one net), open | r14 |
+| top RTL comparison, equivalence | pass | pass, pass | r14 |
+| top LVS, routing, DRC | clean but stock-block classes | pass, pass, pass (331 of 1,653 windows) | r14 |
+| top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r14 with r11 |
+| paths across the slice boundary, flat | not negative | setup +399.7 ps into and +218.8 ps out of the slices at SS; hold -12.7 ps at FF into `u_slice2`, open | `scripts/flat_timing.sh`, r11 and r14 |
+| SLVT share, whole unit | at most 25% | 1.97% | `scripts/targets.sh`, r11 and r14 |
+| static IR drop, top | at most 1.0% (its share of 3%) | 0.76% VSS, 0.69% VDD | r14 |
+| static IR drop, both levels added | at most 3% a rail | 1.86% VSS, 1.07% VDD | `scripts/ir_split.py`, r11b and r14 |
 
 ### The top
 
-The top's latest run, r12 (RTL b6d2302, flow dcaa639), was laid out from
-synthesis on the views of the r11 partition, and its timing ECO ran in the
-chain before the final stage. Against r09 it clocks the `rd_staged` registers
-at the registers' mean (they sat about 59 ps before it), gives every register
-that sees over 55 ps of clock-pin slew at SS its own buffer, behind clock
-gates too, and balances the slices' two pairs of clock pins on the global
-routes. Its whole sign-off run (r12, `--record`) printed a result for every
-check but DRC, which was still running when the session's work landed and
-was stopped unfinished: 23 checks pass (rtl, equiv, bench, coverage,
-mutants, gatesim, size, structure, crossings, placement, macros, grid,
-routing, LVS, power, IR, corners, parasitics, SDC, constrained, exceptions,
-design, lock), and slack, clocks and electrical are open under their pending
-rows. The shift simulation flushes 9 of 9 chains (7,002 cycles).
-Open, from the sign-off run's timing reports: setup -13.5 ps at SS
-(`u_issue/port_op_q` into the queue memory's address); hold -11.0, -2.3 and
--0.7 ps at SS, TT and FF from `rd_staged[444]` into `st_data[444]`, among the
-17 `st_data` pins that the ECO left where the hold path from `rd_staged` meets
-the setup path from `st_ready`; and 75 pins over the slew limit at SS on the
-operand nets that run to all four slices: the ECO's split put buffers at the
-centre of each group of slice pins, so the long wire from the driver now ends
-on those buffers (917.1 ps at worst). The clocks check's two open items were
-not read from its report, which the stopped run did not write; in the flow's
-extraction `ring_q[282]` has 63.8 ps of clock-pin slew at TT. Flat timing (r12 with r11) reads -0.4 ps of hold
-into `u_slice2` at FF (r09: -13.8 ps into `u_slice0`); after routing the
-second pair of slice clock pins came 17 ps late, where the hook had them
-4.2 ps apart on the global routes.
-Every open item is in [signoff/pending](signoff/pending) with its figure and
-cause, and runs/r12_top_route.rst has the run; runs/r09_top_route.rst has the
-previous one.
+The top's latest layout, r14, is r12's routed database (RTL b6d2302, on the
+r11 partition's views) with the timing ECO run again with the steps that
+r12's sign-off run called for (flow c516409): a threshold swap from LVT to
+SLVT on paths under 5 ps of setup, a clock buffer for register clock pins
+over 58 ps at SS, hold cells put back along the hold path where the data pin
+has no setup slack for them, and the slow nets (over 256 ps at SS) rebuffered
+by `repair_design` and by buffer chains from their drivers, before the hold
+cells. r13 was the first run of those steps, with the hold cells placed
+before the slew repair; runs/r13_top_eco.rst has both.
+
+r14's whole sign-off run (`signoff run signoff/vfu.toml -j 12 --record`,
+65 minutes; DRC finished last, at 3,903 s) is SIGNOFF OPEN: 27 checks pass, DRC among them
+(0 markers outside the 17 stock-block rules, on 331 of the 1,653 windows),
+with LVS, routing, clocks, IR (0.76% VSS, 0.69% VDD), power (188.1 mW),
+equiv, rtl, gatesim and mutants, and slack and electrical are open under
+their pending rows. `scripts/targets.sh` passes on r14 and r11, the IR split
+included.
+
+Open from its reports: hold -6.0 ps at FF into `u_load_port/wr_data[99]`
+and `[97]`, whose clock pins the ECO's clock step buffered (the new clock
+wire came out slower once routed than the placement parasitics on which
+hold was read); one pin over the 320 ps slew limit at SS
+(`u_gen_state/_1829_/A2`, 324.9 ps, on a net that read 239.3 ps before the
+ECO) and 7 at TT and 19 at FF on the store port's 62-load net
+`u_store_port/net8004` (up to 338.3 ps), which the ECO buffered from its
+driver with one cell while judging slew at SS only. Setup is +15.4 ps at SS,
+every clocks item passes (r12's two clock pins over 60 ps at TT are
+buffered; port-register skew 55.1 ps at SS), and the 17 `st_data` pins that
+r12 left have their hold cells on the `rd_staged` branch. The shift simulation flushes 9
+of 9 chains (7,002 cycles). Flat timing (r14 with r11) reads -12.7 ps of
+hold at FF from `wr_data[360]` into `u_slice2`: the second pair of slice
+clock pins comes 23 to 28 ps after the first. Every open item is in
+[signoff/pending](signoff/pending) with its figure and cause; runs/r12_top_route.rst
+has the run that r13 and r14 start from.
 
 ## Known weaknesses
 
@@ -113,21 +119,42 @@ previous one.
   (53.9 ps in r09). The hold paths from `rd_staged` into the head meet the
   setup paths from `st_ready` at the same pins, so hold delay at those pins
   has little setup slack to spend: clocking `rd_staged` at the mean in r12
-  left 17 such pins, down to -11.0 ps at SS in the flow's extraction.
+  left 17 such pins, down to -11.0 ps at SS in sign-off. Since r13 the timing
+  ECO puts their delay cells back on the hold path, at the multiplexer's
+  input from `rd_staged`, and none is left.
 - The timing ECO routes every net of its level again along its guides (85
-  minutes for the partition, about 68 for the top), because the router could
-  not route a few changed nets among kept wires. It puts hold delay cells at
-  the endpoint only, so it cannot mend a pin where a hold path meets a tight
-  setup path. Its slew split puts a buffer at the centre of each group of
-  loads, which does not serve a net whose loads lie far from its driver: on
-  the top's operand nets to the four slices (r12) the driver's wire to the
-  new buffers stayed long, and their inputs saw up to 917.1 ps. Its log line
-  for a split net prints the number of groups planned, so a net with one
-  load reads "2 buffers" where one is inserted.
+  minutes for the partition, about 65 for the top), because the router could
+  not route a few changed nets among kept wires. Nets that it does not change
+  therefore move too: in r14 `u_gen_state/_1829_/A2` read 239.3 ps before the
+  ECO and 324.9 ps after it, against the 320 ps limit, and in r13 another net
+  went from 260.8 to 339.6 ps.
+- The top's ECO steps (r13 and r14) read slew at SS only: the store port's
+  62-load net `u_store_port/net8004`, which the resizer left alone, got one
+  BUFx12f beside its driver, and its loads came out at up to 338.3 ps at FF
+  and 321.7 ps at TT in r14's sign-off run while passing at SS. A chain
+  groups loads by their distance from the driver only, with no limit on the
+  count of loads in a group.
+- The ECO's clock step buffers register clock pins over 58 ps at SS, and the
+  hold step then reads the new clock nets on placement parasitics. Once
+  routed, the buffer that serves `wr_data[97]` and `[99]` took 35.3 ps at FF
+  with its input wire, more than estimated, and both pins missed hold by up
+  to 6.0 ps at FF in r14's sign-off run.
+- The ECO's report counts the cells that it inserts itself under "cells
+  added"; the buffers that `repair_design` inserts are given on their own
+  line, not in that count. Its log line for a net split in the partition's
+  way prints the number of groups planned, so a net with one load reads
+  "2 buffers" where one is inserted.
+- The top's SDC sets no max_transition, and the slice's views give its input
+  pins none, so the flow's repair at global route never limited the slew at
+  the slice pins: the operand nets reached the routed layout with 400 to
+  870 ps there (r12), and only the timing ECO rebuffers them. A limit in the
+  SDC would let the flow's repair see them, at the cost of a run of the top
+  from synthesis.
 - The top's tree hook gives a register its own clock buffer when it sees
   over 55 ps at SS on placement estimates. After routing, registers under
-  that figure can still exceed 60 ps at TT: in r12, `ring_q[282]` read
-  63.8 ps in the flow's extraction.
+  that figure could still exceed 60 ps at TT (r12: `ring_q[282]` at 62.9 ps
+  in sign-off); the timing ECO's clock step now buffers those over 58 ps at
+  SS on the extracted wires (five registers in r13 and r14).
 - Upsizing the clock drivers after the tree also sped up some upper branches
   of the partition's register tree, which is the likely cause of its 1,103
   hold buffers at the tree (46 in r05).
@@ -147,8 +174,11 @@ previous one.
   0.2 um without counting as a crossing.
 - The top's hook balances the two pairs of slice clock pins on the global
   routes' estimates. In r12 it left them 4.2 ps apart there, and 17 ps
-  apart after routing (r09, before the hook: 19.3 and 43 ps), so a gap
-  remains that only flat timing shows.
+  apart after routing (r09, before the hook: 19.3 and 43 ps). In r14, after
+  the timing ECO had routed every net again, the second pair came 23 to 26 ps
+  after the first at SS and 25 to 28 ps at FF, and flat timing reads -12.7 ps
+  of hold at FF into `u_slice2`, a miss that the top's own timing on the
+  slice's views does not show.
 - Flat timing sets the scan flops' SI endpoints false in func mode, after
   checking that the constraints hold every scan flop's SE at 0, and times
   shift mode at FF only, with scan_en left free, because OpenSTA passes no
@@ -174,7 +204,7 @@ library only).
 | `make lockstep` | the testbench on the current and trial RTL side by side |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-route`, `make top-route` | clock tree and routing |
-| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires, every net routed again along its guides |
+| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires (at the top also a threshold swap on setup paths, clock buffers for far registers and slew repair by `repair_design`), every net routed again along its guides |
 | `make slice-final`, `make top-final` | final report, GDS and the routed picture, from the ECO's database |
 | `make slice-views`, `make top-views` | LEF and Liberty of a routed level, one corner a session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
