@@ -116,7 +116,7 @@ has the run that r13 and r14 start from.
 - `st_ready` still selects the 512 store-head multiplexers. Their setup is
   met only because the head registers are clocked 23 to 45 ps after the
   registers' mean, and their skew at the port is close to the 58.8 ps limit
-  (53.9 ps in r09). The hold paths from `rd_staged` into the head meet the
+  (55.1 ps at SS in r14). The hold paths from `rd_staged` into the head meet the
   setup paths from `st_ready` at the same pins, so hold delay at those pins
   has little setup slack to spend: clocking `rd_staged` at the mean in r12
   left 17 such pins, down to -11.0 ps at SS in sign-off. Since r13 the timing
