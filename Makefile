@@ -39,9 +39,14 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # hold cells back along the hold path where the data pin lacks setup slack,
 # and rebuffers nets over 256 ps (80% of the 320 ps limit: in r13, at 85%,
 # three pins of nets under it before the ECO ended over 320 ps) with
-# repair_design and buffer chains. The partition's ECO runs without these
-# steps.
-top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW_REPAIR=resizer ECO_SLEW_TARGET_PS=256
+# repair_design and buffer chains. Its hold cells aim at 15 ps, since
+# sign-off read r14's hold 11 ps worse at FF than the ECO had (-6.0 ps,
+# behind a clock buffer that the ECO timed on placement parasitics), and at
+# 25 ps at the slices' pins, since flat timing read hold into u_slice2 at
+# -12.7 ps on r14, where the top's own sign-off found no miss. The
+# partition's ECO runs without these steps, at 5 ps.
+top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW_REPAIR=resizer ECO_SLEW_TARGET_PS=256 \
+  ECO_HOLD_MARGIN_PS=15 ECO_HOLD_BLOCK_MARGIN_PS=25
 
 # stages
 # Each stage runs again when the content of its inputs or of the stage before

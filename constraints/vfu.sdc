@@ -53,6 +53,13 @@ set_timing_derate -late 1.10 -cell_delay $memories
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# slew
+# The cells' Liberty limit of 320 ps, set for the whole design: the slices'
+# views carry no limit on their input pins, so without it the flow's repair
+# left the operand nets into all four slices at 400 to 870 ps (r12, before
+# its timing ECO).
+set_max_transition 320 [current_design]
+
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 set shift_share 0.5

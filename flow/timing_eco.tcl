@@ -35,6 +35,9 @@
 #                         port drives, gets a chain of strong buffers from its
 #                         driver along its loads
 #   ECO_SLEW_TARGET_PS=N  the slew that marks a net as slow (default 288 ps)
+#   ECO_HOLD_MARGIN_PS=N  the hold slack that data pins must reach (default 5 ps)
+#   ECO_HOLD_BLOCK_MARGIN_PS=N  the same at a hardened block's data pins
+#                         (default: ECO_HOLD_MARGIN_PS)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -44,8 +47,7 @@ set_propagated_clock [all_clocks]
 # the specification's slew limit, with a tenth kept back for the wires of the
 # new nets, which are timed without parasitics until the final extraction
 set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET_PS)] ? $::env(ECO_SLEW_TARGET_PS) : 0.9 * 320.0}]
-# hold margin in ps, and the setup slack an endpoint must keep to take a cell
-set hold_margin 5.0
+# the setup slack an endpoint must keep to take a hold cell
 set hold_setup_floor 60.0
 set slew_buffer BUFx6f_ASAP7_75t_L
 set hold_cell HB1xp67_ASAP7_75t_L
@@ -61,6 +63,9 @@ set setup_margin [knob ECO_SETUP_MARGIN_PS 5.0]
 set clock_slew_limit [knob ECO_CLOCK_SLEW_PS 0]
 set hold_walk [knob ECO_HOLD_WALK 0]
 set slew_repair [knob ECO_SLEW_REPAIR split]
+# hold margin in ps, and the margin at a hardened block's data pins
+set hold_margin [knob ECO_HOLD_MARGIN_PS 5.0]
+set hold_block_margin [knob ECO_HOLD_BLOCK_MARGIN_PS $hold_margin]
 set clock_buffer BUFx12_ASAP7_75t_L
 set driver_buffer BUFx12f_ASAP7_75t_L
 set chain_span [expr {60 * [$block getDbUnitsPerMicron]}]
@@ -468,7 +473,8 @@ for {set round 1} {$round <= 4} {incr round} {
       set pin [sta::find_pin [pin_name $iterm]]
       if {[get_property $pin is_clock]} continue
       set slack [get_property $pin slack_min]
-      if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin} continue
+      set margin [expr {[$master isBlock] ? $hold_block_margin : $hold_margin}]
+      if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
       lappend misses [list $iterm $slack [get_property $pin slack_max]]
     }
   }
@@ -503,7 +509,11 @@ for {set round 1} {$round <= 4} {incr round} {
     incr hold_cells
     incr added
   }
-  set line [format "hold round %d: %d pins under %.0f ps, %d delay cells" $round [llength $misses] $hold_margin $added]
+  set under [format "%.0f ps" $hold_margin]
+  if {$hold_block_margin != $hold_margin} {
+    append under [format " (%.0f ps at blocks)" $hold_block_margin]
+  }
+  set line [format "hold round %d: %d pins under %s, %d delay cells" $round [llength $misses] $under $added]
   puts "eco: $line"
   lappend report_lines $line
   if {!$added} break
