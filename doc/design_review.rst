@@ -123,3 +123,80 @@ covers the finding.
        is added or removed to reach a size.
      - The first synthesis cell count, with the decision recorded in the
        specification.
+
+A second review of the plan, again against the requirements alone, was made
+after the first pass to GDS. Its cases were worked through the design as it
+then stood, each with a directed test. Three of them the design already met,
+one it failed and was fixed, and one is met by the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R10
+     - high
+     - The plan adds the random value below the position the anticipator
+       predicts. Where the prediction is one bit high on an exact result,
+       the value lands one bit too high and rounds an exact result up for
+       half the draws.
+     - The rounding position comes from the near path's one-bit correction,
+       worked out in d+7, and the far path's own normalized exponent, so
+       r is never placed by the prediction alone. Already in the design.
+     - Lane bench sections ``exact_sums``, ``far_normalization`` and
+       ``rounding_thresholds`` (every format, r swept over each power of
+       two); the model test ``test_exact_sums_for_every_random_value``
+       (all 65,536 values of r).
+   * - R11
+     - high
+     - The plan forms only the product before the loop, so a product in
+       [2, 4) or a subnormal product could take the far path and need a
+       long left shift (1.9921875 squared minus 4.0 in BF16, 2^-9 x 1.0
+       in E4M3).
+     - Subnormal inputs are normalized in d+4 and the product in d+5,
+       with products below FP32's normal range placed on its subnormal
+       grid. Already in the design. The specification's pipeline table now
+       says so.
+     - Lane bench section ``product_normalization``; the model test
+       ``test_product_normalized_before_the_loop``.
+   * - R12
+     - high
+     - The plan stalls dispatch when a write buffer is full, too late for
+       the three operations already dispatched that read the bank, whose
+       write-backs are then lost.
+     - Writes outstanding are counted from dispatch. Already in the design.
+       The specification now gives the rate, four write-backs into one bank
+       every nine cycles.
+     - Bench run ``test=stalls``: FMAs every cycle reading bank 0 and
+       writing back to it, mixed with loads and same-bank operands, with the
+       stall count against the model and every result stored; an assertion
+       that no write reaches a full buffer.
+   * - R13
+     - high
+     - The plan does not say what either reset alone does to the APB
+       handshakes. The design's APB side saw a core reset through a plain
+       synchronizer, which misses a short pulse, so a counter read across
+       it completed without an error and the core answered the old request
+       again.
+     - Either reset clears the request through a reset synchronizer of its
+       own, and a counter read that sees a core reset ends with
+       ``apb_slverr``. The interface manual states the outcome of each
+       reset against each access.
+     - Bench runs ``test=core_reset`` and ``test=apb_reset``: pulses of
+       every length against every register access, and an access in the
+       first cycle after each reset, at both clock ratios.
+   * - R14
+     - medium
+     - The locked limits give the top's drop analysis power only for its
+       own memories, so four slices counted at 0 W would pass the top's
+       1.0% share.
+     - The sign-off command takes each slice's power from the partition's
+       own sign-off run of the same layout, and its levels check leaves the
+       top open while that run is missing or not passed.
+     - The top's whole sign-off run (power, ir and levels). In r09a, run
+       while the partition's report was missing, the slices counted 0 W.
+       r09b, with the report, took 41.45 mW a slice.

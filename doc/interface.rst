@@ -140,6 +140,12 @@ two CTXSW back to back                                   the first stream's stat
 a CTXSW to the stream already active                     the sequence continues unbroken
 a CTXSW to a stream never seeded or saved                the generators' state is undefined
 a load return arriving while no LOAD is waiting          held, at most two; ``ld_ready`` falls at two
+a counter read during a core reset                       ``apb_slverr`` high and ``apb_rdata`` 0, as the
+                                                         Resets section gives
+a write to ``CTRL`` during a core reset                  ``CTRL`` takes it, and a hold also holds every
+                                                         operation accepted after the reset
+an access during an APB reset                            does not complete; taken again after the reset
+                                                         if the master keeps it up
 ``st_ready`` low for a long time                         STOREs wait at dispatch; nothing is lost
 reading a register never written since core reset        undefined data
 ======================================================== ================================================
@@ -164,19 +170,33 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
 - The register file's contents become undefined. Accumulators are undefined.
   The lane generators are loaded with the state of seed 0, context 0 and
   stream 0 become active. The generator-state memories keep their contents.
-- ``CTRL`` keeps its value. ``STATUS.CORE_RESET`` reads 1. An APB read of
-  ``FMA_COUNT`` or ``STALL_COUNT`` completes with ``apb_slverr`` high and
-  ``apb_rdata`` 0. Other APB accesses work as usual.
-- After the reset ends, the counters read 0. The first operation or load
-  return offered in the first cycle in which ready is high is accepted.
+- ``CTRL`` keeps its value, so a hold set before or during the reset also
+  holds every operation accepted after it. ``STATUS.CORE_RESET`` reads 1.
+  Accesses to registers other than the counters work as usual.
+- The APB side takes the core to be in reset from ``rst_n`` falling until the
+  second rising edge of ``pclk`` after ``rst_n`` rises, that edge included,
+  however short the pulse. A read of ``FMA_COUNT`` or ``STALL_COUNT``
+  completes with ``apb_slverr`` high and ``apb_rdata`` 0 if the core is taken
+  to be in reset at any rising edge of ``pclk`` after its setup phase, up to
+  the one at which ``apb_ready`` rises. A counter read whose setup phase ends
+  at the first rising edge of ``pclk`` after ``rst_n`` rises therefore fails.
+  A read that does not fail returns the count at some point of its access,
+  which is 0 after the reset until an operation is dispatched. A failed read
+  has no later effect, and the next counter read completes with the usual
+  wait states.
+- The first operation or load return offered in the first cycle in which
+  ready is high is accepted.
 
 APB reset alone (``presetn`` low, ``rst_n`` high):
 
 - The core keeps running. ``CTRL`` returns to 0 (hold released), so a core held
   by ``CTRL.HOLD`` resumes dispatch.
 - ``apb_ready`` and ``apb_slverr`` are low during the reset and in the first
-  cycle after it ends, so no access completes. An access begun during the
-  reset must be started again.
+  cycle after it ends, so no access completes. An access in progress when
+  ``presetn`` falls, or begun during the reset, must be started again. If the
+  master keeps its access phase up instead, the unit takes it as a new access
+  at the first rising edge of ``pclk`` after the reset ends and completes it
+  as usual, a write to ``CTRL`` included.
 - The first access whose setup phase follows the reset's end completes as
   usual.
 

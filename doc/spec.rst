@@ -212,11 +212,14 @@ d      dispatch decision
 d+1    slice operation word and ``wr_data`` leave the top's flops
 d+2    slice input flops; bank addresses applied; load data enters the write path
 d+3    bank read data; collector slots capture at the end of the cycle
-d+4    operands decoded from the slots
-d+5    significand product, exponent sum, exponent difference
-d+6    accumulate loop, first cycle: align, add, leading-zero anticipation
+d+4    operands decoded from the slots, subnormal inputs normalized
+d+5    significand product, normalized, and exponent sum; a product below FP32's
+       normal range placed on its subnormal grid
+d+6    accumulate loop, first cycle: exponent difference, align, add, leading-zero
+       anticipation
 d+7    accumulate loop, second cycle: normalize, round to FP32, accumulator write
-d+8    stochastic rounding: random value added at the predicted position, normalizing shift
+d+8    stochastic rounding: random value added below the corrected rounding position,
+       normalizing shift
 d+9    one-bit correction, pack
 d+10   write-back flop; bank write when the bank is not read
 ====== ============================================================================
@@ -294,8 +297,12 @@ SEED                          an earlier CTXSW or SEED is in progress; for the a
 
 A write is pending from the dispatch of its writer until it is written to its
 bank. Writes outstanding to a bank are those dispatched and not yet written,
-so a bank's four-entry write buffer can never overflow. A run of write-backs
-into one bank faster than four every ten cycles therefore stalls dispatch.
+so a bank's four-entry write buffer can never overflow, whatever the reads of
+the bank and the load returns into it. A write stops counting in the cycle
+after the scoreboard decides its drain, so a write-back dispatched in d that
+drains as it arrives frees its place for a dispatch in d+9. A run of
+write-backs into one bank therefore dispatches at most four operations every
+nine cycles, and fewer when reads of that bank delay the drains.
 
 Operand collector
 ~~~~~~~~~~~~~~~~~
@@ -447,6 +454,15 @@ synchronizers uses it synchronously, so that every flop can become an ASAP7
 scan flop. The APB handshakes cross between ``pclk`` and ``clk`` through
 two-stage synchronizers (``vfu_sync``).
 
+The request of the count handshake has a reset of its own, ``rst_n`` and
+``presetn`` together through a third ``vfu_reset_sync`` on ``pclk``. It falls
+as soon as either input does, so the APB side sees a core reset of any length.
+A counter read in progress then ends with an error, and the request falls at
+the next ``pclk`` edge. A core that leaves reset before that edge may answer
+the request once more, and its acknowledge falls again a few ``clk`` cycles
+later. The acknowledge's synchronizer has no reset, and a new request waits
+for it to read 0, so no later read takes that answer.
+
 Clock gates are ASAP7 ``ICGx1`` cells, inserted in synthesis by Yosys's
 ``clockgate`` pass wherever an enable holds 16 flops or more (the
 accumulators, collector slots, write buffers and wide pipeline registers).
@@ -576,6 +592,14 @@ from a report, a review or a failing test. Changes since the freeze:
   slice. Reason: in sign-off run r08, the equivalence check and the RTL
   comparison found the 32 slice scan inputs driven by latches that only the
   layout had.
+- ``vfu.sv`` and ``vfu_apb.sv``: the request of the APB count handshake has
+  a reset synchronizer of its own, released only when both resets are, and a
+  counter read ends with an error on a core reset of any length. Reason: the
+  bench's core reset run, given short ``rst_n`` pulses against every register
+  access, failed 22 trials, in which a counter read completed without an
+  error and the core answered the old request again.
+- ``vfu_scoreboard.sv``: an assertion, for simulation only, that no write
+  reaches a full write buffer.
 
 The outlines at freeze are:
 

@@ -405,6 +405,59 @@ def test_stochastic_matches_definition():
         assert vm.round_stochastic(x, out_fmt, r) == expected, (exact, out_fmt, r)
 
 
+def test_exact_sums_for_every_random_value():
+    # sums after cancellation that every narrow format holds, so no r may change them
+    cases = [
+        (0x3FFF, 0x3FFF, BF16, 1 - Fraction(65025, 16384), Fraction(1)),
+        (0x3F, 0x3F, E4M3, 1 - Fraction(225, 64), Fraction(1)),
+        (0x3F, 0x3F, E5M2, 1 - Fraction(49, 16), Fraction(1)),
+        (0x3F80, 0x3F80, BF16, Fraction(-9, 16), Fraction(7, 16)),
+        (0x30, 0x30, E4M3, Fraction(-11, 64), Fraction(5, 64)),
+        (0xBF80, 0x3F80, BF16, Fraction(9, 16), Fraction(-7, 16)),
+    ]
+    for a, b, in_fmt, addend, exact in cases:
+        acc, x = vm.fma(a, b, f32_bits(float(addend)), in_fmt, 0)
+        assert x.fraction() == exact and acc == f32_bits(float(exact))
+        for out_fmt in (OUT_BF16, OUT_E4M3, OUT_E5M2):
+            table, _ = pattern_table(out_fmt)
+            sign = (1 << (STOCHASTIC_FORMATS[out_fmt]["width"] - 1)) if exact < 0 else 0
+            pattern = sign | table[abs(exact)]
+            assert all(vm.round_stochastic(x, out_fmt, r) == pattern for r in range(65536)), (a, b, out_fmt)
+
+
+def test_product_normalized_before_the_loop():
+    # 1.9921875^2 - 4 cancels eight places below the exponent sum
+    acc, x = vm.fma(0x3FFF, 0x3FFF, 0xC0800000, BF16, 0)
+    assert x.fraction() == Fraction(-511, 16384)
+    assert acc == f32_bits(-511 / 16384)
+    assert bf16_fraction(0xBCFF) == Fraction(-255, 8192) and bf16_fraction(0xBD00) == Fraction(-1, 32)
+    assert fp8_fraction(0x8F, 4, 7) == Fraction(-15, 512) and fp8_fraction(0x90, 4, 7) == Fraction(-1, 32)
+    assert fp8_fraction(0xA7, 5, 15) == Fraction(-7, 256) and fp8_fraction(0xA8, 5, 15) == Fraction(-1, 32)
+    for out_fmt, lower, upper, ups in ((OUT_BF16, 0xBCFF, 0xBD00, 32768), (OUT_E4M3, 0x8F, 0x90, 63488),
+                                       (OUT_E5M2, 0xA7, 0xA8, 64512)):
+        results = [vm.round_stochastic(x, out_fmt, r) for r in range(65536)]
+        assert results == [lower] * (65536 - ups) + [upper] * ups, out_fmt
+
+    # other products in [2, 4) one and two binades below their addend
+    for a, b, in_fmt, c, exact in ((0x3F, 0x3F, E4M3, 0xC0800000, Fraction(-31, 64)),
+                                   (0x3F, 0x3F, E5M2, 0xC0800000, Fraction(-15, 16)),
+                                   (0x3FFF, 0x3FFF, BF16, 0xC0000000, Fraction(32257, 16384)),
+                                   (0xBFC0, 0x3FC0, BF16, 0x40800000, Fraction(7, 4))):
+        acc, x = vm.fma(a, b, c, in_fmt, 0)
+        assert x.fraction() == exact and acc == reference_rne32(exact), (a, b, c)
+
+    # subnormal products: 2^-9 x 1 + 0 in e4m3 is exact in every format
+    for start, c in ((1, 0x12345678), (0, 0x00000000), (0, 0x80000000)):
+        acc, x = vm.fma(0x01, 0x38, c, E4M3, start)
+        assert x.fraction() == Fraction(2) ** -9 and acc == 0x3B000000
+        for out_fmt, pattern in ((OUT_BF16, 0x3B00), (OUT_E4M3, 0x01), (OUT_E5M2, 0x18)):
+            assert all(vm.round_stochastic(x, out_fmt, r) == pattern for r in range(0, 65536, 5)), out_fmt
+    assert vm.fma(0x01, 0x01, 0, E5M2, 1)[0] == 0x2F800000
+    assert vm.fma(0x0001, 0x3F80, 0, BF16, 1)[0] == 0x00010000
+    assert vm.fma(0x0001, 0xC000, 0x00020000, BF16, 0)[0] == 0x00000000
+    assert vm.fma(0x05, 0x06, 0xBB000000, E4M3, 0)[0] == f32_bits(30 / 2 ** 18 - 2 ** -9)
+
+
 # fp32 rounding
 
 def test_rne32_against_hardware_float():
@@ -697,6 +750,32 @@ def test_vfu_load_order():
     unit.issue(vm.encode_op(vm.LOAD, dst=33))
     assert unit.register(33) == [2] * 16
     assert unit.issue(vm.encode_op(vm.STORE, src_a=33)) == [pack_lanes([2] * 16)]
+
+
+def test_vfu_apb_registers_across_resets():
+    unit = vm.Vfu()
+    assert unit.apb_read(vm.APB_ID | 3) == (vm.ID_VALUE, False)
+    assert unit.apb_read(0x014) == (0, True)
+    assert unit.apb_write(0x018, 1) is True
+    assert unit.apb_write(vm.APB_ID, 0xFFFFFFFF) is False
+    assert unit.apb_write(vm.APB_CTRL, 0xFFFFFFFF) is False
+    assert unit.apb_read(vm.APB_CTRL) == (1, False)
+
+    load(unit, 8, [0x3F80] * 16)
+    unit.issue(vm.encode_op(vm.FMA, src_a=8, src_b=8, start=1))
+    assert unit.apb_read(vm.APB_FMA_COUNT) == (1, False)
+    for address in (vm.APB_FMA_COUNT, vm.APB_STALL_COUNT):
+        assert unit.apb_read(address, core_reset_seen=True) == (0, True)
+
+    # a core reset keeps CTRL and clears the count, an apb reset the reverse
+    unit.reset_core()
+    assert unit.apb_read(vm.APB_CTRL) == (1, False)
+    assert unit.apb_read(vm.APB_FMA_COUNT) == (0, False)
+    load(unit, 8, [0x3F80] * 16)
+    unit.issue(vm.encode_op(vm.FMA, src_a=8, src_b=8, start=1))
+    unit.reset_apb()
+    assert unit.apb_read(vm.APB_CTRL) == (0, False)
+    assert unit.apb_read(vm.APB_FMA_COUNT) == (1, False)
 
 
 def main():

@@ -402,6 +402,16 @@ def decode_op(word):
     return fields
 
 
+# apb registers
+
+APB_ID = 0x000
+APB_CTRL = 0x004
+APB_STATUS = 0x008
+APB_FMA_COUNT = 0x00C
+APB_STALL_COUNT = 0x010
+ID_VALUE = 0x56465531
+
+
 # whole unit
 
 def pack_elements(elements):
@@ -418,6 +428,7 @@ def unpack_elements(word):
 class Vfu:
     def __init__(self):
         self.streams = {}
+        self.hold = 0
         self.reset_core()
 
     def reset_core(self):
@@ -428,6 +439,31 @@ class Vfu:
         self.stream = 0
         self.load_returns = deque()
         self.fma_count = 0
+
+    def reset_apb(self):
+        self.hold = 0
+
+    # core_reset_seen: the apb side took the core to be in reset at an edge of the access phase.
+    # STATUS and STALL_COUNT follow the pipeline's timing, which the model does not have.
+    def apb_read(self, address, core_reset_seen=False):
+        address &= 0xFFC
+        if address in (APB_FMA_COUNT, APB_STALL_COUNT) and core_reset_seen:
+            return 0, True
+        if address == APB_ID:
+            return ID_VALUE, False
+        if address == APB_CTRL:
+            return self.hold, False
+        if address == APB_FMA_COUNT:
+            return self.fma_count, False
+        if address in (APB_STATUS, APB_STALL_COUNT):
+            raise VfuModelError("register %03x depends on timing" % address)
+        return 0, True
+
+    def apb_write(self, address, data):
+        address &= 0xFFC
+        if address == APB_CTRL:
+            self.hold = data & 1
+        return address not in (APB_ID, APB_CTRL, APB_STATUS, APB_FMA_COUNT, APB_STALL_COUNT)
 
     def load_return(self, data):
         if not 0 <= data < (1 << (32 * LANES)):

@@ -28,6 +28,8 @@ module vfu (
 
   logic         core_rst_n;
   logic         apb_rst_n;
+  logic         handshake_rst_async_n;
+  logic         handshake_presetn;
   logic         hold;
   logic         count_fma;
   logic         count_stall;
@@ -98,10 +100,21 @@ module vfu (
     .rst_sync_n  (apb_rst_n)
   );
 
+  // the apb half of the count handshake is cleared by either reset
+  assign handshake_rst_async_n = rst_n & presetn;
+
+  vfu_reset_sync u_apb_handshake_reset (
+    .clk         (pclk),
+    .rst_async_n (handshake_rst_async_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (handshake_presetn)
+  );
+
   // registers
   vfu_apb u_apb (
     .pclk        (pclk),
     .presetn     (apb_rst_n),
+    .handshake_presetn (handshake_presetn),
     .apb_sel     (apb_sel),
     .apb_enable  (apb_enable),
     .apb_write   (apb_write),

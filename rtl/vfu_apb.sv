@@ -1,6 +1,7 @@
 module vfu_apb (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        handshake_presetn,
   input  logic        apb_sel,
   input  logic        apb_enable,
   input  logic        apb_write,
@@ -134,6 +135,18 @@ module vfu_apb (
     .q     (queue_empty_sync)
   );
 
+  // apb side of the count handshake
+  // handshake_presetn also falls with rst_n, at once, so that a core reset of any length ends the
+  // access and drops the request
+  always_ff @(posedge pclk) begin
+    if (!handshake_presetn) begin
+      request_q <= 1'b0;
+    end else begin
+      // the request waits for the last acknowledge to fall, to keep the handshake four-phase
+      request_q <= count_busy_q && !acknowledge_sync;
+    end
+  end
+
   // address decode
   // an access phase with no answer pending had its setup phase in reset, so it
   // starts here with one wait state instead of hanging
@@ -168,14 +181,13 @@ module vfu_apb (
 
   assign local_data = apb_write ? '0 : register_value;
 
-  assign count_done = count_busy_q && core_active_sync && request_q && acknowledge_sync;
+  assign count_done = count_busy_q && handshake_presetn && request_q && acknowledge_sync;
 
   // access control
   // pclk registers answer at the end of the setup phase, so they need no wait state
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       ctrl_hold_q <= 1'b0;
-      request_q <= 1'b0;
       count_busy_q <= 1'b0;
       rdata_q <= '0;
       ready_q <= 1'b0;
@@ -200,8 +212,8 @@ module vfu_apb (
       end
 
       // count read
-      // a core reset seen at any point ends the access with an error, so it never hangs
-      if (count_busy_q && !core_active_sync) begin
+      // a core reset seen after the setup phase ends the access with an error, so it never hangs
+      if (count_busy_q && !handshake_presetn) begin
         count_busy_q <= 1'b0;
         ready_q <= 1'b1;
         slverr_q <= 1'b1;
@@ -212,9 +224,6 @@ module vfu_apb (
         rdata_q <= count_hold_q;
         ready_q <= 1'b1;
       end
-
-      // the request waits for the last acknowledge to fall, to keep the handshake four-phase
-      request_q <= count_busy_q && core_active_sync && !acknowledge_sync;
     end
   end
 

@@ -334,6 +334,13 @@ module vfu_scoreboard (
         end
       end
     end
+
+    // a write arriving at a full buffer would be lost
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(buffer_push[j] && buffer_shifted[j][3]));
+      end
+    end
   end
 
   // pending writes, set at dispatch and cleared when the drain is decided

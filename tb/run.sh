@@ -32,7 +32,7 @@ for run in "${runs[@]}"; do
   name=$(echo "${run#+}" | sed 's/ +/,/g')
   log="$build/$(echo "$name" | tr '=,' '_-').log"
   start=$(date +%s%N)
-  timeout 120 "$build/obj/vfu_tb" $run +period_ns=1.176 > "$log" 2>&1
+  timeout 120 "$build/obj/vfu_tb" $run +period_ns=1.176 ${BENCH_PLUSARGS:-} > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   # verilator's own closing lines start with "- "

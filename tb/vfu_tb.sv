@@ -34,6 +34,7 @@ module vfu_tb;
   localparam int HOLD = 10;
   localparam int TRAFFIC = 11;
   localparam int COUNTED = 12;
+  localparam int BANK = 13;
 
   // apb map
   localparam logic [11:0] ID = 12'h000;
@@ -105,9 +106,11 @@ module vfu_tb;
 
   // clocks
   real period_ns = 1.176;
+  real functional_period;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    functional_period = period_ns;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -421,7 +424,41 @@ module vfu_tb;
     presetn = level;
   endtask
 
+  // the apb side's view of a core reset: from rst_n falling until the second rising edge of pclk
+  // after rst_n rises, that edge included; kept for the last 256 edges
+  int pclk_edges = 0;
+  bit core_view_stage1 = 1'b0;
+  bit core_view_stage2 = 1'b0;
+  bit core_reset_at_edge [256];
+
+  always @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_view_stage1 <= 1'b0;
+      core_view_stage2 <= 1'b0;
+    end else begin
+      core_view_stage1 <= 1'b1;
+      core_view_stage2 <= core_view_stage1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    core_reset_at_edge[pclk_edges % 256] = !core_view_stage2;
+    pclk_edges++;
+  end
+
+  function automatic bit core_reset_between(int first, int last);
+    for (int e = first; e <= last; e++)
+      if (core_reset_at_edge[e % 256])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // apb master
+  // the last access's setup edge, the edge at which apb_ready rose, and when the master saw it
+  int access_setup_edge = 0;
+  int access_done_edge = 0;
+  realtime access_done_time = 0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output logic slverr, output int waits);
     @(negedge pclk);
@@ -430,6 +467,7 @@ module vfu_tb;
     apb_write = write;
     apb_addr = address;
     apb_wdata = data;
+    access_setup_edge = pclk_edges;
     @(negedge pclk);
     apb_enable = 1'b1;
     waits = 0;
@@ -443,6 +481,8 @@ module vfu_tb;
     end
     rdata = apb_rdata;
     slverr = apb_slverr;
+    access_done_edge = pclk_edges - 1;
+    access_done_time = $realtime;
     @(negedge pclk);
     apb_sel = 1'b0;
     apb_enable = 1'b0;
@@ -699,12 +739,30 @@ module vfu_tb;
     store_mode = STORE_READY;
   endtask
 
+  // a run of write-backs into the bank that it reads; the stall cycles show the dispatch schedule
+  task automatic run_bank(int k);
+    int stalls_first;
+    int stalls_last;
+    int count = sec(k, OPS_COUNT);
+
+    read_counter(STALL_COUNT, stalls_first);
+    run_section(k, BANK);
+    repeat (3 * count + 64) @(posedge clk);
+    expect_read(STATUS, QUEUE_EMPTY, QUEUE_EMPTY);
+    read_counter(STALL_COUNT, stalls_last);
+    $display("write-backs into the bank read: %0d operations dispatched in %0d cycles, %0.3f a cycle",
+             count, count + stalls_last - stalls_first, real'(count) / (count + stalls_last - stalls_first));
+    if (stalls_last - stalls_first != sec(k, PARAM))
+      fail($sformatf("section %0d: %0d stall cycles, the hold table and the drain rule give %0d", k,
+                     stalls_last - stalls_first, sec(k, PARAM)));
+  endtask
+
   // stalls in mid-run, the queue under CTRL.HOLD and a full write buffer
   task automatic test_stalls();
     int accepted_before;
     int count;
 
-    expect_sections(6);
+    expect_sections(21);
     run_section(0, PREAMBLE);
     wait_idle();
 
@@ -750,6 +808,15 @@ module vfu_tb;
 
     run_section(5, PLAIN);
     $display("write-back run into one bank: %0d operations accepted in %0d cycles", sec(5, OPS_COUNT), section_span(5));
+    wait_idle();
+
+    for (int k = 6; k < 21; k += 3) begin
+      run_section(k, PLAIN);
+      wait_idle();
+      run_bank(k + 1);
+      run_section(k + 2, PLAIN);
+      wait_idle();
+    end
   endtask
 
   function automatic int count_fmas(int first, int count);
@@ -766,7 +833,7 @@ module vfu_tb;
     int rise;
     int count;
 
-    expect_sections(3);
+    expect_sections(4);
     run_section(0, PREAMBLE);
     wait_idle();
 
@@ -837,6 +904,18 @@ module vfu_tb;
     if (accept_cycle[restart] - rise > 8 || load_cycle[sec(2, LOADS_FIRST)] - rise > 8)
       fail("the first operation or load return after the core reset was not taken at once");
     wait_stores(store_end);
+
+    // core resets against every register access, at both clock ratios
+    check_kind(3, PLAIN);
+    count_ops = sec(3, OPS_FIRST);
+    if ($test$plusargs("no_core_races")) begin
+      $display("core reset races left out (+no_core_races)");
+    end else begin
+      core_races();
+      set_clock_period(10.0);
+      core_races();
+      set_clock_period(functional_period);
+    end
   endtask
 
   // apb reset alone in mid-traffic
@@ -848,7 +927,7 @@ module vfu_tb;
     int waits;
     int resumed;
 
-    expect_sections(3);
+    expect_sections(4);
     run_section(0, PREAMBLE);
     wait_idle();
 
@@ -903,6 +982,234 @@ module vfu_tb;
     random_gaps = 1'b0;
     store_mode = STORE_READY;
     run_section(2, CHECK);
+
+    // apb resets against every register access, at both clock ratios
+    check_kind(3, PLAIN);
+    count_ops = sec(3, OPS_FIRST);
+    apb_races();
+    set_clock_period(10.0);
+    apb_races();
+    set_clock_period(functional_period);
+  endtask
+
+  // resets of one domain alone against apb accesses
+  // kinds: 0 ID, 1 CTRL, 2 STATUS, 3 FMA_COUNT, 4 STALL_COUNT, 5 unmapped, read; 6 CTRL = 1,
+  // 7 CTRL = 0, 8 ID, 9 unmapped, written
+  localparam int KINDS = 10;
+  localparam logic [11:0] UNMAPPED = 12'h014;
+
+  int count_ops = 0;
+  int idle_stalls = 0;
+  realtime apb_reset_fall = 0;
+  int outcomes [3];
+
+  function automatic logic [11:0] kind_address(int kind);
+    case (kind)
+      0, 8: return ID;
+      1, 6, 7: return CTRL;
+      2: return STATUS;
+      3: return FMA_COUNT;
+      4: return STALL_COUNT;
+      default: return UNMAPPED;
+    endcase
+  endfunction
+
+  task automatic set_clock_period(real period);
+    @(posedge clk);
+    period_ns = period;
+    repeat (8) @(posedge clk);
+    $display("clk period %0.3f ns, pclk period 10 ns", period);
+  endtask
+
+  // fmas FMAs into one accumulator: FMA_COUNT grows by fmas and STALL_COUNT by fmas - 1
+  task automatic count_up(int fmas);
+    issue_ops(count_ops, fmas);
+    repeat (24) @(posedge clk);
+  endtask
+
+  task automatic pulse_core_reset(real delay, int cycles);
+    #(delay);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    core_reset_edge(1'b1);
+  endtask
+
+  // the fall lies between a rising and a falling edge of pclk, where the master samples apb_ready
+  task automatic pulse_apb_reset(int edges, int cycles);
+    repeat (edges) @(posedge pclk);
+    #1.3;
+    presetn = 1'b0;
+    apb_reset_fall = $realtime;
+    if (cycles == 0) begin
+      #1.2;
+      presetn = 1'b1;
+    end else begin
+      repeat (cycles - 1) @(posedge pclk);
+      apb_reset_edge(1'b1);
+    end
+  endtask
+
+  task automatic check_hold(bit held, string what);
+    int count;
+    expect_read(CTRL, {31'd0, held});
+    wait_status(HOLD_SEEN, held ? HOLD_SEEN : 0, what);
+    if (held) begin
+      count_up(2);
+      read_counter(FMA_COUNT, count);
+      if (count != fmas_since_reset - 2)
+        fail($sformatf("%s: FMA_COUNT %0d under CTRL.HOLD, expected %0d", what, count, fmas_since_reset - 2));
+      expect_write(CTRL, 0);
+      wait_status(HOLD_SEEN, 0, what);
+      repeat (24) @(posedge clk);
+    end
+    read_counter(FMA_COUNT, count);
+    if (count != fmas_since_reset)
+      fail($sformatf("%s: FMA_COUNT %0d, expected %0d", what, count, fmas_since_reset));
+  endtask
+
+  // a core reset pulse, from delay after a rising edge of pclk, against an access begun at the next
+  // falling edge; with after set, the access has its setup phase in the first pclk cycle after rst_n rises
+  task automatic core_race(int kind, real delay, int cycles, bit after = 1'b0);
+    logic [31:0] value;
+    logic slverr;
+    int waits;
+    int first_edge;
+    int fmas = 2 + (kind + cycles) % 3;
+    bit failed;
+    bit reset_first;
+    int expected;
+    string what;
+
+    if (kind == 3 || kind == 4)
+      count_up(fmas);
+    @(posedge pclk);
+    first_edge = pclk_edges;
+    if (after) begin
+      pulse_core_reset(delay, cycles);
+      apb_access(kind >= 6, kind_address(kind), {31'd0, kind == 6}, value, slverr, waits);
+    end else begin
+      fork
+        apb_access(kind >= 6, kind_address(kind), {31'd0, kind == 6}, value, slverr, waits);
+        pulse_core_reset(delay, cycles);
+      join
+    end
+    repeat (4) @(posedge pclk);
+    fmas_since_reset = 0;
+
+    failed = core_reset_between(access_setup_edge + 1, access_done_edge);
+    reset_first = core_reset_between(first_edge, access_setup_edge);
+    if (kind == 3 || kind == 4)
+      outcomes[failed ? 0 : (reset_first ? 1 : 2)]++;
+    what = $sformatf("kind %0d access, core reset of %0d cycles from %0.3f ns, setup edge %0d, done edge %0d",
+                     kind, cycles, delay, access_setup_edge - first_edge, access_done_edge - first_edge);
+    if (after)
+      what = {what, ", access after the reset"};
+    case (kind)
+      0: expected = ID_VALUE;
+      1, 7: expected = 0;
+      2: expected = QUEUE_EMPTY;
+      3: expected = failed || reset_first ? 0 : fmas;
+      4: expected = failed || reset_first ? 0 : fmas - 1;
+      default: expected = 0;
+    endcase
+    if (slverr !== (kind == 5 || kind == 9 || (kind == 3 || kind == 4) && failed))
+      fail($sformatf("%s: slverr %b", what, slverr));
+    // STATUS.CORE_RESET follows the reset through a synchronizer of its own
+    if (kind < 6 && (value & ~(kind == 2 ? CORE_RESET : 0)) !== expected)
+      fail($sformatf("%s: read %08h, expected %08h", what, value, expected));
+
+    // the handshake is back in step, and CTRL and the core's hold agree
+    if (kind == 3 || kind == 4) begin
+      expect_read(FMA_COUNT, 0);
+      expect_read(STALL_COUNT, 0);
+    end
+    if (kind >= 6)
+      check_hold(kind == 6, what);
+  endtask
+
+  task automatic core_races();
+    pulse_core_reset(0.713, 12);
+    repeat (4) @(posedge pclk);
+    fmas_since_reset = 0;
+    outcomes = '{0, 0, 0};
+
+    // counter reads against pulses of every length at a spread of delays
+    for (int i = 0; i < 20; i++)
+      core_race(3 + i % 2, 0.713 + 3.97 * i, i % 3 == 0 ? 0 : (i % 3 == 1 ? 2 : 30));
+    // other registers, with the pulse before the setup phase, in it and in the access phase
+    for (int kind = 0; kind < KINDS; kind++)
+      if (kind != 3 && kind != 4)
+        for (int i = 0; i < 3; i++)
+          core_race(kind, 0.713 + 6.61 * i, i == 2 ? 30 : i);
+    for (int kind = 0; kind < KINDS; kind++)
+      core_race(kind, 0.713, 12, 1'b1);
+    $display("core resets against counter reads: %0d failed, %0d read the count after the reset, %0d before it",
+             outcomes[0], outcomes[1], outcomes[2]);
+  endtask
+
+  // an apb reset pulse from the given rising edge of pclk, with the master keeping its access up;
+  // with after set, the access has its setup phase in the first pclk cycle after presetn rises
+  task automatic apb_race(int kind, int edges, int cycles, bit after = 1'b0);
+    logic [31:0] value;
+    logic slverr;
+    int waits;
+    bit completed_first;
+    int expected;
+    string what;
+
+    @(posedge pclk);
+    if (after) begin
+      pulse_apb_reset(edges, cycles);
+      apb_access(kind >= 6, kind_address(kind), {31'd0, kind == 6}, value, slverr, waits);
+    end else begin
+      fork
+        apb_access(kind >= 6, kind_address(kind), {31'd0, kind == 6}, value, slverr, waits);
+        pulse_apb_reset(edges, cycles);
+      join
+    end
+    repeat (4) @(posedge pclk);
+    completed_first = access_done_time < apb_reset_fall;
+    outcomes[after ? 2 : (completed_first ? 0 : 1)]++;
+
+    what = $sformatf("kind %0d access, apb reset of %0d cycles from edge %0d, %0d wait states", kind, cycles,
+                     edges, waits);
+    if (after)
+      what = {what, ", access after the reset"};
+    case (kind)
+      0: expected = ID_VALUE;
+      2: expected = QUEUE_EMPTY;
+      3: expected = fmas_since_reset;
+      4: expected = idle_stalls;
+      default: expected = 0;
+    endcase
+    if (slverr !== (kind == 5 || kind == 9))
+      fail($sformatf("%s: slverr %b", what, slverr));
+    if (kind < 6 && value !== expected)
+      fail($sformatf("%s: read %08h, expected %08h", what, value, expected));
+
+    if (kind == 3 || kind == 4) begin
+      expect_read(FMA_COUNT, fmas_since_reset);
+      expect_read(STALL_COUNT, idle_stalls);
+    end
+    if (kind >= 6) begin
+      check_hold(kind == 6 && !completed_first, what);
+      read_counter(STALL_COUNT, idle_stalls);
+    end
+  endtask
+
+  task automatic apb_races();
+    read_counter(STALL_COUNT, idle_stalls);
+    outcomes = '{0, 0, 0};
+    for (int i = 0; i < 12; i++)
+      apb_race(3 + i % 2, i / 2, i % 3 == 0 ? 0 : (i % 3 == 1 ? 1 : 3));
+    for (int kind = 0; kind < KINDS; kind++)
+      if (kind != 3 && kind != 4)
+        for (int edges = 0; edges < 3; edges++)
+          apb_race(kind, edges, edges == 1 ? 0 : 2);
+    for (int kind = 0; kind < KINDS; kind++)
+      apb_race(kind, 0, 2, 1'b1);
+    $display("apb resets against accesses: %0d completed before the reset, %0d taken again after it, %0d begun after it",
+             outcomes[0], outcomes[1], outcomes[2]);
   endtask
 
   // apb registers and counters

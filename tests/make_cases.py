@@ -35,6 +35,7 @@ STALL = 9
 HOLD = 10
 TRAFFIC = 11
 COUNTED = 12
+BANK = 13
 
 NO_WRITER = 0xFFFFFFFF
 REGISTERS = 64
@@ -1353,7 +1354,104 @@ def build_stalls():
             k += 1
         for register in written:
             cs.store(register)
+
+    # fmas every cycle that read the bank they write back to, from an idle unit and empty slots;
+    # the bank's four writes outstanding stop dispatch, and the bench checks the stall cycles; in
+    # the fourth run every other fma only reads the bank, and would keep its drains off if it passed
+    reads = [40 + 4 * m for m in range(6)]
+    writes = [4 * m for m in range(10)]
+    others = [1 + 4 * m for m in range(16)]
+    pairs = [(24 + 8 * m, 28 + 8 * m) for m in range(5)]
+    runs = [
+        [fma(reads[n % 6], others[n], n % 4, dst=writes[n], wb=1, start=1, out_fmt=n % 4, in_fmt=rng.randrange(3))
+         for n in range(10)],
+        [vm.encode_op(vm.LOAD, dst=writes[n]) if n % 3 == 1 else
+         fma(reads[n % 6], others[n], n % 4, dst=writes[n], wb=1, start=1, out_fmt=n % 4, in_fmt=rng.randrange(3))
+         for n in range(10)],
+        [fma(*pairs[n % 5], n % 4, dst=writes[n], wb=1, start=1, out_fmt=n % 4, in_fmt=rng.randrange(3))
+         for n in range(6)],
+        [fma(reads[n % 6], others[n % 16], n % 4, dst=writes[n // 2], wb=1 - n % 2, start=1, out_fmt=n // 2 % 4,
+             in_fmt=rng.randrange(3)) for n in range(20)],
+        [fma(reads[n % 6], others[n % 16], n % 4, dst=writes[n % 10], wb=1, start=1, out_fmt=n % 4,
+             in_fmt=rng.randrange(3)) for n in range(240)],
+    ]
+    for run in runs:
+        cs.begin(PLAIN)
+        cs.issue(ctxsw(0, 0))
+        cs.begin(BANK, bank_stalls(run))
+        for word in run:
+            if vm.decode_op(word)["opcode"] == vm.LOAD:
+                cs.load(vm.decode_op(word)["dst"], random_vector(rng))
+            else:
+                cs.issue(word)
+        cs.begin(PLAIN)
+        fields = [vm.decode_op(word) for word in run]
+        for register in sorted({op["dst"] for op in fields if op["wb"] or op["opcode"] == vm.LOAD}):
+            cs.store(register)
     cs.write()
+
+
+def bank_stalls(run):
+    # cycles in which the head waits, for fmas and loads offered every cycle into an idle unit
+    # with every operand missing its slot, by the hold table and the drain rule
+    outstanding = [0] * 4
+    buffers = [[] for _ in range(4)]
+    arrivals = {}
+    pending = set()
+    last_fire = False
+    last_acc = None
+    a_fetched = False
+    cycle = 1
+    stalls = 0
+    index = 0
+    while index < len(run):
+        reads = set()
+        writer = None
+        arriving = [None] * 4
+        for register in arrivals.pop(cycle, []):
+            arriving[register % 4] = register
+        fired = False
+
+        op = vm.decode_op(run[index])
+        a, b, dst, acc, wb = op["src_a"], op["src_b"], op["dst"], op["acc"], op["wb"]
+        if op["opcode"] == vm.LOAD:
+            if dst not in pending and outstanding[dst % 4] < 4 and arriving[dst % 4] is None:
+                writer = dst
+                arriving[dst % 4] = dst
+                fired = True
+        else:
+            ready = not {a, b} & pending and not (wb and (dst in pending or outstanding[dst % 4] == 4))
+            if ready and a % 4 == b % 4 and a != b and not a_fetched:
+                reads.add(a % 4)
+                a_fetched = True
+            elif ready and not (last_fire and last_acc == acc):
+                if not a_fetched:
+                    reads.add(a % 4)
+                reads.add(b % 4)
+                if wb:
+                    writer = dst
+                    arrivals.setdefault(cycle + 8, []).append(dst)
+                fired = True
+        last_fire = fired and op["opcode"] != vm.LOAD
+        last_acc = acc
+        if fired:
+            index += 1
+            a_fetched = False
+        else:
+            stalls += 1
+
+        for bank in range(4):
+            if arriving[bank] is not None:
+                buffers[bank].append(arriving[bank])
+            if bank not in reads and buffers[bank]:
+                pending.discard(buffers[bank].pop(0))
+                outstanding[bank] -= 1
+            assert len(buffers[bank]) <= 4
+        if writer is not None:
+            outstanding[writer % 4] += 1
+            pending.add(writer)
+        cycle += 1
+    return stalls
 
 
 # resets
@@ -1392,6 +1490,11 @@ def build_core_reset():
         cs.issue(fma(a, b, k % 4, dst=8 + k % 8, wb=wb, start=int(k < 4), out_fmt=k % 4))
     for register in range(16):
         cs.store(register)
+
+    # fmas that the bench issues between later resets; each after the first waits a cycle
+    cs.begin(PLAIN)
+    for k in range(4):
+        cs.issue(fma(2 * k, 2 * k + 1, 0, start=1))
     cs.write()
 
 
@@ -1417,6 +1520,11 @@ def build_apb_reset():
     cs.begin(CHECK)
     for register in range(64):
         cs.store(register)
+
+    # fmas that the bench issues between the later resets
+    cs.begin(PLAIN)
+    for k in range(4):
+        cs.issue(fma(2 * k, 2 * k + 1, 0, start=1))
     cs.write()
 
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
+import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
@@ -423,6 +425,267 @@ def random_vectors(s, rng, count):
         s.fma(a, b, fmt, acc, start, wb, out_fmt, sat=rng.getrandbits(1), gap=rng.choice([0, 0, 0, 1, 2]))
 
 
+# rounding position and product normalization
+
+RESULT_ELEMENT = {1: BF16, 2: E4M3, 3: E5M2}
+
+# each power of two and the value below it, so that r added any number of places too high changes
+# an exact result
+SWEEP = sorted({(1 << k) - 1 for k in range(17)} | {1 << k for k in range(16)})
+
+
+def exponent_of(value):
+    value = abs(value)
+    exponent = value.numerator.bit_length() - value.denominator.bit_length()
+    if Fraction(2) ** exponent > value:
+        exponent -= 1
+    return exponent
+
+
+def grid_value(rng, out_fmt, exponent):
+    # result format magnitude in one binade
+    element = RESULT_ELEMENT[out_fmt]
+    lowest = 1 - BIAS[element] - MANT[element]
+    bits = min(MANT[element], exponent - lowest)
+    return Fraction(rng.randrange(1 << bits, 2 << bits)) * Fraction(2) ** (exponent - bits)
+
+
+def neighbours(x, out_fmt):
+    # the two results the definition allows, and the smallest r that gives the upper one
+    element = RESULT_ELEMENT[out_fmt]
+    q = max(exponent_of(x), 1 - BIAS[element]) - MANT[element]
+    t = math.floor(abs(x) * Fraction(2) ** (16 - q))
+    sign = -1 if x < 0 else 1
+    lower = sign * (t >> 16) * Fraction(2) ** q
+    return lower, lower + sign * Fraction(2) ** q, 65536 - (t & 0xFFFF)
+
+
+def product_operands(rng, fmt, exponent, wide=None):
+    # normal elements whose product has its leading bit at 2^exponent, the significand product in
+    # [2, 4) when wide is set and in [1, 2) when it is cleared
+    mant = MANT[fmt]
+    emin = 1 - BIAS[fmt]
+    emax = (1 << EXPBITS[fmt]) - 2 - BIAS[fmt] + (fmt == E4M3)
+    for _ in range(200):
+        ma = rng.randrange(1 << mant, 2 << mant)
+        mb = rng.randrange(1 << mant, 2 << mant)
+        carry = (ma * mb) >> (2 * mant + 1)
+        if wide is not None and carry != int(wide):
+            continue
+        total = exponent - carry
+        ea = total // 2 + rng.randint(-2, 2)
+        eb = total - ea
+        if not (emin <= ea <= emax and emin <= eb <= emax):
+            continue
+        if fmt == E4M3 and ((ea == emax and ma == 15) or (eb == emax and mb == 15)):
+            continue
+        sign = rng.getrandbits(1)
+        return encode(fmt, sign, ea - mant, ma), encode(fmt, 0, eb - mant, mb)
+    return None
+
+
+def fp32_exact(value):
+    bits = vm.rne32(value)
+    if vm.decode_fp32(bits).kind == vm.INF or vm.decode_fp32(bits).fraction() != value:
+        return None
+    return bits
+
+
+def try_sum(s, rng, a, b, fmt, c, out_fmt, values, draws, tag):
+    # a x b + c for each chosen r and for more draws of the running generator, every result checked
+    # against the neighbours of the exact sum; c None starts a chain
+    acc = rng.randrange(4)
+    addend = vm.NEGATIVE_ZERO if c is None else vm.decode_fp32(c)
+    x = vm.exact_fma(vm.decode(a, fmt), vm.decode(b, fmt), addend)
+    if c is not None:
+        s.set_acc(acc, c)
+    for r16 in list(values) + [None] * draws:
+        if r16 is not None:
+            s.set_random(r16)
+        s.fma(a, b, fmt, acc, int(c is None), 1, out_fmt, tag=tag)
+        expected = s.records[-1][10]
+        if out_fmt == 0:
+            assert expected == vm.rne32(x)
+        elif x.kind == vm.ZERO:
+            assert expected == x.sign << (WIDTH[RESULT_ELEMENT[out_fmt]] - 1), (hex(a), hex(b), c, out_fmt)
+        else:
+            r16 = vm.random16(s.state)
+            lower, upper, threshold = neighbours(x.fraction(), out_fmt)
+            result = vm.decode_output(expected, out_fmt).fraction()
+            assert result == (upper if r16 >= threshold else lower), (hex(a), hex(b), c, out_fmt, hex(r16))
+        if c is None:
+            continue
+
+        # addend back through the negated product
+        if vm.decode_fp32(s.acc[acc]).fraction() == x.fraction():
+            s.fma(a ^ (1 << (WIDTH[fmt] - 1)), b, fmt, acc, 0, 0, 0, tag="setup")
+        if s.acc[acc] != c:
+            s.set_acc(acc, c)
+
+
+def exact_sums(s, rng):
+    # sums that are exact in the result format, most on the near path after deep cancellation, where
+    # the leading one is often anticipated one place high; no r may change them
+    for a, b, fmt in ((0x3FFF, 0x3FFF, BF16), (0x3F, 0x3F, E4M3), (0x3F, 0x3F, E5M2)):
+        c = fp32_exact(1 - product_of(a, b, fmt).fraction())
+        for out_fmt in range(4):
+            try_sum(s, rng, a, b, fmt, c, out_fmt, SWEEP, 8, "exact, one")
+    for out_fmt in (1, 2, 3):
+        emin = 1 - BIAS[RESULT_ELEMENT[out_fmt]]
+        for fmt in (BF16, E4M3, E5M2):
+            for exponent in (emin - 2, emin - 1, emin, emin + 1, -1, 0, 4):
+                for depth in (1, 2, rng.randint(3, 9)):
+                    pair = product_operands(rng, fmt, exponent + depth)
+                    if pair is None:
+                        continue
+                    a, b = pair
+                    value = grid_value(rng, out_fmt, exponent) * rng.choice((1, -1))
+                    c = fp32_exact(value - product_of(a, b, fmt).fraction())
+                    if c is None:
+                        continue
+                    values = SWEEP if rng.random() < 0.3 else [0, 0x7FFF, 0x8000, 0xFFFF]
+                    try_sum(s, rng, a, b, fmt, c, out_fmt, values, 6, "exact, near path")
+
+
+def far_normalization(s, rng):
+    # exact sums on the far path, one place below the larger operand after a subtraction with either
+    # operand ahead, and one place above it after an addition
+    for out_fmt in (1, 2, 3):
+        for fmt in (BF16, E4M3, E5M2):
+            for kind in ("product ahead", "addend ahead", "carry"):
+                done = 0
+                for _ in range(400):
+                    if done == 3:
+                        break
+                    exponent = rng.randint(-3, 3)
+                    distance = 0 if kind == "product ahead" else rng.randint(2, 8)
+                    pair = product_operands(rng, fmt, exponent - distance)
+                    if pair is None:
+                        continue
+                    a, b = pair
+                    product = product_of(a, b, fmt).fraction()
+                    sign = 1 if product > 0 else -1
+                    if kind == "product ahead":
+                        value = sign * grid_value(rng, out_fmt, exponent - 1)
+                    elif kind == "addend ahead":
+                        value = -sign * grid_value(rng, out_fmt, exponent - 1)
+                    else:
+                        value = sign * grid_value(rng, out_fmt, exponent + 1)
+                    addend = value - product
+                    if addend == 0:
+                        continue
+                    if kind == "product ahead" and exponent_of(addend) > exponent - 2:
+                        continue
+                    if kind == "addend ahead" and exponent_of(addend) != exponent:
+                        continue
+                    c = fp32_exact(addend)
+                    if c is None:
+                        continue
+                    values = SWEEP if done == 0 else [0, 1, 0x7FFF, 0x8000, 0xFFFF]
+                    try_sum(s, rng, a, b, fmt, c, out_fmt, values, 4, "exact, far path")
+                    done += 1
+
+
+def rounding_thresholds(s, rng):
+    # a sum F/65536 of a result step above the grid rounds up from r = 65536 - F, and F = 2^j shows
+    # r added j places off in either direction
+    for out_fmt in (1, 2, 3):
+        emin = 1 - BIAS[RESULT_ELEMENT[out_fmt]]
+        element = RESULT_ELEMENT[out_fmt]
+        for fmt in (BF16, E4M3, E5M2):
+            for exponent in (emin - 1, emin, 0):
+                depth = rng.randint(1, 6)
+                pair = product_operands(rng, fmt, exponent + depth)
+                if pair is None:
+                    continue
+                a, b = pair
+                product = product_of(a, b, fmt).fraction()
+                grid = grid_value(rng, out_fmt, exponent)
+                q = max(exponent, emin) - MANT[element]
+                for j in range(16):
+                    value = grid + Fraction(1 << j) * Fraction(2) ** (q - 16)
+                    value = value * rng.choice((1, -1))
+                    c = fp32_exact(value - product)
+                    if c is None or exponent_of(value) != exponent:
+                        continue
+                    threshold = 65536 - (1 << j)
+                    try_sum(s, rng, a, b, fmt, c, out_fmt, [threshold - 1, threshold], 0, "threshold")
+
+
+def product_normalization(s, rng):
+    # a product in [2, 4) is one binade above its exponent sum, and a subnormal product several, so
+    # the loop sees the product normalized and picks its path from the normalized exponent
+    for out_fmt in range(4):
+        try_sum(s, rng, 0x3FFF, 0x3FFF, BF16, 0xC0800000, out_fmt, SWEEP, 4, "normalized product")
+        try_sum(s, rng, 0x01, 0x38, E4M3, None, out_fmt, SWEEP, 4, "normalized product")
+        try_sum(s, rng, 0x01, 0x38, E4M3, 0x00000000, out_fmt, [0, 0xFFFF], 2, "normalized product")
+        try_sum(s, rng, 0x01, 0x38, E4M3, 0x80000000, out_fmt, [0, 0xFFFF], 2, "normalized product")
+
+    # wide products against addends 0 to 3 binades above the exponent sum
+    for fmt in (BF16, E4M3, E5M2):
+        for above in (0, 1, 2, 3):
+            for out_fmt in range(4):
+                for _ in range(2):
+                    pair = product_operands(rng, fmt, rng.randint(-3, 3), wide=True)
+                    if pair is None:
+                        continue
+                    a, b = pair
+                    product = product_of(a, b, fmt).fraction()
+                    base = exponent_of(product) - 1 + above
+                    sign = -1 if product > 0 else 1
+                    if rng.random() < 0.2:
+                        sign = -sign
+                    if rng.random() < 0.5:
+                        magnitude = Fraction(2) ** base + rng.randrange(64) * Fraction(2) ** (base - 23)
+                    else:
+                        magnitude = Fraction((1 << 23) | rng.getrandbits(23)) * Fraction(2) ** (base - 23)
+                    c = fp32_exact(sign * magnitude)
+                    x = product + sign * magnitude
+                    values = [0, 0x8000, 0xFFFF]
+                    if out_fmt and x != 0:
+                        threshold = neighbours(x, out_fmt)[2]
+                        values += [threshold - 1, threshold] if threshold < 65536 else []
+                    try_sum(s, rng, a, b, fmt, c, out_fmt, values, 2, "wide product")
+
+    # subnormal products against zero, cancelling and nearby addends
+    for fmt in (BF16, E4M3, E5M2):
+        for _ in range(16):
+            a = random_element(rng, fmt, subnormal=True, junk=False)
+            b = random_element(rng, fmt, subnormal=rng.random() < 0.5, junk=False)
+            product = product_of(a, b, fmt)
+            if product.kind != vm.FINITE:
+                continue
+            value = product.fraction()
+            for out_fmt in range(4):
+                choice = rng.randrange(6)
+                if choice == 0:
+                    c = None
+                elif choice == 1:
+                    c = rng.getrandbits(1) << 31
+                elif choice == 2:
+                    c = vm.rne32(product) ^ 0x80000000
+                    c = (c & 0x80000000) | max(0, (c & 0x7FFFFFFF) + rng.randint(-3, 3))
+                else:
+                    base = max(-149, exponent_of(value) + choice - 2)
+                    sign = rng.choice((1, -1))
+                    c = vm.rne32(sign * Fraction((1 << 23) | rng.getrandbits(23)) * Fraction(2) ** (base - 23))
+                values = [0, 0xFFFF]
+                x = vm.exact_fma(vm.decode(a, fmt), vm.decode(b, fmt),
+                                 vm.NEGATIVE_ZERO if c is None else vm.decode_fp32(c))
+                if out_fmt and x.kind == vm.FINITE:
+                    threshold = neighbours(x.fraction(), out_fmt)[2]
+                    values += [threshold - 1, threshold] if threshold < 65536 else []
+                try_sum(s, rng, a, b, fmt, c, out_fmt, values, 2, "subnormal product")
+
+    # dependent accumulates every second cycle, between deep cancellation and addition
+    for a, fmt in ((0x3FFF, BF16), (0x3F, E4M3), (0x3F, E5M2)):
+        acc = rng.randrange(4)
+        s.set_acc(acc, 0xC0800000)
+        for step in range(12):
+            sign = (step % 2) << (WIDTH[fmt] - 1)
+            s.fma(a ^ sign, a, fmt, acc, 0, 1, rng.choice((0, 0, 1, 2, 3)), tag="wide product chain")
+
+
 def main():
     rng = random.Random(20240611)
     s = Stream(rng)
@@ -437,6 +700,10 @@ def main():
     overflow(s, rng)
     accumulate_chains(s, rng)
     random_vectors(s, rng, int(sys.argv[1]) if len(sys.argv) > 1 else 6000)
+    exact_sums(s, rng)
+    far_normalization(s, rng)
+    rounding_thresholds(s, rng)
+    product_normalization(s, rng)
     s.check_state()
     path = os.path.join(HERE, "vectors.hex")
     s.write(path, "tests/lane/gen_vectors.py")
