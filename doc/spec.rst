@@ -454,14 +454,17 @@ synchronizers uses it synchronously, so that every flop can become an ASAP7
 scan flop. The APB handshakes cross between ``pclk`` and ``clk`` through
 two-stage synchronizers (``vfu_sync``).
 
-The request of the count handshake has a reset of its own, ``rst_n`` and
-``presetn`` together through a third ``vfu_reset_sync`` on ``pclk``. It falls
-as soon as either input does, so the APB side sees a core reset of any length.
-A counter read in progress then ends with an error, and the request falls at
-the next ``pclk`` edge. A core that leaves reset before that edge may answer
-the request once more, and its acknowledge falls again a few ``clk`` cycles
-later. The acknowledge's synchronizer has no reset, and a new request waits
-for it to read 0, so no later read takes that answer.
+Both halves of the count handshake have a reset of their own. ``rst_n`` and
+``presetn`` together go through a third ``vfu_reset_sync`` on ``pclk``, whose
+output resets the request and, through a fourth ``vfu_reset_sync`` on ``clk``,
+the request's synchronizer and the acknowledge. Both assert as soon as either
+input falls, so the APB side sees a core reset of any length, and a counter
+read in progress then ends with an error. The core half is released two
+``clk`` edges after the APB half, whose request has been low since the first
+``pclk`` edge of the reset, so the core never answers a request that a reset
+dropped. An acknowledge raised before the reset can still be on its way into
+``pclk``. The acknowledge's synchronizer has no reset, and a new request waits
+for it to read 0.
 
 Clock gates are ASAP7 ``ICGx1`` cells, inserted in synthesis by Yosys's
 ``clockgate`` pass wherever an enable holds 16 flops or more (the
@@ -592,12 +595,15 @@ from a report, a review or a failing test. Changes since the freeze:
   slice. Reason: in sign-off run r08, the equivalence check and the RTL
   comparison found the 32 slice scan inputs driven by latches that only the
   layout had.
-- ``vfu.sv`` and ``vfu_apb.sv``: the request of the APB count handshake has
-  a reset synchronizer of its own, released only when both resets are, and a
-  counter read ends with an error on a core reset of any length. Reason: the
-  bench's core reset run, given short ``rst_n`` pulses against every register
-  access, failed 22 trials, in which a counter read completed without an
-  error and the core answered the old request again.
+- ``vfu.sv`` and ``vfu_apb.sv``: both halves of the APB count handshake have
+  reset synchronizers of their own, asserted by either reset and released
+  APB half first, and a counter read ends with an error on a core reset of
+  any length. Reason: the bench's core reset run, given short ``rst_n``
+  pulses against every register access, failed 22 trials, in which a counter
+  read completed without an error and the core answered the old request
+  again; with the request's reset alone, a probe of short ``presetn`` pulses
+  with ``clk`` at 10 ns found 52 of 7,008 counter reads that took the other
+  counter's value, the core's answer to the read that the reset had dropped.
 - ``vfu_scoreboard.sv``: an assertion, for simulation only, that no write
   reaches a full write buffer.
 

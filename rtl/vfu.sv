@@ -30,6 +30,7 @@ module vfu (
   logic         apb_rst_n;
   logic         handshake_rst_async_n;
   logic         handshake_presetn;
+  logic         handshake_rst_n;
   logic         hold;
   logic         count_fma;
   logic         count_stall;
@@ -110,11 +111,21 @@ module vfu (
     .rst_sync_n  (handshake_presetn)
   );
 
+  // The core half is released only after the apb half, whose request is low by
+  // then, so that no answer to a request dropped by a reset is still on its way.
+  vfu_reset_sync u_core_handshake_reset (
+    .clk         (clk),
+    .rst_async_n (handshake_presetn),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (handshake_rst_n)
+  );
+
   // registers
   vfu_apb u_apb (
     .pclk        (pclk),
     .presetn     (apb_rst_n),
     .handshake_presetn (handshake_presetn),
+    .handshake_rst_n (handshake_rst_n),
     .apb_sel     (apb_sel),
     .apb_enable  (apb_enable),
     .apb_write   (apb_write),

@@ -2,6 +2,7 @@ module vfu_apb (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        handshake_presetn,
+  input  logic        handshake_rst_n,
   input  logic        apb_sel,
   input  logic        apb_enable,
   input  logic        apb_write,
@@ -72,13 +73,13 @@ module vfu_apb (
   // core side of the count handshake
   vfu_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (request_q),
     .q     (request_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       acknowledge_q <= 1'b0;
     end else begin
       acknowledge_q <= request_sync;

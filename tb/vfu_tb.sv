@@ -986,10 +986,14 @@ module vfu_tb;
     // apb resets against every register access, at both clock ratios
     check_kind(3, PLAIN);
     count_ops = sec(3, OPS_FIRST);
-    apb_races();
-    set_clock_period(10.0);
-    apb_races();
-    set_clock_period(functional_period);
+    if ($test$plusargs("no_apb_races")) begin
+      $display("apb reset races left out (+no_apb_races)");
+    end else begin
+      apb_races();
+      set_clock_period(10.0);
+      apb_races();
+      set_clock_period(functional_period);
+    end
   endtask
 
   // resets of one domain alone against apb accesses

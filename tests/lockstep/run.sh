@@ -18,9 +18,10 @@ if ! grep -q 'vfu_lockstep dut (' "$build/vfu_lockstep_tb.sv"; then
   exit 1
 fi
 export BENCH_BUILD=$build
-# The trial RTL predates the fix that ends a counter read with an error on a
-# core reset of any length in mid-access, so the core reset run leaves out
+# The trial RTL predates the fixes of either reset in mid-access (a counter
+# read ends with an error on a core reset of any length, and either reset
+# clears both halves of the count handshake), so the reset runs leave out
 # those races, which the bench judges against the specification on its own.
-export BENCH_PLUSARGS=+no_core_races
+export BENCH_PLUSARGS="+no_core_races +no_apb_races"
 export BENCH_SOURCES="rtl/*.sv rtl/models/*.sv tests/lockstep/trial_rtl/*.sv tests/lockstep/vfu_lockstep.sv $build/vfu_lockstep_tb.sv"
 exec tb/run.sh
