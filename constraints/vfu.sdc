@@ -119,6 +119,13 @@ set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n presetn}]
 # no hold relation exists between an asynchronous reset and either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# The core half of the count handshake is reset from the apb half's reset
+# synchronizer, asserted at once and released through two core clock stages,
+# so only a bound on the wire is kept, and no hold relation exists.
+set handshake_reset [get_cells u_core_handshake_reset/stage*_q*]
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks pclk] -to $handshake_reset
+set_false_path -hold -from [get_clocks pclk] -to $handshake_reset
+
 # apb handshakes into the core domain
 set into_core [get_pins {u_apb/u_request_sync/stage1_q*/D u_apb/u_hold_sync/stage1_q*/D u_apb/count_hold_q*/D}]
 # The request and the hold bit end on two-stage synchronizers, and the count
