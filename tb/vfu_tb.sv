@@ -454,13 +454,17 @@ module vfu_tb;
   endfunction
 
   // apb master
-  // the last access's setup edge, the edge at which apb_ready rose, and when the master saw it
+  // the last access's setup edge, the edge at which apb_ready rose, and when the master began it
+  // and saw apb_ready
   int access_setup_edge = 0;
   int access_done_edge = 0;
+  realtime access_start_time = 0;
   realtime access_done_time = 0;
 
+  // with back_to_back set, the next access's setup phase follows with no idle cycle
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata, output logic slverr, output int waits);
+                            output logic [31:0] rdata, output logic slverr, output int waits,
+                            input bit back_to_back = 1'b0);
     @(negedge pclk);
     apb_sel = 1'b1;
     apb_enable = 1'b0;
@@ -468,6 +472,7 @@ module vfu_tb;
     apb_addr = address;
     apb_wdata = data;
     access_setup_edge = pclk_edges;
+    access_start_time = $realtime;
     @(negedge pclk);
     apb_enable = 1'b1;
     waits = 0;
@@ -483,6 +488,8 @@ module vfu_tb;
     slverr = apb_slverr;
     access_done_edge = pclk_edges - 1;
     access_done_time = $realtime;
+    if (back_to_back)
+      return;
     @(negedge pclk);
     apb_sel = 1'b0;
     apb_enable = 1'b0;
@@ -1004,8 +1011,21 @@ module vfu_tb;
 
   int count_ops = 0;
   int idle_stalls = 0;
+  realtime core_reset_fall = 0;
   realtime apb_reset_fall = 0;
   int outcomes [3];
+
+  // an access of a race as the master saw it
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] rdata;
+    logic slverr;
+    int waits;
+    int setup_edge;
+    int done_edge;
+    realtime start_time;
+    realtime done_time;
+  } access_t;
 
   function automatic logic [11:0] kind_address(int kind);
     case (kind)
@@ -1034,6 +1054,7 @@ module vfu_tb;
   task automatic pulse_core_reset(real delay, int cycles);
     #(delay);
     rst_n = 1'b0;
+    core_reset_fall = $realtime;
     repeat (cycles) @(posedge clk);
     core_reset_edge(1'b1);
   endtask
@@ -1071,12 +1092,55 @@ module vfu_tb;
       fail($sformatf("%s: FMA_COUNT %0d, expected %0d", what, count, fmas_since_reset));
   endtask
 
+  task automatic record_access(bit write, logic [11:0] address, logic [31:0] data, bit back_to_back,
+                             output access_t access);
+    apb_access(write, address, data, access.rdata, access.slverr, access.waits, back_to_back);
+    access.address = address;
+    access.setup_edge = access_setup_edge;
+    access.done_edge = access_done_edge;
+    access.start_time = access_start_time;
+    access.done_time = access_done_time;
+  endtask
+
+  // a counter read is followed at once by a read of the other counter and then of the first again,
+  // so that an answer to an earlier request shows as the other counter's value
+  task automatic race_accesses(int kind, output access_t race, output access_t follow [2]);
+    bit counter = kind == 3 || kind == 4;
+    record_access(kind >= 6, kind_address(kind), {31'd0, kind == 6}, counter, race);
+    if (counter) begin
+      record_access(1'b0, kind == 3 ? STALL_COUNT : FMA_COUNT, '0, 1'b1, follow[0]);
+      record_access(1'b0, kind_address(kind), '0, 1'b0, follow[1]);
+    end
+  endtask
+
+  // a read fails exactly when the apb side takes the core to be in reset at an edge after its setup
+  // phase, and otherwise returns its own count from before rst_n fell if it began before that, or 0
+  // if rst_n fell before it ended
+  function automatic void check_core_race_read(access_t read, int fmas, int first_edge, string what);
+    bit failed = core_reset_between(read.setup_edge + 1, read.done_edge);
+    int old_count = read.address == FMA_COUNT ? fmas : fmas - 1;
+    bit old_allowed = read.start_time < core_reset_fall;
+    bit zero_allowed = core_reset_fall < read.done_time;
+    string text = $sformatf("%s, then a read of %03h with setup edge %0d, done edge %0d", what, read.address,
+                            read.setup_edge - first_edge, read.done_edge - first_edge);
+
+    if (read.slverr !== failed)
+      fail($sformatf("%s: slverr %b", text, read.slverr));
+    else if (failed && read.rdata !== 0)
+      fail($sformatf("%s: read %08h on an error", text, read.rdata));
+    else if (!failed && !(old_allowed && read.rdata === old_count) && !(zero_allowed && read.rdata === 0))
+      fail($sformatf("%s: read %08h, expected %s%s%s", text, read.rdata,
+                     old_allowed ? $sformatf("%08h", old_count) : "", old_allowed && zero_allowed ? " or " : "",
+                     zero_allowed ? "00000000" : ""));
+    else if (!failed && read.waits > 12)
+      fail($sformatf("%s: %0d wait states", text, read.waits));
+  endfunction
+
   // a core reset pulse, from delay after a rising edge of pclk, against an access begun at the next
   // falling edge; with after set, the access has its setup phase in the first pclk cycle after rst_n rises
   task automatic core_race(int kind, real delay, int cycles, bit after = 1'b0);
-    logic [31:0] value;
-    logic slverr;
-    int waits;
+    access_t race;
+    access_t follow [2];
     int first_edge;
     int fmas = 2 + (kind + cycles) % 3;
     bit failed;
@@ -1090,22 +1154,22 @@ module vfu_tb;
     first_edge = pclk_edges;
     if (after) begin
       pulse_core_reset(delay, cycles);
-      apb_access(kind >= 6, kind_address(kind), {31'd0, kind == 6}, value, slverr, waits);
+      race_accesses(kind, race, follow);
     end else begin
       fork
-        apb_access(kind >= 6, kind_address(kind), {31'd0, kind == 6}, value, slverr, waits);
+        race_accesses(kind, race, follow);
         pulse_core_reset(delay, cycles);
       join
     end
     repeat (4) @(posedge pclk);
     fmas_since_reset = 0;
 
-    failed = core_reset_between(access_setup_edge + 1, access_done_edge);
-    reset_first = core_reset_between(first_edge, access_setup_edge);
+    failed = core_reset_between(race.setup_edge + 1, race.done_edge);
+    reset_first = core_reset_between(first_edge, race.setup_edge);
     if (kind == 3 || kind == 4)
       outcomes[failed ? 0 : (reset_first ? 1 : 2)]++;
     what = $sformatf("kind %0d access, core reset of %0d cycles from %0.3f ns, setup edge %0d, done edge %0d",
-                     kind, cycles, delay, access_setup_edge - first_edge, access_done_edge - first_edge);
+                     kind, cycles, delay, race.setup_edge - first_edge, race.done_edge - first_edge);
     if (after)
       what = {what, ", access after the reset"};
     case (kind)
@@ -1116,14 +1180,16 @@ module vfu_tb;
       4: expected = failed || reset_first ? 0 : fmas - 1;
       default: expected = 0;
     endcase
-    if (slverr !== (kind == 5 || kind == 9 || (kind == 3 || kind == 4) && failed))
-      fail($sformatf("%s: slverr %b", what, slverr));
+    if (race.slverr !== (kind == 5 || kind == 9 || (kind == 3 || kind == 4) && failed))
+      fail($sformatf("%s: slverr %b", what, race.slverr));
     // STATUS.CORE_RESET follows the reset through a synchronizer of its own
-    if (kind < 6 && (value & ~(kind == 2 ? CORE_RESET : 0)) !== expected)
-      fail($sformatf("%s: read %08h, expected %08h", what, value, expected));
+    if (kind < 6 && (race.rdata & ~(kind == 2 ? CORE_RESET : 0)) !== expected)
+      fail($sformatf("%s: read %08h, expected %08h", what, race.rdata, expected));
 
     // the handshake is back in step, and CTRL and the core's hold agree
     if (kind == 3 || kind == 4) begin
+      foreach (follow[n])
+        check_core_race_read(follow[n], fmas, first_edge, what);
       expect_read(FMA_COUNT, 0);
       expect_read(STALL_COUNT, 0);
     end
@@ -1154,29 +1220,36 @@ module vfu_tb;
   // an apb reset pulse from the given rising edge of pclk, with the master keeping its access up;
   // with after set, the access has its setup phase in the first pclk cycle after presetn rises
   task automatic apb_race(int kind, int edges, int cycles, bit after = 1'b0);
-    logic [31:0] value;
-    logic slverr;
-    int waits;
+    access_t race;
+    access_t follow [2];
     bit completed_first;
     int expected;
     string what;
 
+    // the reads after a counter read tell the counters apart only while their counts differ
+    if ((kind == 3 || kind == 4) && fmas_since_reset == idle_stalls) begin
+      count_up(2);
+      read_counter(STALL_COUNT, idle_stalls);
+      if (fmas_since_reset == idle_stalls)
+        fail($sformatf("FMA_COUNT and STALL_COUNT both stay at %0d", idle_stalls));
+    end
+
     @(posedge pclk);
     if (after) begin
       pulse_apb_reset(edges, cycles);
-      apb_access(kind >= 6, kind_address(kind), {31'd0, kind == 6}, value, slverr, waits);
+      race_accesses(kind, race, follow);
     end else begin
       fork
-        apb_access(kind >= 6, kind_address(kind), {31'd0, kind == 6}, value, slverr, waits);
+        race_accesses(kind, race, follow);
         pulse_apb_reset(edges, cycles);
       join
     end
     repeat (4) @(posedge pclk);
-    completed_first = access_done_time < apb_reset_fall;
+    completed_first = race.done_time < apb_reset_fall;
     outcomes[after ? 2 : (completed_first ? 0 : 1)]++;
 
     what = $sformatf("kind %0d access, apb reset of %0d cycles from edge %0d, %0d wait states", kind, cycles,
-                     edges, waits);
+                     edges, race.waits);
     if (after)
       what = {what, ", access after the reset"};
     case (kind)
@@ -1186,12 +1259,19 @@ module vfu_tb;
       4: expected = idle_stalls;
       default: expected = 0;
     endcase
-    if (slverr !== (kind == 5 || kind == 9))
-      fail($sformatf("%s: slverr %b", what, slverr));
-    if (kind < 6 && value !== expected)
-      fail($sformatf("%s: read %08h, expected %08h", what, value, expected));
+    if (race.slverr !== (kind == 5 || kind == 9))
+      fail($sformatf("%s: slverr %b", what, race.slverr));
+    if (kind < 6 && race.rdata !== expected)
+      fail($sformatf("%s: read %08h, expected %08h", what, race.rdata, expected));
 
+    // an apb reset leaves the counts alone
     if (kind == 3 || kind == 4) begin
+      foreach (follow[n]) begin
+        expected = follow[n].address == FMA_COUNT ? fmas_since_reset : idle_stalls;
+        if (follow[n].slverr !== 1'b0 || follow[n].rdata !== expected)
+          fail($sformatf("%s, then a read of %03h: slverr %b, read %08h, expected %08h", what, follow[n].address,
+                         follow[n].slverr, follow[n].rdata, expected));
+      end
       expect_read(FMA_COUNT, fmas_since_reset);
       expect_read(STALL_COUNT, idle_stalls);
     end
