@@ -45,6 +45,13 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through their two-stage vfu_reset_sync"
 
+# the count handshake's apb half resets its core half
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_handshake_reset.stage2_q"]
+modes = ["func"]
+reason = "the apb half's reset of the count handshake is asserted at once with rst_n or presetn and released into the core clock through the two-stage vfu_reset_sync u_core_handshake_reset"
+
 # apb domain into the core domain
 [[crossing]]
 scheme = "synchroniser"
