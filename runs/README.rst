@@ -27,12 +27,15 @@ r11   vfu_slice   ECO, sign-off +22.6    0.0        +5.9           n/a       0  
 r12   vfu         ECO, sign-off -13.5    n/a        -0.7           0         not judged 31775 4641     b6d2302, dcaa639
 r13   vfu         ECO, timing   +7.5     n/a        -8.4           n/a       not run    31907 4665     b6d2302, 76843af
 r14   vfu         ECO, sign-off +15.4    0.0        -6.0           n/a       0          31964 4676     b6d2302, c516409
+r15   vfu_slice   ECO, sign-off +21.3    0.0        +3.5           0         0          51527 6671     c09a09e, 9015445
+r16   vfu         clock tree    -96.5    -33287     +11.1          n/a       not run    n/a   n/a      d1b386d, eaa46bf
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r04 <r04_slice_route.rst>`_, `r05 <r05_slice_route.rst>`_, `r06 <r06_top_route.rst>`_,
 `r07 <r07_slice_route.rst>`_, `r08 <r08_top_route.rst>`_, `r09 <r09_top_route.rst>`_,
-`r10 and r11 <r10_slice_eco.rst>`_, `r12 <r12_top_route.rst>`_, `r13 and r14 <r13_top_eco.rst>`_.
+`r10 and r11 <r10_slice_eco.rst>`_, `r12 <r12_top_route.rst>`_, `r13 and r14 <r13_top_eco.rst>`_,
+`r15 and r16 <r15_r16_rebuild.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its
@@ -40,8 +43,10 @@ sign-off run was stopped in DRC and wrote no report. r13 and r14 redo only
 the timing ECO and the final stage on r12's routed database; r13's figures
 come from a sign-off run of slack, electrical and clocks only, and the cells
 of both from the flow's final report.
-The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03),
-and the routed ones vfu_slice_route.png (r11) and vfu_route.png (r14), each
+r16's row gives the flow's figures after the clock tree's repair, on
+placement parasitics, since its global route had not ended when the session
+did. The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03),
+and the routed ones vfu_slice_route.png (r15) and vfu_route.png (r14), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.
 
@@ -78,6 +83,21 @@ scripts/ir_split.py                      reports with 1.95% in the slice and 1.3
                                          and rail sum FAIL; a report without the ir check: FAIL
 flow/timing_eco.tcl                      a copy of the r07 partition with one net's guides removed: FLW-0941
                                          (1 net without global route), the stage stops
+tests/lane exact sums, far normalization scratch copies of the RTL that place r without the one-bit correction,
+and thresholds                           treat a far-path drop as a correction, place r one place low, leave
+                                         the product below 2 or leave subnormal inputs unnormalized: 7 to
+                                         359 errors a section (the sections of a mutant that cannot reach
+                                         them pass)
+model/test_vfu_model.py (R10, R11)       a model that adds r one place high, or drops the product's low bit:
+                                         both new tests fail
+tb/vfu_tb.sv write-back runs (R12)       a scoreboard that stalls only on a full buffer, or on a full signal
+                                         two cycles late: the full-buffer assertion fires; without the
+                                         assertion, store mismatches and stall-count errors; a stall at three
+                                         outstanding writes: 4 stall-count errors
+tb/vfu_tb.sv core reset races (R13)      the RTL before 6ba70eb: ``test=core_reset`` FAIL, 22 errors
+tb/vfu_tb.sv reads after reset races     the RTL of 6ba70eb: ``test=apb_reset`` FAIL, one race at the 10 ns
+                                         core clock reads the other counter's value; the mutation run's
+                                         survivor (``presetn`` dropped from the handshake reset) is caught
 ======================================== ===========================================================
 
 make signoff from a clean checkout
@@ -94,3 +114,18 @@ folder, given another thread count, redid the partition's floorplan and
 placement under the running route stage, so the run is no record past that
 point. It had not reached the top when the session ended, so no stage of the
 top, no sign-off run and none of the project's scripts ran in it.
+
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=12`` was started again at 10:11 on
+2026-12-21, in a checkout of 9015445 with an empty build folder and nothing
+else running on its cores but short checks. The partition took 3 h 50 min to
+its views (synthesis 4.3 min, floorplan 2.3, placement 11.2, clock tree 11.0,
+global route 14.0, detailed route 87.0, timing ECO 90.6, final stage 5.7,
+views 3.3), and the top reached global routing 33 minutes after that
+(synthesis 1.7 min, floorplan 1.6, placement 9.3, clock tree 20.2). Commits
+made while it ran changed the top's RTL and SDC before its synthesis began,
+so the top's stages read eaa46bf's files (r15_r16_rebuild.rst). The run was
+stopped in the top's global route by the session's end, so the top's
+routing, ECO and GDS, both sign-off runs inside it and the project's scripts
+did not run in it; the partition's sign-off ran on its own beside the top
+(r15).
+

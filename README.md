@@ -7,7 +7,7 @@ lane, and writes results as FP32 (nearest even) or as BF16, E4M3 or E5M2 with
 stochastic rounding. It is built for ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as a
 top level, `vfu`, that places one hardened partition, `vfu_slice`, four times.
 
-![routed vfu_slice, r11](runs/vfu_slice_route.png)
+![routed vfu_slice, r15](runs/vfu_slice_route.png)
 ![routed vfu, r14](runs/vfu_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
@@ -17,16 +17,23 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 
 ## Status
 
-Both levels have been taken through placement, clock tree, routing and GDS,
-and through the scripted timing ECO (the partition in r11, the top in r14).
-The partition's latest sign-off run, r11b, is whole and SIGNOFF PASS: 27
-checks pass and the rest do not apply, after the ECO closed the hold misses
-on six input-port paths and the slew of one collector net that r07b had left
-open. The top's latest layout, r14, is r12's routed database with the timing
-ECO run again; its whole sign-off run is not signed off, and it is described
-under its own heading below. The RTL is frozen at commit
-c09a09e, with one later change that a sign-off report called for (the scan
-lockup latches between slices, b6d2302), and with the outlines in the
+Both levels have been taken through placement, clock tree, routing, the
+scripted timing ECO and GDS, and through whole sign-off runs. The databases
+of those runs (the partition's r11, the top's r14) were lost with their
+machine's build folder, so both levels are being built again from an empty
+one by `make signoff` (runs/r15_r16_rebuild.rst). The partition's new layout,
+r15, is routed, through its ECO, with its views, and its whole sign-off run
+is SIGNOFF PASS (27 checks pass). The top's new run, r16, stopped at global
+route with setup 153.6 ps short at SS (described below); its routing, ECO
+and sign-off are still to run, so the top has no routed layout now.
+
+The RTL is frozen at commit c09a09e, with two later changes that a report or
+a failing test called for, listed in the specification's Freeze section: the
+scan lockup latches between slices (b6d2302) and the APB count handshake,
+whose halves now both reset on either reset (6ba70eb, d1b386d), after a
+second review of the plan (doc/design_review.rst, R10 to R14). The top's
+figures below from r14 are therefore of RTL b6d2302 and of a layout that
+no longer exists; r16 replaces them. The outlines are those of the
 specification's Freeze section: the slice is 131.922 x 171.450 um (core
 127.602 x 167.130 um, 21,326 um2) and the top 568.008 x 284.040 um (core
 563.706 x 279.720 um, 157,680 um2). The figures below come from the runs
@@ -34,28 +41,28 @@ recorded under runs/, with the commit of the RTL and of the flow.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | sign-off bench, r07, c09a09e |
-| issue to register write | at most 12 cycles | 12 | sign-off bench, r07 |
-| dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r07 |
-| port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases | `make lockstep`, 7c9b8d9 |
-| slice setup at SS, routed, 5% OCV | not negative | +22.6 ps | r11b, fd98ce4 |
-| slice hold at FF and SS, routed | not negative | +5.9 ps, +15.5 ps | r11b |
-| slice clock-pin slew at TT | at most 60 ps | 41.5 ps | r11b |
-| slice signal slew | at most 320 ps | 302.5 ps (worst pin, FF) | r11b |
-| slice skew at port registers | within 58.8 ps of the mean | 32.6 ps | r11b |
-| slice static IR drop | at most 2.0% (its share of 3%) | 1.10% VSS, 0.38% VDD | r11b |
-| slice power, sustained workload | (reported) | 41.4 mW | r11b |
-| slice DRC, LVS, routing | clean but stock-block classes | pass, pass, pass | r11b |
-| slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r11 |
-| slice cells, placed | ceiling 54,000 | 51,537 | r11b |
-| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,740 | r09, b6d2302 |
+| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | sign-off bench, r15; the top's RTL at d1b386d |
+| issue to register write | at most 12 cycles | 12 | sign-off bench, r15 and d1b386d |
+| dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r15 and d1b386d |
+| port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases, the reset races left out | `make lockstep`, eaa46bf |
+| slice setup at SS, routed, 5% OCV | not negative | +21.3 ps | r15, 9015445 |
+| slice hold at FF and SS, routed | not negative | +3.5 ps, +13.9 ps | r15 |
+| slice clock-pin slew at TT | at most 60 ps | 42.8 ps | r15 |
+| slice signal slew | at most 320 ps | 301.8 ps (worst pin, FF) | r15 |
+| slice skew at port registers | within 58.8 ps of the mean | 33.1 ps | r15 |
+| slice static IR drop | at most 2.0% (its share of 3%) | 1.09% VSS, 0.38% VDD | r15 |
+| slice power, sustained workload | (reported) | 41.4 mW | r15 |
+| slice DRC, LVS, routing | clean but stock-block classes | pass, pass, pass | r15 |
+| slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r15 |
+| slice cells, placed | ceiling 54,000 | 51,527 | r15 |
+| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,568 | r16, d1b386d |
 | slice starting utilization | 52% | 52.0% | `scripts/targets.sh`, r11 |
 | slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r11 and r09 |
 | channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r12 |
 | no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r11 and r12 |
 | SLVT share | at most 25% of cells | 1.83% (slice), 2.87% (top) | `scripts/targets.sh`, r11 and r14 |
-| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 at each level | r11b, r09-logic |
-| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r11b, r09-logic |
+| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 at each level | r15; the top's at eaa46bf (`--only mutants`) |
+| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r15; the top's at d1b386d (`--only coverage`) |
 | top setup at SS, routed | not negative | +15.4 ps | r14, c516409 |
 | top hold at SS, TT and FF, routed | not negative | +8.1 and +3.9 ps; -6.0 ps at FF into `wr_data[99]`, open | r14 |
 | top skew at port registers | within 58.8 ps of the mean | 55.1 ps at SS (`st_data[85]`) | r14 |
@@ -71,7 +78,19 @@ recorded under runs/, with the commit of the RTL and of the flow.
 
 ### The top
 
-The top's latest layout, r14, is r12's routed database (RTL b6d2302, on the
+r16 builds the top again from synthesis on the RTL with the handshake fix,
+with the cells' 320 ps slew limit now set in the top's SDC, so that the
+flow's repair sees the slice pins (placement buffered 441 nets), and with
+the timing ECO aiming hold at 15 ps, and at 25 ps at the slices' pins. After
+its clock tree and repair it read setup -96.5 ps at SS on the `st_ready`
+paths into the store head (r12: -40.2 ps), and -153.6 ps on 1,422 endpoints
+after the global route's repair (r12: -79.0 ps on 784), so it was not taken
+into detailed routing. Two buffers of the `st_ready` fan-out that drive long
+wires take 110 and 117 ps on the worst path; the cause of the difference
+from r12 was not found (runs/r15_r16_rebuild.rst). What follows is r14, the
+last top that was routed and signed off, on RTL b6d2302.
+
+The top's latest routed layout, r14, was r12's routed database (RTL b6d2302, on the
 r11 partition's views) with the timing ECO run again with the steps that
 r12's sign-off run called for (flow c516409): a threshold swap from LVT to
 SLVT on paths under 5 ps of setup, a clock buffer for register clock pins
@@ -144,12 +163,24 @@ has the run that r13 and r14 start from.
   line, not in that count. Its log line for a net split in the partition's
   way prints the number of groups planned, so a net with one load reads
   "2 buffers" where one is inserted.
-- The top's SDC sets no max_transition, and the slice's views give its input
-  pins none, so the flow's repair at global route never limited the slew at
-  the slice pins: the operand nets reached the routed layout with 400 to
-  870 ps there (r12), and only the timing ECO rebuffers them. A limit in the
-  SDC would let the flow's repair see them, at the cost of a run of the top
-  from synthesis.
+- Up to r14 the top's SDC set no max_transition, and the slice's views give
+  its input pins none, so the flow's repair never limited the slew at the
+  slice pins: the operand nets reached the routed layout with 400 to 870 ps
+  there (r12), and only the timing ECO rebuffered them. The SDC now sets the
+  cells' 320 ps for the whole design (r16); whether that closes the slew
+  misses is not yet known.
+- The lockstep run leaves out the bench's reset races (`+no_core_races`,
+  `+no_apb_races`), because the trial RTL predates the fix of either reset in
+  mid-access. The bench judges those races against the specification on its
+  own.
+- The bench's back-to-back counter reads after each reset race catch the
+  handshake fault of 6ba70eb in one APB reset race only, at the 10 ns core
+  clock, where a probe of 7,008 reset placements found 52. Which race hits
+  the fault depends on where the clock edges fall.
+- The APB side now releases the core half of the count handshake two `clk`
+  edges after its own half, so the first counter read after either reset
+  waits those edges longer. The interface manual bounds a counter read at 12
+  `pclk` cycles with `clk` running, which the bench checks.
 - The top's tree hook gives a register its own clock buffer when it sees
   over 55 ps at SS on placement estimates. After routing, registers under
   that figure could still exceed 60 ps at TT (r12: `ring_q[282]` at 62.9 ps
