@@ -28,7 +28,7 @@ r12   vfu         ECO, sign-off -13.5    n/a        -0.7           0         not
 r13   vfu         ECO, timing   +7.5     n/a        -8.4           n/a       not run    31907 4665     b6d2302, 76843af
 r14   vfu         ECO, sign-off +15.4    0.0        -6.0           n/a       0          31964 4676     b6d2302, c516409
 r15   vfu_slice   ECO, sign-off +21.3    0.0        +3.5           0         0          51527 6671     c09a09e, 9015445
-r16   vfu         clock tree    -96.5    -33287     +11.1          n/a       not run    n/a   n/a      d1b386d, eaa46bf
+r16   vfu         global route  -153.6   -86943     +20.0          0         not run    34302 n/a      d1b386d, eaa46bf
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
@@ -43,9 +43,8 @@ sign-off run was stopped in DRC and wrote no report. r13 and r14 redo only
 the timing ECO and the final stage on r12's routed database; r13's figures
 come from a sign-off run of slack, electrical and clocks only, and the cells
 of both from the flow's final report.
-r16's row gives the flow's figures after the clock tree's repair, on
-placement parasitics, since its global route had not ended when the session
-did. The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03),
+r16's row gives the flow's figures at global route: setup after the
+repair's setup pass, hold after its hold pass. The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r03),
 and the routed ones vfu_slice_route.png (r15) and vfu_route.png (r14), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.
@@ -121,10 +120,11 @@ else running on its cores but short checks. The partition took 3 h 50 min to
 its views (synthesis 4.3 min, floorplan 2.3, placement 11.2, clock tree 11.0,
 global route 14.0, detailed route 87.0, timing ECO 90.6, final stage 5.7,
 views 3.3), and the top reached global routing 33 minutes after that
-(synthesis 1.7 min, floorplan 1.6, placement 9.3, clock tree 20.2). Commits
-made while it ran changed the top's RTL and SDC before its synthesis began,
-so the top's stages read eaa46bf's files (r15_r16_rebuild.rst). The run was
-stopped in the top's global route by the session's end, so the top's
+(synthesis 1.7 min, floorplan 1.6, placement 9.3, clock tree 20.2, global
+route 44.7). Commits made while it ran changed the top's RTL and SDC before
+its synthesis began, so the top's stages read eaa46bf's files
+(r15_r16_rebuild.rst). The run was stopped as the top's detailed routing
+began, since its setup at global route was 153.6 ps short, so the top's
 routing, ECO and GDS, both sign-off runs inside it and the project's scripts
 did not run in it; the partition's sign-off ran on its own beside the top
 (r15).

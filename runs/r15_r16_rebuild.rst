@@ -85,11 +85,13 @@ clock tree, repair               20.2 min; slice clock pins 339.4 to 340.8 ps at
                                  endpoints (r12: -40.2 ps), hold +11.1 ps at FF with 6,035
                                  hold buffers, 6,524 endpoints, most of them scan inputs
                                  in the store ring and head
-global route                     ``repair_design`` put 153 buffers on 102 nets; setup
-                                 -179.1 ps at SS before repair and -153.6 ps after, on
-                                 1,422 endpoints, the worst all ``st_data`` (r12: -79.0 ps
-                                 on 784); its hold repair on 847 endpoints was still
-                                 running when the session ended
+global route                     44.7 min, 0 overflow; ``repair_design`` put 153 buffers
+                                 on 102 nets; setup -179.1 ps at SS before repair and
+                                 -153.6 ps after, on 1,422 endpoints, the worst all
+                                 ``st_data`` (r12: -79.0 ps on 784); hold met with its
+                                 20 ps margin after 1,155 hold buffers (r12: 844); the
+                                 hook read the slice pairs 3.8 ps apart at SS and added no
+                                 delay buffer; 34,302 cells
 ================================ ==========================================================
 
 r16's setup into the store head is 57 ps worse than r12's after the tree and
@@ -111,4 +113,5 @@ synthesized netlist (``--early``).
 
 Not done: the top's detailed routing, timing ECO, final stage and sign-off,
 flat timing, the scan shift simulation and the target scripts on r16. The
-``make signoff`` run was stopped in the top's global route.
+``make signoff`` run was stopped at 15:19, as its detailed routing began, and
+r16's global route database (5_1_grt.odb) is kept in the build folder.
