@@ -99,8 +99,11 @@ r16's setup into the store head is 57 ps worse than r12's after the tree and
 fan-out to the 512 head multiplexers. At the tree, the worst path spends
 110.1 and 117.4 ps in two buffers of that fan-out that drive long wires
 (``u_store_port/place10383`` and ``place7673``, both named by the placement
-stage). r12's databases no longer exist,
-so the two trees were not compared; what changed between the runs is the
+stage). On r16's global route database the 512 head registers lie from
+x = 156.7 to 536.4 um (y = 179.3 to 256.0 um), while ``st_ready`` enters at
+the east edge (x = 567.8 um, y = 281.8 um), so its fan-out spans about
+410 um of the die's width. r12's databases no longer exist, so the two trees
+and the head's spread were not compared; what changed between the runs is the
 slew limit in the SDC (441 nets buffered at placement), the partition's
 views (r15 for r11) and the handshake fix. The stage was judged at global
 route and not taken on into detailed routing, which needs timing nearly met.

@@ -86,8 +86,10 @@ its clock tree and repair it read setup -96.5 ps at SS on the `st_ready`
 paths into the store head (r12: -40.2 ps), and -153.6 ps on 1,422 endpoints
 after the global route's repair (r12: -79.0 ps on 784), so it was not taken
 into detailed routing. Two buffers of the `st_ready` fan-out that drive long
-wires take 110 and 117 ps on the worst path; the cause of the difference
-from r12 was not found (runs/r15_r16_rebuild.rst). What follows is r14, the
+wires take 110 and 117 ps on the worst path, and the 512 head registers
+are spread over about 410 um of the die's width from the east-edge port;
+the cause of the difference from r12 was not found
+(runs/r15_r16_rebuild.rst). What follows is r14, the
 last top that was routed and signed off, on RTL b6d2302.
 
 The top's latest routed layout, r14, was r12's routed database (RTL b6d2302, on the
