@@ -78,7 +78,7 @@ $(1)-floorplan: $(1)-synth
 
 $(1)-place: $(1)-floorplan
 	$$(STAGE) $$(STAMPS)/$(1)-place $$($(1)_RESULTS)/3_place.odb \
-	  "$$(STAMPS)/$(1)-floorplan flow/scan_stitch.tcl $$(wildcard flow/$$($(1)_DESIGN)/global_place_post.tcl flow/$$($(1)_DESIGN)/spare_cells.tcl)" \
+	  "$$(STAMPS)/$(1)-floorplan flow/scan_stitch.tcl $$(wildcard flow/$$($(1)_DESIGN)/global_place_pre.tcl flow/$$($(1)_DESIGN)/global_place_post.tcl flow/$$($(1)_DESIGN)/spare_cells.tcl)" \
 	  $$(MAKE) --no-print-directory $(1)-place-run
 
 $(1)-place-run:

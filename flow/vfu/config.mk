@@ -55,7 +55,10 @@ export TOP_MIDDLE_PINS_UM = 40
 # The strip holds under 6% cells, so routability-driven inflation only keeps
 # reverting to its snapshot there; the top places by timing and wire length.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The store head is held beside the east edge through global placement
+# (global_place_pre.tcl), then released before the scan chains are stitched.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vfu/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vfu/global_place_post.tcl
 
 # clock tree
 # The tree is built of BUFx12 against M5 wire, and timing repair after it runs
