@@ -2,19 +2,19 @@ name,figure,value
 vfu,bench_accumulate_interval_cycles,2
 vfu,bench_fma_issues_per_cycle,0.9844
 vfu,bench_issue_to_write_cycles,12
-vfu,cell_area_um2,4675.81
+vfu,cell_area_um2,4753.58
 vfu,core_area_um2,157680
 vfu,die_area_um2,161337
-vfu,excepted_endpoints,290
-vfu,exceptions,9
-vfu,hold_slack_ns,-0.005957
+vfu,excepted_endpoints,300
+vfu,exceptions,11
+vfu,hold_slack_ns,-0.005731
 vfu,max_delays_ns,1.176
 vfu,period_ns,1.176
-vfu,power_mw,188.089
-vfu,setup_slack_ns,0.015387
-vfu,synth_cells,20740
-vfu,timed_endpoints,24449
-vfu,wire_length_um,516782
+vfu,power_mw,187.887
+vfu,setup_slack_ns,0.003928
+vfu,synth_cells,20568
+vfu,timed_endpoints,24458
+vfu,wire_length_um,629943
 vfu_slice,bench_accumulate_interval_cycles,2
 vfu_slice,bench_fma_issues_per_cycle,0.9844
 vfu_slice,bench_issue_to_write_cycles,12

@@ -8,7 +8,7 @@ stochastic rounding. It is built for ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as a
 top level, `vfu`, that places one hardened partition, `vfu_slice`, four times.
 
 ![routed vfu_slice, r15](runs/vfu_slice_route.png)
-![routed vfu, r14](runs/vfu_route.png)
+![routed vfu, r17](runs/vfu_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour is [doc/interface.rst](doc/interface.rst), the design review is
@@ -17,27 +17,28 @@ behaviour is [doc/interface.rst](doc/interface.rst), the design review is
 
 ## Status
 
-Both levels have been taken through placement, clock tree, routing, the
-scripted timing ECO and GDS, and through whole sign-off runs. The databases
-of those runs (the partition's r11, the top's r14) were lost with their
-machine's build folder, so both levels are being built again from an empty
-one by `make signoff` (runs/r15_r16_rebuild.rst). The partition's new layout,
-r15, is routed, through its ECO, with its views, and its whole sign-off run
-is SIGNOFF PASS (27 checks pass). The top's new run, r16, stopped at global
-route with setup 153.6 ps short at SS (described below); its routing, ECO
-and sign-off are still to run, so the top has no routed layout now.
+Both levels are routed, through their timing ECO, with GDS and whole
+sign-off runs in both modes, on a build folder made again from empty in
+this checkout's history (runs/r15_r16_rebuild.rst, runs/r17_top_route.rst).
+The partition's r15 is SIGNOFF PASS (27 checks). The top's r17 is SIGNOFF
+FAIL: 26 checks pass, clocks fails on port-register skew (71.1 ps at SS
+against 58.8 ps), and slack (hold -5.7 ps at FF on 2 endpoints) and
+electrical (3 pins up to 336.0 ps against 320 ps at SS) are open. Every miss
+is in [signoff/pending](signoff/pending) with its figure and cause. The
+next run, r18, changes the top's placement and tree for those misses (see
+"The top" below); it has not yet been taken to sign-off.
 
 The RTL is frozen at commit c09a09e, with two later changes that a report or
 a failing test called for, listed in the specification's Freeze section: the
 scan lockup latches between slices (b6d2302) and the APB count handshake,
 whose halves now both reset on either reset (6ba70eb, d1b386d), after a
-second review of the plan (doc/design_review.rst, R10 to R14). The top's
-figures below from r14 are therefore of RTL b6d2302 and of a layout that
-no longer exists; r16 replaces them. The outlines are those of the
-specification's Freeze section: the slice is 131.922 x 171.450 um (core
-127.602 x 167.130 um, 21,326 um2) and the top 568.008 x 284.040 um (core
-563.706 x 279.720 um, 157,680 um2). The figures below come from the runs
-recorded under runs/, with the commit of the RTL and of the flow.
+second review of the plan (doc/design_review.rst, R10 to R14). The outlines
+are those of the specification's Freeze section: the slice is 131.922 x
+171.450 um (core 127.602 x 167.130 um, 21,326 um2) and the top 568.008 x
+284.040 um (core 563.706 x 279.720 um, 157,680 um2). The figures below come
+from the runs recorded under runs/, with the commit of the RTL and of the
+flow: r15 is the partition's layout at flow 9015445, r17 the top's at flow
+30b2c5d on RTL d1b386d.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -55,77 +56,68 @@ recorded under runs/, with the commit of the RTL and of the flow.
 | slice DRC, LVS, routing | clean but stock-block classes | pass, pass, pass | r15 |
 | slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r15 |
 | slice cells, placed | ceiling 54,000 | 51,527 | r15 |
-| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,568 | r16, d1b386d |
-| slice starting utilization | 52% | 52.0% | `scripts/targets.sh`, r11 |
-| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r11 and r09 |
-| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r12 |
-| no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r11 and r12 |
-| SLVT share | at most 25% of cells | 1.83% (slice), 2.87% (top) | `scripts/targets.sh`, r11 and r14 |
-| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 at each level | r15; the top's at eaa46bf (`--only mutants`) |
-| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r15; the top's at d1b386d (`--only coverage`) |
-| top setup at SS, routed | not negative | +15.4 ps | r14, c516409 |
-| top hold at SS, TT and FF, routed | not negative | +8.1 and +3.9 ps; -6.0 ps at FF into `wr_data[99]`, open | r14 |
-| top skew at port registers | within 58.8 ps of the mean | 55.1 ps at SS (`st_data[85]`) | r14 |
-| top clocks (skew at ports, clock-pin slew) | 58.8 ps, 60 ps | 16 of 16 items pass | r14 |
-| top signal slew | at most 320 ps | 324.9 ps at SS (1 pin), 338.3 ps at FF (19 pins on one net), open | r14 |
-| top RTL comparison, equivalence | pass | pass, pass | r14 |
-| top LVS, routing, DRC | clean but stock-block classes | pass, pass, pass (331 of 1,653 windows) | r14 |
-| top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r14 with r11 |
-| paths across the slice boundary, flat | not negative | setup +399.7 ps into and +218.8 ps out of the slices at SS; hold -12.7 ps at FF into `u_slice2`, open | `scripts/flat_timing.sh`, r11 and r14 |
-| SLVT share, whole unit | at most 25% | 1.97% | `scripts/targets.sh`, r11 and r14 |
-| static IR drop, top | at most 1.0% (its share of 3%) | 0.76% VSS, 0.69% VDD | r14 |
-| static IR drop, both levels added | at most 3% a rail | 1.86% VSS, 1.07% VDD | `scripts/ir_split.py`, r11b and r14 |
+| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,568 | r17, d1b386d |
+| slice starting utilization | 52% | 52.0% | `scripts/targets.sh`, r15 |
+| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r15 and r17 |
+| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r17 |
+| no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r15 and r17 |
+| SLVT share | at most 25% of cells | 1.83% (slice), 1.45% (top) | `scripts/targets.sh`, r15 and r17 |
+| mutants caught, both levels | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 at each level | r15 and r17 |
+| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r15 and r17 |
+| top setup at SS, routed | not negative | +3.9 ps | r17, 30b2c5d |
+| top hold at SS, TT and FF, routed | not negative | +19.6 and +8.4 ps; -5.7 ps at FF into `st_data[156]` (2 endpoints), open | r17 |
+| top skew at port registers | within 58.8 ps of the mean | 71.1 ps at SS, 59.9 ps at TT, 55.0 ps at FF (`st_data[39]`), open | r17 |
+| top clocks (skew at ports, clock-pin slew) | 58.8 ps, 60 ps | 14 of 16 items pass; clock-pin slew 50.2 ps at TT | r17 |
+| top signal slew | at most 320 ps | 336.0 ps at SS (3 pins), 322.8 ps at TT (1 pin), none over at FF, open | r17 |
+| top RTL comparison, equivalence | pass | pass, pass | r17 |
+| top LVS, routing, DRC | clean but stock-block classes | pass, pass, pass (331 of 1,653 windows) | r17 |
+| top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r17 with r15 |
+| paths across the slice boundary, flat | not negative | setup +310.9 ps into and +205.5 ps out of the slices at SS; hold +11.3 ps into and +34.9 ps out of them at FF | `scripts/flat_timing.sh`, r15 and r17 |
+| SLVT share, whole unit | at most 25% | 1.78% | `scripts/targets.sh`, r15 and r17 |
+| static IR drop, top | at most 1.0% (its share of 3%) | 0.60% VSS, 0.69% VDD | r17 |
+| static IR drop, both levels added | at most 3% a rail | 1.70% VSS, 1.07% VDD | `scripts/ir_split.py`, r15 and r17 |
+| top power, sustained workload | (reported) | 187.9 mW, the slices at 41.45 mW each | r17 |
 
 ### The top
 
-r16 builds the top again from synthesis on the RTL with the handshake fix,
-with the cells' 320 ps slew limit now set in the top's SDC, so that the
-flow's repair sees the slice pins (placement buffered 441 nets), and with
-the timing ECO aiming hold at 15 ps, and at 25 ps at the slices' pins. After
-its clock tree and repair it read setup -96.5 ps at SS on the `st_ready`
-paths into the store head (r12: -40.2 ps), and -153.6 ps on 1,422 endpoints
-after the global route's repair (r12: -79.0 ps on 784), so it was not taken
-into detailed routing. Two buffers of the `st_ready` fan-out that drive long
-wires take 110 and 117 ps on the worst path, and the 512 head registers
-are spread over about 410 um of the die's width from the east-edge port;
-the cause of the difference from r12 was not found
-(runs/r15_r16_rebuild.rst). What follows is r14, the
-last top that was routed and signed off, on RTL b6d2302.
+r16 (runs/r15_r16_rebuild.rst) stopped at global route with setup -153.6 ps
+at SS, every worst path from `st_ready` into the 512 store head registers:
+the placer had spread the head over about 410 um of the strip, away from the
+east-edge port where `st_ready` enters and `st_data` leaves. r17
+(runs/r17_top_route.rst, flow 30b2c5d) holds the head registers in two
+columns beside the east edge through global placement, each at the height
+of its `st_data` pin. Setup on ideal clocks at placement went from -195.5 to
+-23.7 ps, the tree's repair met setup, global route took 10 minutes (r16:
+45) with setup met on every functional path, and detailed routing ended
+with 0 violations.
 
-The top's latest routed layout, r14, was r12's routed database (RTL b6d2302, on the
-r11 partition's views) with the timing ECO run again with the steps that
-r12's sign-off run called for (flow c516409): a threshold swap from LVT to
-SLVT on paths under 5 ps of setup, a clock buffer for register clock pins
-over 58 ps at SS, hold cells put back along the hold path where the data pin
-has no setup slack for them, and the slow nets (over 256 ps at SS) rebuffered
-by `repair_design` and by buffer chains from their drivers, before the hold
-cells. r13 was the first run of those steps, with the hold cells placed
-before the slew repair; runs/r13_top_eco.rst has both.
+r17's whole sign-off run (`signoff run signoff/vfu.toml -j 12 --record`,
+59 minutes) is SIGNOFF FAIL: 26 checks pass, among them DRC (0 markers
+outside the 17 stock-block rules, on 331 of the 1,653 windows), LVS,
+routing, IR (0.60% VSS, 0.69% VDD), power (187.9 mW), equiv, rtl, gatesim,
+mutants, coverage and crossings. Setup is +3.9 ps at SS. The misses:
 
-r14's whole sign-off run (`signoff run signoff/vfu.toml -j 12 --record`,
-65 minutes; DRC finished last, at 3,903 s) is SIGNOFF OPEN: 27 checks pass, DRC among them
-(0 markers outside the 17 stock-block rules, on 331 of the 1,653 windows),
-with LVS, routing, clocks, IR (0.76% VSS, 0.69% VDD), power (188.1 mW),
-equiv, rtl, gatesim and mutants, and slack and electrical are open under
-their pending rows. `scripts/targets.sh` passes on r14 and r11, the IR split
-included.
+- clocks: port-register skew 71.1 ps at SS and 59.9 ps at TT against
+  58.8 ps, on the store head. The tree hook clocks the head 35 ps after the
+  registers' mean so that `st_ready` meets setup; it read +31.6 to
+  +44.8 ps on placement parasitics, and sign-off reads up to +71.1 ps.
+- slack: hold -5.7 ps at FF from `ring_q[1180]` into `st_data[156]`
+  (2 endpoints), where the head's clock comes 95.6 ps after the ring's.
+- electrical: 3 pins from 325.7 to 336.0 ps at SS and 1 at 322.8 ps at TT
+  against 320 ps, none at FF (r14: 19 at FF).
 
-Open from its reports: hold -6.0 ps at FF into `u_load_port/wr_data[99]`
-and `[97]`, whose clock pins the ECO's clock step buffered (the new clock
-wire came out slower once routed than the placement parasitics on which
-hold was read); one pin over the 320 ps slew limit at SS
-(`u_gen_state/_1829_/A2`, 324.9 ps, on a net that read 239.3 ps before the
-ECO) and 7 at TT and 19 at FF on the store port's 62-load net
-`u_store_port/net8004` (up to 338.3 ps), which the ECO buffered from its
-driver with one cell while judging slew at SS only. Setup is +15.4 ps at SS,
-every clocks item passes (r12's two clock pins over 60 ps at TT are
-buffered; port-register skew 55.1 ps at SS), and the 17 `st_data` pins that
-r12 left have their hold cells on the `rd_staged` branch. The shift simulation flushes 9
-of 9 chains (7,002 cycles). Flat timing (r14 with r11) reads -12.7 ps of
-hold at FF from `wr_data[360]` into `u_slice2`: the second pair of slice
-clock pins comes 23 to 28 ps after the first. Every open item is in
-[signoff/pending](signoff/pending) with its figure and cause; runs/r12_top_route.rst
-has the run that r13 and r14 start from.
+The run read signoff/pending before its r17 rows were written, so clocks
+counts as failed there; it was not run again. The shift simulation flushes
+9 of 9 chains (7,002 cycles), flat timing passes every path across the
+slice boundary (the slice clock pins 5.5 ps apart, r14: 23 to 26 ps) and
+fails on the same two head paths as sign-off, and `scripts/targets.sh`
+passes on r17 and r15.
+
+r18 (flow in progress) goes after the first two misses at their cause: it
+holds the two levels of gates private to each head register's data pin
+beside the register, gives each net that reaches many of them a two-level
+buffer tree, and lowers the head's clock aim from 35 to 10 ps. Its state is
+given in runs/r17_top_route.rst.
 
 ## Known weaknesses
 
@@ -134,15 +126,15 @@ has the run that r13 and r14 start from.
 - The top's tree aims the slices' pins at an advance of 235 ps at SS (r09;
   280 ps in r08, where flat timing showed the slices' registers 45 to 57 ps
   ahead of the top's). The advance is balanced at SS only.
-- `st_ready` still selects the 512 store-head multiplexers. Their setup is
-  met only because the head registers are clocked 23 to 45 ps after the
-  registers' mean, and their skew at the port is close to the 58.8 ps limit
-  (55.1 ps at SS in r14). The hold paths from `rd_staged` into the head meet the
-  setup paths from `st_ready` at the same pins, so hold delay at those pins
-  has little setup slack to spend: clocking `rd_staged` at the mean in r12
-  left 17 such pins, down to -11.0 ps at SS in sign-off. Since r13 the timing
-  ECO puts their delay cells back on the hold path, at the multiplexer's
-  input from `rd_staged`, and none is left.
+- `st_ready` still selects the 512 store-head multiplexers. Since r17 the
+  head stands beside the east-edge port, but its setup is met only because
+  the head registers are clocked after the registers' mean (aimed at 35 ps
+  in r17, read at up to 71.1 ps at SS in sign-off, over the 58.8 ps
+  port-skew limit). The hold paths from the ring and from `rd_staged` into
+  the head meet the setup paths from `st_ready` at the same pins, so hold
+  delay at those pins has little setup slack to spend: r17 left 2 of them
+  at -5.7 ps at FF. Since r13 the timing ECO puts their delay cells back on
+  the hold path, at the multiplexer's input, where it can.
 - The timing ECO routes every net of its level again along its guides (85
   minutes for the partition, about 65 for the top), because the router could
   not route a few changed nets among kept wires. Nets that it does not change
@@ -168,9 +160,11 @@ has the run that r13 and r14 start from.
 - Up to r14 the top's SDC set no max_transition, and the slice's views give
   its input pins none, so the flow's repair never limited the slew at the
   slice pins: the operand nets reached the routed layout with 400 to 870 ps
-  there (r12), and only the timing ECO rebuffered them. The SDC now sets the
-  cells' 320 ps for the whole design (r16); whether that closes the slew
-  misses is not yet known.
+  there (r12), and only the timing ECO rebuffered them. The SDC sets the
+  cells' 320 ps for the whole design since r16; r17's sign-off found no pin
+  over it at FF (r14: 19) and 3 at SS, up to 336.0 ps, on nets that the
+  timing ECO's own report lists over its 256 ps target after it routed every
+  net again.
 - The lockstep run leaves out the bench's reset races (`+no_core_races`,
   `+no_apb_races`), because the trial RTL predates the fix of either reset in
   mid-access. The bench judges those races against the specification on its
@@ -209,9 +203,19 @@ has the run that r13 and r14 start from.
   routes' estimates. In r12 it left them 4.2 ps apart there, and 17 ps
   apart after routing (r09, before the hook: 19.3 and 43 ps). In r14, after
   the timing ECO had routed every net again, the second pair came 23 to 26 ps
-  after the first at SS and 25 to 28 ps at FF, and flat timing reads -12.7 ps
-  of hold at FF into `u_slice2`, a miss that the top's own timing on the
-  slice's views does not show.
+  after the first at SS, and flat timing read -12.7 ps of hold at FF into
+  `u_slice2`, a miss that the top's own timing on the slice's views did not
+  show. In r17 the hook read them 5.8 ps apart, flat timing 5.5 ps, and
+  hold into the slices passes (+11.3 ps at FF); nothing in the flow holds
+  them together after the global route.
+- The flow times the top in func mode with `scan_en` free, so that scan
+  paths get hold repair, and so it also times the scan inputs at the
+  functional period. Its repair then works on paths that sign-off does not
+  time: at r17's global route the only two endpoints under 0 were scan inputs
+  fed from a lockup latch through about 430 ps of wire buffers, half a cycle
+  from the latch's falling edge (-38.5 ps). The timing ECO read -1.1 ps of
+  setup after routing in that mode, where sign-off reads +3.9 ps in func
+  mode; the path behind the ECO's figure was not read.
 - Flat timing sets the scan flops' SI endpoints false in func mode, after
   checking that the constraints hold every scan flop's SE at 0, and times
   shift mode at FF only, with scan_en left free, because OpenSTA passes no
