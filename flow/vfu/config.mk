@@ -88,8 +88,13 @@ PLACED_SLICE_VIEWS = $(findstring early_views,$(SLICE_VIEWS))
 export TOP_SLICE_CLOCK_ADVANCE_PS = $(if $(PLACED_SLICE_VIEWS),0,235)
 export TOP_SLICE_CLOCK_ADVANCE_FAST_PS = $(if $(PLACED_SLICE_VIEWS),0,144)
 # store head registers clocked this much after the registers' mean at SS
-# (cts_post.tcl), within the 58.8 ps that port registers may stand from it
-export TOP_STORE_HEAD_CLOCK_LATE_PS = 35
+# (cts_post.tcl), within the 58.8 ps that port registers may stand from it.
+# r17 aimed at 35 ps, and the tree hook read the head at +31.6 to +44.8 ps;
+# sign-off read it up to +71.1 ps at SS after routing (port skew over the
+# limit on 413 of 1,628 port registers) and found hold -5.7 ps at FF from the
+# ring into the head. With the head's data gates beside it (global place
+# hook), st_ready no longer needs that much, so the aim comes down to 10 ps.
+export TOP_STORE_HEAD_CLOCK_LATE_PS = 10
 # staging registers (rd_staged) clocked this much from the registers' mean at
 # SS (cts_post.tcl): r09 had them about 59 ps before it
 export TOP_STORE_STAGING_CLOCK_LATE_PS = 0
