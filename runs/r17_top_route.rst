@@ -136,3 +136,69 @@ Other checks on r17
   the top, 1.70% VSS and 1.07% VDD for both levels added. The IR split was
   run once more after the sign-off run had written its report; its first run
   came before it and failed for want of that report.
+
+r18: the head's gates and enable trees (in progress)
+----------------------------------------------------
+
+r17's misses point at the head's clock: it is clocked late only so that
+``st_ready`` meets setup. r17 held the head registers alone, and the placer
+left the gates before each data pin out towards the ring. r18 (flow 13ebfb2)
+goes after the ``st_ready`` path itself so that the head can be clocked
+near the mean.
+
+- First try, r18a (not committed): the enable's OAI22 of each bit held
+  beside its register, the aim lowered to 10 ps. Setup on ideal clocks at
+  placement was -24.0 ps into ``st_data[505]``: timing-driven placement and
+  ``repair_design`` had made the enable a chain of three BUFx24 along the
+  column, each with about 80 loads and 100 ps, and the AO21 before each
+  OAI22 also takes the enable. After the tree the path from ``st_ready``
+  into ``st_data[430]`` read -25.1 ps at SS with the head 7 to 14 ps after
+  the mean.
+- r18b, the same with a buffer tree built after global placement, stopped
+  in its placement hook: by then the placer had already buffered the
+  enable, so no net reached half the gates.
+- r18c, in a scratch work area at placement only: the two levels of gates
+  private to each data pin held (OAI22, AO21 and OA211, 1,536 gates), trees
+  built after global placement on the placer's buffered nets. The worst
+  ``st_ready`` path had +13.0 ps on ideal clocks.
+- r18, committed: the same gates held, and the synthesis buffers removed
+  and a two-level tree built before global placement on each of the five
+  nets that reach 512 of them (16 BUFx4f and a BUFx12f each, 85 buffers),
+  held as built through global placement and released after it.
+
+================================ ==========================================================
+stage (12 threads, wall time)    result
+================================ ==========================================================
+placement                        about 11 min; setup -14.3 ps at SS on ideal clocks, all
+                                 17 failing endpoints in ``u_load_port/first_q`` (r17:
+                                 -23.7 ps); every ``st_data`` endpoint at +4.2 ps or more
+                                 (r17: -22.4 ps)
+clock tree, repair               8.4 min in the tree step; the head read +9.6 to +10.1 ps
+                                 from the mean at SS, with no delay buffer; slice pins
+                                 233.9 to 235.2 ps ahead (aim 235); after repair the worst
+                                 setup, -7.6 ps, is on scan inputs fed from lockup latches
+                                 (timed because the flow leaves ``scan_en`` free), and hold
+                                 -37.5 ps at SS on the scan input of
+                                 ``u_issue/port_op_q[61]``, fed straight from
+                                 ``read_pointer_q[5]`` whose clock comes 117 ps earlier;
+                                 the repair left it with 1,002 ps of setup to spare
+global route                     22.5 min, 0 overflow; setup repair left 4 endpoints,
+                                 all scan inputs fed from lockup latches (worst -58.8 ps);
+                                 the hold repair stayed at -20.7 ps on ``port_op_q[61]``'s
+                                 scan input for several hundred iterations and then met
+                                 its 20 ps margin everywhere, with 1,164 hold buffers
+                                 (r17: 516); the hook read the slice pairs 4.1 ps apart.
+                                 Read again on the saved database with global-route
+                                 parasitics: the worst path from ``st_ready``, into
+                                 ``st_data[464]``, has +49.0 ps at SS (r17: +22.5 ps), the
+                                 head sits +14.9 to +31.9 ps from the registers' mean
+                                 clock at SS, hold is +19.6 ps, and the 4 endpoints under
+                                 0 are three ``count_hold_q`` scan inputs and
+                                 ``u_slice3/scan_in`` (-59.1 ps)
+================================ ==========================================================
+
+Detailed routing of r18 began at 20:34. Its timing ECO, final stage and
+sign-off were not run in this session, so r18 has no routed result yet. The
+head stood 10 ps after the mean at the tree and up to 31.9 ps after it at
+global route; r17 gained 26 ps more between the tree and sign-off, so
+whether r18's head keeps within the 58.8 ps port-skew limit is still open.

@@ -113,11 +113,14 @@ slice boundary (the slice clock pins 5.5 ps apart, r14: 23 to 26 ps) and
 fails on the same two head paths as sign-off, and `scripts/targets.sh`
 passes on r17 and r15.
 
-r18 (flow in progress) goes after the first two misses at their cause: it
+r18 (flow 13ebfb2) goes after the first two misses at their cause: it
 holds the two levels of gates private to each head register's data pin
 beside the register, gives each net that reaches many of them a two-level
-buffer tree, and lowers the head's clock aim from 35 to 10 ps. Its state is
-given in runs/r17_top_route.rst.
+buffer tree, and lowers the head's clock aim from 35 to 10 ps. At its global
+route the worst path from `st_ready` has +49.0 ps at SS (r17: +22.5 ps) with
+the head 14.9 to 31.9 ps after the registers' mean. Its detailed routing,
+ECO and sign-off are still to run (runs/r17_top_route.rst); the build
+folder's top stages are now r18's, in place of r17's.
 
 ## Known weaknesses
 
