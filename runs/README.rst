@@ -30,13 +30,14 @@ r14   vfu         ECO, sign-off +15.4    0.0        -6.0           n/a       0  
 r15   vfu_slice   ECO, sign-off +21.3    0.0        +3.5           0         0          51527 6671     c09a09e, 9015445
 r16   vfu         global route  -153.6   -86943     +20.0          0         not run    34302 n/a      d1b386d, eaa46bf
 r17   vfu         ECO, sign-off +3.9     0.0        -5.7           0         0          33721 4754     d1b386d, 30b2c5d
+r18   vfu         global route  -58.8    -115.2     +20.0          0         not run    n/a   n/a      d1b386d, 13ebfb2
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r04 <r04_slice_route.rst>`_, `r05 <r05_slice_route.rst>`_, `r06 <r06_top_route.rst>`_,
 `r07 <r07_slice_route.rst>`_, `r08 <r08_top_route.rst>`_, `r09 <r09_top_route.rst>`_,
 `r10 and r11 <r10_slice_eco.rst>`_, `r12 <r12_top_route.rst>`_, `r13 and r14 <r13_top_eco.rst>`_,
-`r15 and r16 <r15_r16_rebuild.rst>`_, `r17 <r17_top_route.rst>`_.
+`r15 and r16 <r15_r16_rebuild.rst>`_, `r17 and r18 <r17_top_route.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its
@@ -44,8 +45,11 @@ sign-off run was stopped in DRC and wrote no report. r13 and r14 redo only
 the timing ECO and the final stage on r12's routed database; r13's figures
 come from a sign-off run of slack, electrical and clocks only, and the cells
 of both from the flow's final report.
-r16's row gives the flow's figures at global route: setup after the
-repair's setup pass, hold after its hold pass. The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r17),
+r16's and r18's rows give the flow's figures at global route: setup after the
+repair's setup pass, hold after its hold pass. The flow times func mode with
+``scan_en`` free, and r18's four failing endpoints there are scan inputs fed
+from lockup latches, which sign-off's func mode does not time; its worst path
+from ``st_ready`` has +49.0 ps. The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r17),
 and the routed ones vfu_slice_route.png (r15) and vfu_route.png (r17), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.
