@@ -197,8 +197,11 @@ global route                     22.5 min, 0 overflow; setup repair left 4 endpo
                                  ``u_slice3/scan_in`` (-59.1 ps)
 ================================ ==========================================================
 
-Detailed routing of r18 began at 20:34. Its timing ECO, final stage and
-sign-off were not run in this session, so r18 has no routed result yet. The
+Detailed routing of r18 began at 20:34, beside a CI run for part of the
+time, and was stopped at 21:46, in a late pass with 2 violations left, to end
+the session; the route stage wrote no stamp, so it runs again from the tree.
+r18's timing ECO, final stage and sign-off were not run, so r18 has no
+routed result yet. The
 head stood 10 ps after the mean at the tree and up to 31.9 ps after it at
 global route; r17 gained 26 ps more between the tree and sign-off, so
 whether r18's head keeps within the 58.8 ps port-skew limit is still open.
