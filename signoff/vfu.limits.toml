@@ -97,3 +97,15 @@ max = 12
 figure = "bench_accumulate_interval_cycles"
 min = 2
 max = 2
+
+# outline fixed at RTL freeze: 568.008 x 284.040 um, four slices in a row at 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 161300
+max = 161350
+
+[[goal]]
+figure = "width_to_height"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.02
