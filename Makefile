@@ -103,7 +103,7 @@ $(1)-route-run:
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # timing ECO on the routed database: slew and hold on the extracted wires
-$(1)_ECO_STAGE = $$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl" \
+$(1)_ECO_STAGE = $$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl flow/extract_routed.tcl" \
 	  $$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_eco $$($(1)_ECO_ARGS)
 
 $(1)-eco: $(1)-route

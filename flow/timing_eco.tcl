@@ -1,43 +1,3 @@
-# Timing ECO on the routed database, both levels.
-#
-# The flow repairs slew and hold against global routing, and the extracted
-# wires come out slower: in the partition's r07 layout one collector select
-# net of 88 loads reached 360.5 ps of slew against the specification's
-# 320 ps, and six input-port paths missed hold by up to 7.8 ps at FF; in the
-# top's r08, 43 pins missed the slew limit and 141 store-ring endpoints missed
-# hold by up to 17.2 ps. This stage times the routed layout on its extracted
-# wires, splits the slow nets and puts delay cells on the hold misses. Every
-# signal and clock net then loses its wires and is routed again along its
-# global-route guides, which the changed nets get anew: the router cannot
-# route a few nets among kept wires. On the partition's r07 layout, with the
-# guides of the untouched nets removed, its first pass tore up their wires in
-# each region it visited and ended at 1,484,087 markers, with nets whose pins
-# it could no longer reach; with every guide kept and only the changed nets'
-# wires removed, it had 578,953 markers at 40% of that pass.
-#
-# Reads 5_route.odb, writes 5_5_eco.odb and reports/5_5_eco.txt. The stage
-# fails if the router leaves a marker or an open net.
-#
-# Steps that a level turns on from its ECO command line (Makefile), each off
-# by default, so that the partition's ECO runs as it did for r11:
-#   ECO_SETUP_VT_SWAP=1   cells on paths under ECO_SETUP_MARGIN_PS of setup
-#                         slack at SS go from LVT to SLVT, whose layout differs
-#                         only in the threshold layer, so no wire moves
-#   ECO_CLOCK_SLEW_PS=N   register clock pins over N ps at SS get a clock
-#                         buffer among them, on their own branch of the leaf
-#   ECO_HOLD_WALK=1       a hold miss whose data pin lacks the setup slack for
-#                         a delay cell gets it further back on its hold path,
-#                         at the first pin that has the slack
-#   ECO_SLEW_REPAIR=resizer  slow nets are rebuffered by repair_design on
-#                         placement parasitics (repeaters from the driver),
-#                         in place of one buffer at the centre of each group of
-#                         loads; a slow net that it leaves alone, or that a
-#                         port drives, gets a chain of strong buffers from its
-#                         driver along its loads
-#   ECO_SLEW_TARGET_PS=N  the slew that marks a net as slow (default 288 ps)
-#   ECO_HOLD_MARGIN_PS=N  the hold slack that data pins must reach (default 5 ps)
-#   ECO_HOLD_BLOCK_MARGIN_PS=N  the same at a hardened block's data pins
-#                         (default: ECO_HOLD_MARGIN_PS)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -58,12 +18,14 @@ proc knob {name default} {
   }
   return $default
 }
+
+# steps that a level turns on from its ECO command line
+# Each is off by default, so that the partition's ECO runs as it did for r11.
 set setup_vt_swap [knob ECO_SETUP_VT_SWAP 0]
 set setup_margin [knob ECO_SETUP_MARGIN_PS 5.0]
 set clock_slew_limit [knob ECO_CLOCK_SLEW_PS 0]
 set hold_walk [knob ECO_HOLD_WALK 0]
 set slew_repair [knob ECO_SLEW_REPAIR split]
-# hold margin in ps, and the margin at a hardened block's data pins
 set hold_margin [knob ECO_HOLD_MARGIN_PS 5.0]
 set hold_block_margin [knob ECO_HOLD_BLOCK_MARGIN_PS $hold_margin]
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -177,7 +139,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-extract 5_5_eco_before
+# the routed layout's extraction, in a session of its own
+exec env EXTRACT_ODB=5_route.odb EXTRACT_SDC=5_route.sdc EXTRACT_SPEF=5_5_eco_before.spef \
+  $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract_routed.tcl \
+  >@ stdout 2>@ stderr
+read_spef $::env(RESULTS_DIR)/5_5_eco_before.spef
 set report_lines [summary "routed"]
 
 # each net's pins as routed, to tell later which nets the ECO has changed
@@ -543,10 +509,19 @@ check_placement -verbose
 
 # nets whose pins changed or whose cells moved
 set changed {}
+set resized 0
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+      incr moved
+    } else {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -555,31 +530,80 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set line "cells: $::eco_cells added, $resized resized, $moved moved"
+puts "eco: $line"
+lappend report_lines $line
 global_route -end_incremental
 
-# every net is routed again along its guides
+# routing
+# Only the nets whose pins changed or whose cells moved lose their wires, and
+# the rest keep theirs. A net on whose pin the router stops with DRT-1231 (no
+# access point) loses its wires as well, and the route runs again. With
+# ECO_FULL_REROUTE=1 every net is routed again along its guides instead.
+set full_reroute [knob ECO_FULL_REROUTE 0]
 set unguided {}
-set rerouted 0
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {![llength [$net getGuides]]} {
     lappend unguided [$net getName]
   }
+  if {!$full_reroute && ![dict exists $changed [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
+    lappend rerouted [$net getName]
   }
 }
 if {[llength $unguided]} {
   utl::error FLW 941 "[llength $unguided] nets without global route: [join [lrange $unguided 0 9] {, }]"
 }
-set line "route: [dict size $changed] nets changed, $rerouted nets routed again along their guides"
+# the incremental global route has already taken the wires of some changed nets
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+      && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set line "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here, $unrouted to route"
 puts "eco: $line"
 lappend report_lines $line
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
+# the nets of the pins that a DRT-1231 message names
+proc stopped_nets {message} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word [regexp -all -inline {[^ ()]+/[^ ()]+} $message] {
+    set word [string trimright $word .:,]
+    set slash [string last / $word]
+    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+set attempts 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1} message]} {
+  set stopped [stopped_nets $message]
+  if {![string match *DRT-1231* $message] || ![llength $stopped] || [incr attempts] > 3} {
+    error $message
+  }
+  foreach net $stopped {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set line "route: [$net getName] lost its wires after DRT-1231"
+    puts "eco: $line"
+    lappend report_lines $line
+  }
+}
 set markers [drt::detailed_route_num_drvs]
 if {$markers > 0} {
   utl::error FLW 942 "the ECO's routing left $markers markers"
