@@ -4,6 +4,7 @@
     "rtl/vfu.sv",
     "rtl/vfu_apb.sv",
     "rtl/vfu_bank.sv",
+    "rtl/vfu_clock_gate.sv",
     "rtl/vfu_collector.sv",
     "rtl/vfu_fma_add.sv",
     "rtl/vfu_fma_adder.sv",

@@ -5,6 +5,7 @@
     "rtl/vfu_slice_ctrl.sv",
     "rtl/vfu_bank.sv",
     "rtl/vfu_sram_256x128.sv",
+    "rtl/vfu_clock_gate.sv",
     "rtl/vfu_collector.sv",
     "rtl/vfu_lane.sv",
     "rtl/vfu_rng.sv",

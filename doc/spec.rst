@@ -466,11 +466,44 @@ dropped. An acknowledge raised before the reset can still be on its way into
 ``pclk``. The acknowledge's synchronizer has no reset, and a new request waits
 for it to read 0.
 
-Clock gates are ASAP7 ``ICGx1`` cells, inserted in synthesis by Yosys's
-``clockgate`` pass wherever an enable holds 16 flops or more (the
-accumulators, collector slots, write buffers and wide pipeline registers).
-Their test enable is moved onto ``scan_en`` by the scan-flop swap. The RTL
-writes only enables, so the gates have no RTL wrapper of their own.
+Clock gates are ASAP7 ``ICGx1`` cells behind the wrapper ``vfu_clock_gate``,
+which the RTL instantiates wherever one enable loads 16 flops or more. The
+gate latches its enable while ``clk`` is low, and its test enable is
+``scan_en``, so that every gated register is clocked while shifting. Synthesis
+inserts no gates of its own. A slice has 70 gates and the top 11:
+
+===================== ============================================ ====== =================================================
+module                registers                                    flops  enable
+===================== ============================================ ====== =================================================
+``vfu_bank``          write buffer entry k (4 a bank)              136    a push into entry k (``tail`` = k)
+``vfu_collector``     operand slot k (8)                           64     a bank capture that names slot k
+``vfu_lane``          ``multiply_*``                               48     ``in_valid``
+``vfu_lane``          ``align_*``                                  49     ``multiply_valid``
+``vfu_lane``          ``normalize_*``                              53     ``align_valid``
+``vfu_lane``          ``accumulator_*`` [i] (4)                    35     ``normalize_valid`` and ``normalize_acc`` = i
+``vfu_lane``          ``stochastic_*``                             85     ``normalize_valid`` and ``normalize_wb``
+``vfu_lane``          ``pack_*``                                   58     ``stochastic_valid``
+``vfu_lane``          ``wb_data``                                  32     ``pack_valid``
+``vfu_rng``           ``state``                                    32     a load or a step
+``vfu_slice``         ``rd_data``                                  128    a store read or a generator save
+``vfu_slice_ctrl``    lane word (``a_select`` to ``sat``)          24     ``fire_s1``
+``vfu_apb``           ``count_hold_q``                             32     the first cycle of a synchronized count request
+``vfu_issue``         ``port_op_q``                                64     an accepted issue
+``vfu_issue``         head entry k (4)                             64     an insert into entry k, or a pop
+``vfu_load_port``     ``stage_q`` (``wr_data``)                    512    a load take or a generator restore
+``vfu_store_port``    ``staged_q`` (``rd_staged``)                 512    ``rd_capture``
+``vfu_store_port``    ring entry k (3)                             512    a push into entry k
+===================== ============================================ ====== =================================================
+
+The store head (``st_data``) and the load port's two holding registers
+(``first_q``, ``second_q``) keep their enables as multiplexers. Their enables
+come from ``st_ready`` and ``ld_valid``, late in the cycle, and a gate is
+clocked a tree's depth before the registers from which the port budgets
+count: in r06, gated by synthesis, the path from ``st_ready`` into the head's
+gate missed by 67.2 ps at SS. The kit's only simulation model of the gate
+is for the regular threshold voltage and built on a primitive of its own, so
+the project keeps a model of ``ICGx1_ASAP7_75t_L`` in rtl/models beside the
+memories'.
 
 Each slice has eight scan chains. The top joins chain k of every slice in
 series with its own core-clock chains, with a lockup latch where a chain
@@ -606,6 +639,17 @@ from a report, a review or a failing test. Changes since the freeze:
   counter's value, the core's answer to the read that the reset had dropped.
 - ``vfu_scoreboard.sv``: an assertion, for simulation only, that no write
   reaches a full write buffer.
+- ``vfu_clock_gate.sv``, new, and the modules whose registers it gates
+  (``vfu_bank``, ``vfu_collector``, ``vfu_lane``, ``vfu_rng``,
+  ``vfu_slice_ctrl``, ``vfu_slice``, ``vfu_apb``, ``vfu_issue``,
+  ``vfu_load_port``, ``vfu_store_port``), with ``scan_en`` carried down to
+  every gate: the clock gates are instantiated in the RTL behind the wrapper,
+  on the same 70 register groups of a slice and 11 of the top that synthesis
+  gated before, and synthesis no longer inserts gates. Reason: the
+  requirements ask for clock gates behind a wrapper, and synthesis inserted
+  bare ``ICGx1`` cells, which stood open in signoff/pending as
+  ``clock_gate_wrapper``. The port traces stay identical to the trial RTL's
+  in the lockstep run.
 
 The outlines at freeze are:
 

@@ -17,10 +17,6 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
-export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
-export CLOCK_GATE_MIN_FLOPS = 16
-# registers kept out of clock gating (synth.tcl); the top names its own
-export CLOCK_GATE_EXCLUDE ?=
 
 # floorplan
 # The slices stand in one row along the top's south edge, and the monitor's

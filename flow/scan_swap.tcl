@@ -56,41 +56,18 @@ for {set first 0} {$first < [llength $flops]} {incr first 32} {
 }
 
 # clock gate test enables
-# Synthesis ties each gate's SE low; here it moves onto scan_en, and tie cells
-# left without a load are removed.
+# Every gate's SE is on scan_en in the RTL (vfu_clock_gate), and it stays
+# there. A gate with SE elsewhere would leave its registers unclocked while
+# shifting, so the swap stops on one.
 set gates 0
-set freed {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set test_enable [$inst findITerm SE]
-  set old [$test_enable getNet]
-  $test_enable disconnect
-  $test_enable connect $scan_enable
-  if {$old ne "NULL"} {
-    lappend freed $old
+  set test_enable [[$inst findITerm SE] getNet]
+  if {$test_enable ne $scan_enable} {
+    set name [expr {$test_enable eq "NULL" ? "no net" : [$test_enable getName]}]
+    error "scan swap: clock gate [$inst getName] has its SE on $name, not scan_en"
   }
   incr gates
-}
-
-set removed 0
-foreach net [lsort -unique $freed] {
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
-  foreach driver $drivers {
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      incr removed
-    }
-  }
-  odb::dbNet_destroy $net
 }
 
 # report
@@ -98,7 +75,7 @@ set counts {}
 foreach flop $flops {
   dict incr counts [[$flop getMaster] getName]
 }
-puts "scan swap: [llength $flops] flops, $group scan input ties, $gates clock gates on scan_en, $removed ties removed"
+puts "scan swap: [llength $flops] flops, $group scan input ties, $gates clock gates on scan_en"
 dict for {master count} $counts {
   puts [format "  %-24s %6d" $master $count]
 }

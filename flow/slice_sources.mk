@@ -6,6 +6,7 @@ SLICE_SOURCES = $(addprefix $(CURDIR)/rtl/, \
   vfu_slice_ctrl.sv \
   vfu_bank.sv \
   vfu_sram_256x128.sv \
+  vfu_clock_gate.sv \
   vfu_collector.sv \
   vfu_lane.sv \
   vfu_rng.sv) \

@@ -15,23 +15,6 @@ chformal -remove
 delete {t:$print}
 opt -purge
 
-# clock gates
-# A register whose enable comes late from a port keeps its enable as a mux:
-# its gate would be clocked ahead of its own subtree, a tree's depth before
-# the registers that the port budget counts from (r06: st_ready into the
-# store head's gate, -67.2 ps at SS). CLOCK_GATE_EXCLUDE lists such registers
-# as selections of their wires, such as vfu_store_port*/w:head_q.
-set clock_gate_exclude [expr {[info exists ::env(CLOCK_GATE_EXCLUDE)] ? $::env(CLOCK_GATE_EXCLUDE) : ""}]
-foreach register $clock_gate_exclude {
-  # fails unless enabled flops drive the register
-  select -assert-min 1 $register %ci1:+\[Q\] t:\$_DFFE_* %i
-  dffunmap -ce-only $register %ci1:+\[Q\]
-  puts "clock gating: $register keeps its enable as a mux"
-}
-# clockgate can only tie the test enable, which the scan step later moves onto scan_en.
-clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
-
 # flop names follow their registers, for equivalence
 splitnets
 yosys rename -wire {t:$_*DFF*}

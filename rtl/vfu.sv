@@ -139,7 +139,8 @@ module vfu (
     .count_fma   (count_fma),
     .count_stall (count_stall),
     .queue_empty (queue_empty),
-    .hold        (hold)
+    .hold        (hold),
+    .scan_en     (scan_en)
   );
 
   // queue
@@ -152,7 +153,8 @@ module vfu (
     .dispatch    (dispatch),
     .head_valid  (head_valid),
     .head_op     (head_op),
-    .queue_empty (queue_empty)
+    .queue_empty (queue_empty),
+    .scan_en     (scan_en)
   );
 
   // dispatch and slice operation word
@@ -215,7 +217,8 @@ module vfu (
     .load_take       (load_take),
     .stage_generator (stage_generator),
     .lane_states     (lane_states),
-    .wr_data         (wr_data)
+    .wr_data         (wr_data),
+    .scan_en         (scan_en)
   );
 
   // rd_data staging and store buffer
@@ -230,7 +233,8 @@ module vfu (
     .rd_staged      (rd_staged),
     .st_valid       (st_valid),
     .st_ready       (st_ready),
-    .st_data        (st_data)
+    .st_data        (st_data),
+    .scan_en        (scan_en)
   );
 
   // generator state

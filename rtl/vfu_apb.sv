@@ -16,7 +16,8 @@ module vfu_apb (
   input  logic        count_fma,
   input  logic        count_stall,
   input  logic        queue_empty,
-  output logic        hold
+  output logic        hold,
+  input  logic        scan_en
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5646_5531;
@@ -40,6 +41,7 @@ module vfu_apb (
   logic        request_sync;
   logic        acknowledge_q;
   logic [31:0] count_hold_q;
+  logic        count_hold_clk;
   logic        queue_empty_q;
 
   logic        core_active_sync;
@@ -87,10 +89,15 @@ module vfu_apb (
   end
 
   // count_select_q is stable from pclk while the request is up
-  always_ff @(posedge clk) begin
-    if (request_sync && !acknowledge_q) begin
-      count_hold_q <= count_select_q ? stall_count_q : fma_count_q;
-    end
+  vfu_clock_gate u_count_hold_gate (
+    .clk         (clk),
+    .enable      (request_sync && !acknowledge_q),
+    .test_enable (scan_en),
+    .gated_clk   (count_hold_clk)
+  );
+
+  always_ff @(posedge count_hold_clk) begin
+    count_hold_q <= count_select_q ? stall_count_q : fma_count_q;
   end
 
   // hold into the core

@@ -10,7 +10,8 @@ module vfu_bank (
   input  logic         result_en,
   input  logic [7:0]   result_addr,
   input  logic [127:0] result_data,
-  output logic [127:0] read_data
+  output logic [127:0] read_data,
+  input  logic         scan_en
 );
 
   logic              write_en;
@@ -48,10 +49,22 @@ module vfu_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer_addr[tail[1:0]] <= write_addr;
-      buffer_data[tail[1:0]] <= write_data;
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = push && tail[1:0] == entry;
+
+    vfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_addr[entry] <= write_addr;
+      buffer_data[entry] <= write_data;
     end
   end
 

@@ -6,7 +6,8 @@ module vfu_collector (
   input  logic [7:0]   a_select,
   input  logic [7:0]   b_select,
   output logic [63:0]  operand_a,
-  output logic [63:0]  operand_b
+  output logic [63:0]  operand_b,
+  input  logic         scan_en
 );
 
   // a slot keeps bits 15:0 of each element, the only bits an operand format uses
@@ -23,6 +24,7 @@ module vfu_collector (
   for (genvar k = 0; k < 8; k++) begin : g_slot
     logic [3:0]  hit;
     logic [63:0] data;
+    logic        slot_clk;
 
     for (genvar j = 0; j < 4; j++) begin : g_bank
       assign hit[j] = capture_en[j] && capture_slot[3 * j +: 3] == k;
@@ -35,8 +37,15 @@ module vfu_collector (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (|hit) slot[k] <= data;
+    vfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|hit),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot[k] <= data;
     end
   end
 

@@ -7,7 +7,8 @@ module vfu_issue (
   input  logic        dispatch,
   output logic        head_valid,
   output logic [63:0] head_op,
-  output logic        queue_empty
+  output logic        queue_empty,
+  input  logic        scan_en
 );
 
   localparam logic [7:0] CAPACITY = 8'd132;
@@ -15,6 +16,7 @@ module vfu_issue (
   logic             ready_q;
   logic             port_valid_q;
   logic [63:0]      port_op_q;
+  logic             port_clk;
   logic [3:0]       head_valid_q;
   logic [3:0][63:0] head_op_q;
   logic [7:0]       write_pointer_q;
@@ -58,10 +60,15 @@ module vfu_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      port_op_q <= iss_op;
-    end
+  vfu_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_op_q <= iss_op;
   end
 
   // dispatch source
@@ -96,6 +103,7 @@ module vfu_issue (
 
   for (genvar k = 0; k < 4; k++) begin : g_head
     logic [63:0] behind;
+    logic        entry_clk;
 
     if (k < 3) begin : g_shift
       assign behind = head_op_q[k+1];
@@ -103,10 +111,17 @@ module vfu_issue (
       assign behind = insert_op;
     end
 
-    always_ff @(posedge clk) begin
+    vfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((insert && insert_slot[k]) || pop_head),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (insert && insert_slot[k]) begin
         head_op_q[k] <= insert_op;
-      end else if (pop_head) begin
+      end else begin
         head_op_q[k] <= behind;
       end
     end

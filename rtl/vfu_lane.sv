@@ -14,7 +14,8 @@ module vfu_lane (
   input  logic [31:0] gen_load_state,
   output logic [31:0] gen_state,
   output logic        wb_valid,
-  output logic [31:0] wb_data
+  output logic [31:0] wb_data,
+  input  logic        scan_en
 );
 
   logic        decode_a_sign;
@@ -31,6 +32,7 @@ module vfu_lane (
   logic        decode_b_nan;
 
   logic        multiply_valid;
+  logic        multiply_clk;
   logic [1:0]  multiply_acc;
   logic        multiply_start;
   logic        multiply_wb;
@@ -55,6 +57,7 @@ module vfu_lane (
   logic        product_nan;
 
   logic        align_valid;
+  logic        align_clk;
   logic [1:0]  align_acc;
   logic [3:0]  align_select;
   logic        align_start;
@@ -81,6 +84,7 @@ module vfu_lane (
   logic        add_infinity;
   logic        add_nan;
 
+  logic [3:0]       accumulator_clk;
   logic [3:0]       accumulator_sign;
   logic [3:0][7:0]  accumulator_exponent;
   logic [3:0]       accumulator_hidden;
@@ -89,6 +93,7 @@ module vfu_lane (
   logic [3:0]       accumulator_nan;
 
   logic        normalize_valid;
+  logic        normalize_clk;
   logic [1:0]  normalize_acc;
   logic        normalize_wb;
   logic [1:0]  normalize_out_fmt;
@@ -114,6 +119,7 @@ module vfu_lane (
   logic        position_beyond;
 
   logic        stochastic_valid;
+  logic        stochastic_clk;
   logic [1:0]  stochastic_out_fmt;
   logic [28:0] stochastic_sum;
   logic        stochastic_correction;
@@ -134,6 +140,8 @@ module vfu_lane (
   logic [9:0]  sr_window;
 
   logic        pack_valid;
+  logic        pack_clk;
+  logic        wb_clk;
   logic [1:0]  pack_out_fmt;
   logic [9:0]  pack_window;
   logic        pack_shift_correction;
@@ -178,25 +186,30 @@ module vfu_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      multiply_acc <= in_acc;
-      multiply_start <= in_start;
-      multiply_wb <= in_wb;
-      multiply_out_fmt <= in_out_fmt;
-      multiply_a_sign <= decode_a_sign;
-      multiply_a_significand <= decode_a_significand;
-      multiply_a_exponent <= decode_a_exponent;
-      multiply_a_zero <= decode_a_zero;
-      multiply_a_infinity <= decode_a_infinity;
-      multiply_a_nan <= decode_a_nan;
-      multiply_b_sign <= decode_b_sign;
-      multiply_b_significand <= decode_b_significand;
-      multiply_b_exponent <= decode_b_exponent;
-      multiply_b_zero <= decode_b_zero;
-      multiply_b_infinity <= decode_b_infinity;
-      multiply_b_nan <= decode_b_nan;
-    end
+  vfu_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    multiply_acc <= in_acc;
+    multiply_start <= in_start;
+    multiply_wb <= in_wb;
+    multiply_out_fmt <= in_out_fmt;
+    multiply_a_sign <= decode_a_sign;
+    multiply_a_significand <= decode_a_significand;
+    multiply_a_exponent <= decode_a_exponent;
+    multiply_a_zero <= decode_a_zero;
+    multiply_a_infinity <= decode_a_infinity;
+    multiply_a_nan <= decode_a_nan;
+    multiply_b_sign <= decode_b_sign;
+    multiply_b_significand <= decode_b_significand;
+    multiply_b_exponent <= decode_b_exponent;
+    multiply_b_zero <= decode_b_zero;
+    multiply_b_infinity <= decode_b_infinity;
+    multiply_b_nan <= decode_b_nan;
   end
 
   // x+1: product
@@ -229,20 +242,25 @@ module vfu_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (multiply_valid) begin
-      align_acc <= multiply_acc;
-      align_select <= multiply_start ? 4'd0 : 4'b0001 << multiply_acc;
-      align_start <= multiply_start;
-      align_wb <= multiply_wb;
-      align_out_fmt <= multiply_out_fmt;
-      align_sign <= product_sign;
-      align_significand <= product_significand;
-      align_sticky <= product_sticky;
-      align_exponent <= product_exponent;
-      align_infinity <= product_infinity;
-      align_nan <= product_nan;
-    end
+  vfu_clock_gate u_align_gate (
+    .clk         (clk),
+    .enable      (multiply_valid),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk)
+  );
+
+  always_ff @(posedge align_clk) begin
+    align_acc <= multiply_acc;
+    align_select <= multiply_start ? 4'd0 : 4'b0001 << multiply_acc;
+    align_start <= multiply_start;
+    align_wb <= multiply_wb;
+    align_out_fmt <= multiply_out_fmt;
+    align_sign <= product_sign;
+    align_significand <= product_significand;
+    align_sticky <= product_sticky;
+    align_exponent <= product_exponent;
+    align_infinity <= product_infinity;
+    align_nan <= product_nan;
   end
 
   // x+2: accumulator read through a one-hot select, which is empty for -0.0 at a chain start
@@ -295,20 +313,25 @@ module vfu_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (align_valid) begin
-      normalize_acc <= align_acc;
-      normalize_wb <= align_wb;
-      normalize_out_fmt <= align_out_fmt;
-      normalize_sum <= add_sum;
-      normalize_near <= add_near;
-      normalize_count <= add_count;
-      normalize_exponent <= add_exponent;
-      normalize_subtract <= add_subtract;
-      normalize_sign <= add_sign;
-      normalize_infinity <= add_infinity;
-      normalize_nan <= add_nan;
-    end
+  vfu_clock_gate u_normalize_gate (
+    .clk         (clk),
+    .enable      (align_valid),
+    .test_enable (scan_en),
+    .gated_clk   (normalize_clk)
+  );
+
+  always_ff @(posedge normalize_clk) begin
+    normalize_acc <= align_acc;
+    normalize_wb <= align_wb;
+    normalize_out_fmt <= align_out_fmt;
+    normalize_sum <= add_sum;
+    normalize_near <= add_near;
+    normalize_count <= add_count;
+    normalize_exponent <= add_exponent;
+    normalize_subtract <= add_subtract;
+    normalize_sign <= add_sign;
+    normalize_infinity <= add_infinity;
+    normalize_nan <= add_nan;
   end
 
   // x+3: loop cycle two
@@ -331,16 +354,21 @@ module vfu_lane (
     .correction      (round_correction)
   );
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (normalize_valid && normalize_acc == 2'(i)) begin
-        accumulator_sign[i] <= round_sign;
-        accumulator_exponent[i] <= round_exponent;
-        accumulator_hidden[i] <= round_hidden;
-        accumulator_fraction[i] <= round_fraction;
-        accumulator_infinity[i] <= round_infinity;
-        accumulator_nan[i] <= round_nan;
-      end
+  for (genvar i = 0; i < 4; i++) begin : g_accumulator
+    vfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (normalize_valid && normalize_acc == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (accumulator_clk[i])
+    );
+
+    always_ff @(posedge accumulator_clk[i]) begin
+      accumulator_sign[i] <= round_sign;
+      accumulator_exponent[i] <= round_exponent;
+      accumulator_hidden[i] <= round_hidden;
+      accumulator_fraction[i] <= round_fraction;
+      accumulator_infinity[i] <= round_infinity;
+      accumulator_nan[i] <= round_nan;
     end
   end
 
@@ -363,23 +391,28 @@ module vfu_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (normalize_valid & normalize_wb) begin
-      stochastic_out_fmt <= normalize_out_fmt;
-      stochastic_sum <= normalize_sum;
-      stochastic_correction <= round_correction;
-      stochastic_above <= position_above;
-      stochastic_selected <= position_selected;
-      stochastic_placement <= position_placement;
-      stochastic_beyond <= position_beyond;
-      stochastic_sign <= normalize_sign;
-      stochastic_infinity <= normalize_infinity;
-      stochastic_nan <= normalize_nan;
-      stochastic_nearest_exponent <= round_exponent;
-      stochastic_nearest_hidden <= round_hidden;
-      stochastic_nearest_fraction <= round_fraction;
-      stochastic_nearest_infinity <= round_infinity;
-    end
+  vfu_clock_gate u_stochastic_gate (
+    .clk         (clk),
+    .enable      (normalize_valid & normalize_wb),
+    .test_enable (scan_en),
+    .gated_clk   (stochastic_clk)
+  );
+
+  always_ff @(posedge stochastic_clk) begin
+    stochastic_out_fmt <= normalize_out_fmt;
+    stochastic_sum <= normalize_sum;
+    stochastic_correction <= round_correction;
+    stochastic_above <= position_above;
+    stochastic_selected <= position_selected;
+    stochastic_placement <= position_placement;
+    stochastic_beyond <= position_beyond;
+    stochastic_sign <= normalize_sign;
+    stochastic_infinity <= normalize_infinity;
+    stochastic_nan <= normalize_nan;
+    stochastic_nearest_exponent <= round_exponent;
+    stochastic_nearest_hidden <= round_hidden;
+    stochastic_nearest_fraction <= round_fraction;
+    stochastic_nearest_infinity <= round_infinity;
   end
 
   // x+4: stochastic add and normalizing shift
@@ -391,7 +424,8 @@ module vfu_lane (
     .load_state (gen_load_state),
     .step       (step),
     .state      (gen_state),
-    .random     (random)
+    .random     (random),
+    .scan_en    (scan_en)
   );
 
   assign shift_correction = stochastic_correction & stochastic_above;
@@ -413,20 +447,25 @@ module vfu_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stochastic_valid) begin
-      pack_out_fmt <= stochastic_out_fmt;
-      pack_window <= sr_window;
-      pack_shift_correction <= shift_correction;
-      pack_scale <= stochastic_selected - {8'd0, shift_correction};
-      pack_sign <= stochastic_sign;
-      pack_infinity <= stochastic_infinity;
-      pack_nan <= stochastic_nan;
-      pack_nearest_exponent <= stochastic_nearest_exponent;
-      pack_nearest_hidden <= stochastic_nearest_hidden;
-      pack_nearest_fraction <= stochastic_nearest_fraction;
-      pack_nearest_infinity <= stochastic_nearest_infinity;
-    end
+  vfu_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (stochastic_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    pack_out_fmt <= stochastic_out_fmt;
+    pack_window <= sr_window;
+    pack_shift_correction <= shift_correction;
+    pack_scale <= stochastic_selected - {8'd0, shift_correction};
+    pack_sign <= stochastic_sign;
+    pack_infinity <= stochastic_infinity;
+    pack_nan <= stochastic_nan;
+    pack_nearest_exponent <= stochastic_nearest_exponent;
+    pack_nearest_hidden <= stochastic_nearest_hidden;
+    pack_nearest_fraction <= stochastic_nearest_fraction;
+    pack_nearest_infinity <= stochastic_nearest_infinity;
   end
 
   // x+5: correction and pack
@@ -453,10 +492,15 @@ module vfu_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pack_valid) begin
-      wb_data <= pack_result;
-    end
+  vfu_clock_gate u_wb_gate (
+    .clk         (clk),
+    .enable      (pack_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_data <= pack_result;
   end
 
 endmodule

@@ -8,7 +8,8 @@ module vfu_load_port (
   input  logic         load_take,
   input  logic         stage_generator,
   input  logic [511:0] lane_states,
-  output logic [511:0] wr_data
+  output logic [511:0] wr_data,
+  input  logic         scan_en
 );
 
   logic         ready_q;
@@ -16,6 +17,7 @@ module vfu_load_port (
   logic [511:0] first_q;
   logic [511:0] second_q;
   logic [511:0] stage_q;
+  logic         stage_clk;
 
   logic         accept;
   logic [1:0]   held_taken;
@@ -37,6 +39,8 @@ module vfu_load_port (
   end
 
   // the data muxes select on held_q alone, so the dispatch decision only gates the enables
+  // first_q and second_q keep their enables as muxes, because ld_valid comes late
+  // and a gate is clocked a tree's depth before its registers
   always_ff @(posedge clk) begin
     if (load_take || (accept && !held_q[0])) begin
       first_q <= held_q[1] ? second_q : ld_data;
@@ -50,10 +54,15 @@ module vfu_load_port (
   end
 
   // wr_data staging above the slices
-  always_ff @(posedge clk) begin
-    if (load_take || stage_generator) begin
-      stage_q <= stage_generator ? lane_states : first_q;
-    end
+  vfu_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (load_take || stage_generator),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_q <= stage_generator ? lane_states : first_q;
   end
 
   assign ld_ready = ready_q;

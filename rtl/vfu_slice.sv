@@ -54,6 +54,7 @@ module vfu_slice (
   logic         gen_save;
   logic         gen_load;
   logic [127:0] rd_next;
+  logic         rd_clk;
 
   logic         fire;
   logic [7:0]   a_select;
@@ -118,7 +119,8 @@ module vfu_slice (
     .start        (start),
     .wb           (wb),
     .out_fmt      (out_fmt),
-    .sat          (sat)
+    .sat          (sat),
+    .scan_en      (scan_en)
   );
 
   // load and generator data
@@ -139,7 +141,8 @@ module vfu_slice (
     .result_en   (result_en[0]),
     .result_addr (result_addr),
     .result_data (results),
-    .read_data   (bank_data[127:0])
+    .read_data   (bank_data[127:0]),
+    .scan_en     (scan_en)
   );
 
   vfu_bank u_bank1 (
@@ -154,7 +157,8 @@ module vfu_slice (
     .result_en   (result_en[1]),
     .result_addr (result_addr),
     .result_data (results),
-    .read_data   (bank_data[255:128])
+    .read_data   (bank_data[255:128]),
+    .scan_en     (scan_en)
   );
 
   vfu_bank u_bank2 (
@@ -169,7 +173,8 @@ module vfu_slice (
     .result_en   (result_en[2]),
     .result_addr (result_addr),
     .result_data (results),
-    .read_data   (bank_data[383:256])
+    .read_data   (bank_data[383:256]),
+    .scan_en     (scan_en)
   );
 
   vfu_bank u_bank3 (
@@ -184,7 +189,8 @@ module vfu_slice (
     .result_en   (result_en[3]),
     .result_addr (result_addr),
     .result_data (results),
-    .read_data   (bank_data[511:384])
+    .read_data   (bank_data[511:384]),
+    .scan_en     (scan_en)
   );
 
   // operand slots
@@ -196,7 +202,8 @@ module vfu_slice (
     .a_select     (a_select),
     .b_select     (b_select),
     .operand_a    (operand_a),
-    .operand_b    (operand_b)
+    .operand_b    (operand_b),
+    .scan_en      (scan_en)
   );
 
   // lanes
@@ -216,7 +223,8 @@ module vfu_slice (
     .gen_load_state (wr_data_q[31:0]),
     .gen_state      (gen_states[31:0]),
     .wb_valid       (),
-    .wb_data        (results[31:0])
+    .wb_data        (results[31:0]),
+    .scan_en        (scan_en)
   );
 
   vfu_lane u_lane1 (
@@ -235,7 +243,8 @@ module vfu_slice (
     .gen_load_state (wr_data_q[63:32]),
     .gen_state      (gen_states[63:32]),
     .wb_valid       (),
-    .wb_data        (results[63:32])
+    .wb_data        (results[63:32]),
+    .scan_en        (scan_en)
   );
 
   vfu_lane u_lane2 (
@@ -254,7 +263,8 @@ module vfu_slice (
     .gen_load_state (wr_data_q[95:64]),
     .gen_state      (gen_states[95:64]),
     .wb_valid       (),
-    .wb_data        (results[95:64])
+    .wb_data        (results[95:64]),
+    .scan_en        (scan_en)
   );
 
   vfu_lane u_lane3 (
@@ -273,7 +283,8 @@ module vfu_slice (
     .gen_load_state (wr_data_q[127:96]),
     .gen_state      (gen_states[127:96]),
     .wb_valid       (),
-    .wb_data        (results[127:96])
+    .wb_data        (results[127:96]),
+    .scan_en        (scan_en)
   );
 
   // store data and saved generators
@@ -282,8 +293,15 @@ module vfu_slice (
     if (store_en) rd_next = bank_data[128 * store_bank +: 128];
   end
 
-  always_ff @(posedge clk) begin
-    if (store_en || gen_save) rd_data <= rd_next;
+  vfu_clock_gate u_rd_gate (
+    .clk         (clk),
+    .enable      (store_en || gen_save),
+    .test_enable (scan_en),
+    .gated_clk   (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_data <= rd_next;
   end
 
   // chains are stitched in the layout

@@ -51,7 +51,9 @@ module vfu_slice_ctrl (
   output logic        start,
   output logic        wb,
   output logic [1:0]  out_fmt,
-  output logic        sat
+  output logic        sat,
+
+  input  logic        scan_en
 );
 
   logic              ld_en_s0;
@@ -64,6 +66,7 @@ module vfu_slice_ctrl (
   logic [2:0]        b_slot_s1;
   logic [7:0]        lane_fields_s0;
   logic [7:0]        lane_fields_s1;
+  logic              lane_clk;
   logic [3:0]        cap_en_s0;
   logic [11:0]       cap_slot_s0;
   logic              st_en_s0;
@@ -148,12 +151,17 @@ module vfu_slice_ctrl (
   end
 
   // one-hot slot selects keep the operand mux to a single and-or level
-  always_ff @(posedge clk) begin
-    if (fire_s1) begin
-      a_select <= 8'b1 << a_slot_s1;
-      b_select <= 8'b1 << b_slot_s1;
-      {in_fmt, acc, start, out_fmt, sat} <= lane_fields_s1;
-    end
+  vfu_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (fire_s1),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    a_select <= 8'b1 << a_slot_s1;
+    b_select <= 8'b1 << b_slot_s1;
+    {in_fmt, acc, start, out_fmt, sat} <= lane_fields_s1;
   end
 
   // write-back target, s+1 to s+8

@@ -9,10 +9,12 @@ module vfu_store_port (
   output logic [511:0] rd_staged,
   output logic         st_valid,
   input  logic         st_ready,
-  output logic [511:0] st_data
+  output logic [511:0] st_data,
+  input  logic         scan_en
 );
 
   logic [511:0]      staged_q;
+  logic              staged_clk;
   logic [2:0][511:0] ring_q;
   logic [1:0]        ring_write_q;
   logic [1:0]        ring_read_q;
@@ -30,10 +32,15 @@ module vfu_store_port (
   logic [1:0]        ring_read_next;
 
   // rd_data staging, shared by stores and generator saves
-  always_ff @(posedge clk) begin
-    if (rd_capture) begin
-      staged_q <= rd_data;
-    end
+  vfu_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (rd_capture),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_q <= rd_data;
   end
 
   // store buffer
@@ -51,13 +58,25 @@ module vfu_store_port (
   assign ring_read_next = ring_read_q == 2'd2 ? 2'd0 : ring_read_q + 2'd1;
 
   for (genvar k = 0; k < 3; k++) begin : g_ring
-    always_ff @(posedge clk) begin
-      if (store_push && ring_write_q == k) begin
-        ring_q[k] <= staged_q;
-      end
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = store_push && ring_write_q == k;
+
+    vfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ring_q[k] <= staged_q;
     end
   end
 
+  // the head keeps its enable as a mux, because st_ready comes late and a
+  // gate is clocked a tree's depth before its registers
   always_ff @(posedge clk) begin
     if (take) begin
       head_q <= next_head;

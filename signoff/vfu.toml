@@ -92,4 +92,4 @@ reason = "a scan chain passes from one slice to the next, and from the last slic
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the clock gates' test enables and the top's part of each chain are added in the layout, where the top's flops are stitched by location after the last slice; the RTL runs each chain through the slices, with lockup latches between them, and the layout moves scan_out from the last slice to the top's last flop"
+reason = "scan flops and the top's part of each chain are added in the layout, where the top's flops are stitched by location after the last slice; the RTL runs each chain through the slices, with lockup latches between them, and the layout moves scan_out from the last slice to the top's last flop"

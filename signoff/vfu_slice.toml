@@ -74,4 +74,4 @@ reason = "op_sat is the reserved operation bit carried to the slice for the E5M2
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the clock gates' test enables and the chains are added in the layout, where the chains are stitched by location; the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan flops and the chains are added in the layout, where the chains are stitched by location; the RTL leaves scan_in unread and ties scan_out low, and its clock gates take scan_en as their test enable"

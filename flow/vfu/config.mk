@@ -29,13 +29,6 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/vf
 # registers marked keep before synthesis, so that equal ones are not merged
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/vfu/keep_registers.tcl
 
-# The store head and the load port's two holding registers take their enables
-# from st_ready and ld_valid, late in the cycle: behind a clock gate, clocked a
-# tree's depth before the registers, those paths missed (r06a, -67.2 ps at
-# SS). They keep their enables as muxes. The head register keeps the name of
-# the port that it drives (st_data).
-export CLOCK_GATE_EXCLUDE = vfu_store_port*/w:st_data vfu_load_port*/w:first_q vfu_load_port*/w:second_q
-
 # floorplan
 # Four slices of 131.922 um with three 12 um channels and a 2.16 um edge on
 # each side give a width of 568.008 um; the height is half of it, on the row

@@ -47,7 +47,8 @@ module vfu_lane_tb;
     .gen_load_state (gen_load_state),
     .gen_state      (gen_state),
     .wb_valid       (wb_valid),
-    .wb_data        (wb_data)
+    .wb_data        (wb_data),
+    .scan_en        (1'b0)
   );
 
   // the clock stops at the end so that the run ends without a $finish message

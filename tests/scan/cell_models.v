@@ -1,16 +1,7 @@
 // clock gates
 // Liberty gives these as a statetable, which read_liberty cannot turn into a
-// model. The enable latch is transparent while CLK is low.
-module ICGx1_ASAP7_75t_L (ENA, SE, CLK, GCLK);
-  input ENA;
-  input SE;
-  input CLK;
-  output GCLK;
-  reg enable;
-  always_latch if (!CLK) enable = ENA | SE;
-  assign GCLK = CLK & enable;
-endmodule
-
+// model. The enable latch is transparent while CLK is low. The LVT gate's
+// model is rtl/models/ICGx1_ASAP7_75t_L.sv.
 module ICGx1_ASAP7_75t_SL (ENA, SE, CLK, GCLK);
   input ENA;
   input SE;

@@ -83,8 +83,8 @@ fi
 
 # cell models
 # read_liberty builds a model from each cell's function and ff or latch group.
-# It skips the clock gates, whose models are in cell_models.v with the physical
-# cells.
+# It skips the clock gates, whose models are in rtl/models and in
+# cell_models.v, beside the physical cells.
 libraries=$(ls "$flow_home"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ}_{LVT,SLVT}_TT_nldm_*.lib* 2> /dev/null)
 [ "$(echo "$libraries" | wc -w)" -eq 10 ] || error "expected 10 ASAP7 LVT and SLVT libraries in $flow_home, found: $libraries"
 timeout 300 yosys -q -l "$work/liberty.log" \

@@ -28,11 +28,15 @@ is in [signoff/pending](signoff/pending) with its figure and cause. The
 next run, r18, changes the top's placement and tree for those misses (see
 "The top" below); it has not yet been taken to sign-off.
 
-The RTL is frozen at commit c09a09e, with two later changes that a report or
-a failing test called for, listed in the specification's Freeze section: the
-scan lockup latches between slices (b6d2302) and the APB count handshake,
-whose halves now both reset on either reset (6ba70eb, d1b386d), after a
-second review of the plan (doc/design_review.rst, R10 to R14). The outlines
+The RTL is frozen at commit c09a09e, with three later changes that a report,
+a failing test or the requirements called for, listed in the specification's
+Freeze section: the scan lockup latches between slices (b6d2302), the APB
+count handshake, whose halves now both reset on either reset (6ba70eb,
+d1b386d), after a second review of the plan (doc/design_review.rst, R10 to
+R14), and the clock gates, which now stand in the RTL behind a wrapper
+(`vfu_clock_gate`) where synthesis used to insert them. The layouts below
+were built before the last change. Both levels have been synthesized from it
+and compared with it (equiv and rtl pass), but not yet laid out. The outlines
 are those of the specification's Freeze section: the slice is 131.922 x
 171.450 um (core 127.602 x 167.130 um, 21,326 um2) and the top 568.008 x
 284.040 um (core 563.706 x 279.720 um, 157,680 um2). The figures below come
@@ -196,8 +200,6 @@ folder's top stages are now r18's, in place of r17's.
 - Verilator simulates two states, so the testbench's unknown-value checks act
   only in the Icarus four-state run (tests/xcheck), which is short. The scan
   shift simulation runs from three initial states in place of unknowns.
-- Clock gates are inserted by synthesis as ICGx1 cells, with no RTL wrapper,
-  although the requirements ask for one.
 - The floorplan check reads routed wire shapes through OpenROAD's Python
   interface (scripts/wire_shapes.py), since its Tcl cannot. A wire that ends
   on a slice pin may overlap the slice's outline by the pin's depth plus
@@ -223,9 +225,6 @@ folder's top stages are now r18's, in place of r17's.
   checking that the constraints hold every scan flop's SE at 0, and times
   shift mode at FF only, with scan_en left free, because OpenSTA passes no
   clock edge through a gate whose SE is held at 1.
-- The synthesis comment in flow/synth.tcl gives `vfu_store_port*/w:head_q`
-  as an example selection, while the top's setting names `st_data`, the
-  port that the head register's wire takes the name of after clean-up.
 
 ## Tools
 
