@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
 }
 
 # The gates private to a head register's data pin: the gate that drives it
-# and, to HEAD_GATE_DEPTH levels, the gates that drive those alone, nearest
+# and, to ::head_gate_depth levels, the gates that drive those alone, nearest
 # first. A buffer is left to the placer, since timing-driven placement may
 # remove it.
 set ::head_gate_depth 2
@@ -231,7 +231,8 @@ foreach driver $::head_drivers {
   }
 }
 
-proc head_centre {iterms} {
+# the east-most cell's x and the middle of the cells' heights
+proc head_east_edge {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -259,7 +260,7 @@ proc head_enable_tree {net_name iterms} {
   set leaves 0
   for {set first 0} {$first < [llength $keyed]} {incr first 32} {
     set group [lmap entry [lrange $keyed $first [expr {$first + 31}]] {lindex $entry 0}]
-    lassign [head_centre $group] x y
+    lassign [head_east_edge $group] x y
     set buffer [insert_buffer -net $net_name -load_pins [pin_names $group] -buffer_cell BUFx4f_ASAP7_75t_L \
       -location [list [expr {$x - 2.0}] $y] -buffer_name store_enable_leaf -net_name store_enable_leaf_net]
     lappend ::head_tree_buffers [get_full_name $buffer]
@@ -271,7 +272,7 @@ proc head_enable_tree {net_name iterms} {
       lappend leaf_iterms $iterm
     }
   }
-  lassign [head_centre $leaf_iterms] x y
+  lassign [head_east_edge $leaf_iterms] x y
   set buffer [insert_buffer -net $net_name -load_pins [pin_names $leaf_iterms] -buffer_cell BUFx12f_ASAP7_75t_L \
     -location [list [expr {$x - 2.0}] $y] -buffer_name store_enable_root -net_name store_enable_root_net]
   lappend ::head_tree_buffers [get_full_name $buffer]
@@ -279,12 +280,10 @@ proc head_enable_tree {net_name iterms} {
 }
 
 # every net that reaches at least 64 of the gates gets a tree
-set trees 0
 set gates 0
 dict for {net_name iterms} $enable_loads {
   if {[llength $iterms] < 64} continue
   head_enable_tree $net_name $iterms
-  incr trees
   incr gates [llength $iterms]
 }
 if {$gates < 512} {
