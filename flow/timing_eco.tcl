@@ -571,27 +571,32 @@ set line "route: [dict size $changed] nets changed, [llength $rerouted] lost the
 puts "eco: $line"
 lappend report_lines $line
 
-# the nets of the pins that a DRT-1231 message names
-proc stopped_nets {message} {
+# the nets of the pins that the router's DRT-1231 messages name
+proc stopped_nets {messages} {
   set block [ord::get_db_block]
   set nets {}
-  foreach word [regexp -all -inline {[^ ()]+/[^ ()]+} $message] {
-    set word [string trimright $word .:,]
-    set slash [string last / $word]
-    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend nets [$iterm getNet]
     }
   }
-  return $nets
+  return [lsort -unique $nets]
 }
 
+# The error that the router raises names only the message, so its log lines
+# are kept to find the pins.
 set attempts 0
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1} message]} {
-  set stopped [stopped_nets $message]
-  if {![string match *DRT-1231* $message] || ![llength $stopped] || [incr attempts] > 3} {
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} break
+  set stopped [stopped_nets $messages]
+  if {$message ne "DRT-1231" || ![llength $stopped] || [incr attempts] > 3} {
     error $message
   }
   foreach net $stopped {
