@@ -131,8 +131,34 @@ x NaN                                        NaN         NaN         NaN
 x zero                                       signed zero signed zero signed zero
 ============================================ =========== =========== ==============
 
-A finite x that rounds to zero keeps its sign. The saturation bit of the
-operation (``sat``) is reserved in this revision and has no effect.
+A finite x that rounds to zero keeps its sign. In revision A the
+operation's saturation bit (``sat``) has no effect. Revision B gives it the
+meaning below.
+
+E5M2 saturation in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B, an FMA with ``sat`` set that writes an E5M2 result gives
+57344 with the sign of x wherever the table above gives infinity for a
+finite x. This covers a rounding that carries out of the top binade (57344 <
+abs(x) < 65536 with ``t + r >= 2^19``) and an x whose magnitude is 65536 or
+more before rounding.
+
+============================================ ==================== ====================
+E5M2 result                                  ``sat`` clear        ``sat`` set
+============================================ ==================== ====================
+x finite, rounded magnitude above 57344      infinity             57344
+x finite, rounded magnitude 57344 or less    as rounded           as rounded
+x infinite                                   infinity             infinity
+x NaN                                        NaN                  NaN
+============================================ ==================== ====================
+
+Every finite x above 57344 in magnitude therefore gives 57344 whatever r.
+The bit has no effect on BF16, E4M3 and FP32 results, on the accumulator,
+which is always ``RNE32(x)``, or on the generator, which steps as it does
+without the bit. Operations other than FMA ignore it, and so does an FMA
+without ``wb``. Revision B is built as an ECO on revision A's layout
+(doc/eco_e5m2_saturation.rst).
 
 Generator
 ~~~~~~~~~
@@ -170,7 +196,7 @@ bits        field      meaning
 8           start      FMA: the addend is -0.0 instead of the accumulator
 9           wb         FMA: write the result to register dst
 11:10       out_fmt    FMA result format: 0 FP32 nearest even, 1 BF16, 2 E4M3, 3 E5M2
-12          sat        E5M2 saturation select, reserved in this revision
+12          sat        E5M2 saturation select, ignored in revision A
 13          reserved   ignored
 19:14       dst        destination register (FMA, LOAD), stream (SEED)
 25:20       src_a      register a (FMA), source register (STORE)
@@ -650,6 +676,10 @@ from a report, a review or a failing test. Changes since the freeze:
   bare ``ICGx1`` cells, which stood open in signoff/pending as
   ``clock_gate_wrapper``. The port traces stay identical to the trial RTL's
   in the lockstep run.
+
+Revision B, the E5M2 saturation, leaves the frozen RTL as it is. It is a
+functional ECO on revision A's routed slice, with its RTL change as a patch
+applied to a copy (doc/eco_e5m2_saturation.rst).
 
 The outlines at freeze are:
 
