@@ -185,6 +185,20 @@ xcheck:
 ci:
 	scripts/ci.sh
 
+# revision b
+# The E5M2 saturation is revision A's checkout with the patches in eco/ applied
+# in a copy, and every check of revision B runs in that copy.
+ECO_TREE = build/revision_b
+ECO_PATCHES = eco/rtl.patch eco/model.patch
+
+.PHONY: eco-tree eco-model-test
+
+eco-tree:
+	scripts/eco_tree.sh $(ECO_TREE) $(ECO_PATCHES)
+
+eco-model-test: eco-tree
+	cd $(ECO_TREE) && python3 model/test_vfu_model.py
+
 # both levels to GDS, sign-off and the project's own checks on the layouts
 .PHONY: signoff
 signoff: top-views
