@@ -189,15 +189,48 @@ ci:
 # The E5M2 saturation is revision A's checkout with the patches in eco/ applied
 # in a copy, and every check of revision B runs in that copy.
 ECO_TREE = build/revision_b
-ECO_PATCHES = eco/rtl.patch eco/model.patch
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tests.patch
+ECO_CASES = $(ECO_TREE)/build/committed_cases
 
-.PHONY: eco-tree eco-model-test
+.PHONY: eco-tree eco-cases eco-model-test eco-lane-test eco-bench eco-xcheck eco-lockstep eco-lockstep-sat eco-faults eco-function
 
 eco-tree:
 	scripts/eco_tree.sh $(ECO_TREE) $(ECO_PATCHES)
 
+# the patch's cases and lane vectors are what revision B's model and generators write
+eco-cases: eco-tree
+	rm -rf $(ECO_CASES)
+	mkdir -p $(ECO_CASES)
+	cp -r $(ECO_TREE)/tests/cases $(ECO_TREE)/tests/lane/vectors.hex $(ECO_CASES)/
+	cd $(ECO_TREE) && python3 tests/make_cases.py && python3 tests/lane/gen_vectors.py
+	diff -r $(ECO_CASES)/cases $(ECO_TREE)/tests/cases
+	diff $(ECO_CASES)/vectors.hex $(ECO_TREE)/tests/lane/vectors.hex
+
 eco-model-test: eco-tree
 	cd $(ECO_TREE) && python3 model/test_vfu_model.py
+
+eco-lane-test: eco-tree
+	cd $(ECO_TREE) && tests/lane/run.sh
+
+eco-bench: eco-tree
+	cd $(ECO_TREE) && tb/run.sh
+
+eco-xcheck: eco-tree
+	cd $(ECO_TREE) && tests/xcheck/run.sh
+
+# sat held at 0 for both designs: every port trace equal to the trial RTL's
+eco-lockstep: eco-tree
+	cd $(ECO_TREE) && tests/lockstep/run.sh sat_clear
+
+# sat as issued: only the lanes that the model's sat changes may differ
+eco-lockstep-sat: eco-tree
+	cd $(ECO_TREE) && tests/lockstep/run.sh sat
+
+# each deliberate fault of tests/faults/list fails the test named beside it
+eco-faults: eco-tree
+	cd $(ECO_TREE) && tests/faults/run.sh
+
+eco-function: eco-cases eco-model-test eco-lane-test eco-bench eco-xcheck eco-lockstep eco-lockstep-sat
 
 # both levels to GDS, sign-off and the project's own checks on the layouts
 .PHONY: signoff
