@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 5e5b0d2..0faa296 100644
+index 85368a0..b813362 100644
 --- a/design.json
 +++ b/design.json
-@@ -27,6 +27,7 @@
+@@ -28,6 +28,7 @@
      "rtl/vfu_sr_add.sv",
      "rtl/vfu_sr_pack.sv",
      "rtl/vfu_sr_position.sv",
@@ -11,10 +11,10 @@ index 5e5b0d2..0faa296 100644
      "rtl/vfu_sram_256x128.sv",
      "rtl/vfu_sram_64x256.sv",
 diff --git a/designs/vfu_slice.json b/designs/vfu_slice.json
-index c124b57..8974638 100644
+index 150e533..916ad55 100644
 --- a/designs/vfu_slice.json
 +++ b/designs/vfu_slice.json
-@@ -20,7 +20,8 @@
+@@ -21,7 +21,8 @@
      "rtl/vfu_fma_round.sv",
      "rtl/vfu_sr_add.sv",
      "rtl/vfu_sr_pack.sv",
@@ -25,10 +25,10 @@ index c124b57..8974638 100644
    "inc": [],
    "clocks": [
 diff --git a/rtl/vfu_lane.sv b/rtl/vfu_lane.sv
-index f136ebc..ae438d0 100644
+index e54cc3b..5801a2c 100644
 --- a/rtl/vfu_lane.sv
 +++ b/rtl/vfu_lane.sv
-@@ -146,6 +146,7 @@ module vfu_lane (
+@@ -154,6 +154,7 @@ module vfu_lane (
    logic [22:0] pack_nearest_fraction;
    logic        pack_nearest_infinity;
    logic [31:0] pack_result;
@@ -36,7 +36,7 @@ index f136ebc..ae438d0 100644
  
    // x: operand decode
    vfu_fma_decode u_decode_a (
-@@ -445,6 +446,15 @@ module vfu_lane (
+@@ -484,6 +485,15 @@ module vfu_lane (
      .result           (pack_result)
    );
  
@@ -52,20 +52,20 @@ index f136ebc..ae438d0 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        wb_valid <= 1'b0;
-@@ -455,7 +465,7 @@ module vfu_lane (
+@@ -500,7 +510,7 @@ module vfu_lane (
+   );
  
-   always_ff @(posedge clk) begin
-     if (pack_valid) begin
--      wb_data <= pack_result;
-+      wb_data <= saturated_result;
-     end
+   always_ff @(posedge wb_clk) begin
+-    wb_data <= pack_result;
++    wb_data <= saturated_result;
    end
  
+ endmodule
 diff --git a/rtl/vfu_slice.sv b/rtl/vfu_slice.sv
-index f00421d..3d76558 100644
+index c91cf45..d58cef1 100644
 --- a/rtl/vfu_slice.sv
 +++ b/rtl/vfu_slice.sv
-@@ -63,7 +63,7 @@ module vfu_slice (
+@@ -64,7 +64,7 @@ module vfu_slice (
    logic         start;
    logic         wb;
    logic [1:0]   out_fmt;
@@ -74,16 +74,16 @@ index f00421d..3d76558 100644
    logic [63:0]  operand_a;
    logic [63:0]  operand_b;
    logic [127:0] gen_states;
-@@ -118,7 +118,7 @@ module vfu_slice (
+@@ -119,7 +119,7 @@ module vfu_slice (
      .start        (start),
      .wb           (wb),
      .out_fmt      (out_fmt),
--    .sat          (sat)
-+    .pack_sat     (pack_sat)
+-    .sat          (sat),
++    .pack_sat     (pack_sat),
+     .scan_en      (scan_en)
    );
  
-   // load and generator data
-@@ -211,7 +211,7 @@ module vfu_slice (
+@@ -218,7 +218,7 @@ module vfu_slice (
      .in_start       (start),
      .in_wb          (wb),
      .in_out_fmt     (out_fmt),
@@ -92,7 +92,7 @@ index f00421d..3d76558 100644
      .gen_load       (gen_load),
      .gen_load_state (wr_data_q[31:0]),
      .gen_state      (gen_states[31:0]),
-@@ -230,7 +230,7 @@ module vfu_slice (
+@@ -238,7 +238,7 @@ module vfu_slice (
      .in_start       (start),
      .in_wb          (wb),
      .in_out_fmt     (out_fmt),
@@ -101,7 +101,7 @@ index f00421d..3d76558 100644
      .gen_load       (gen_load),
      .gen_load_state (wr_data_q[63:32]),
      .gen_state      (gen_states[63:32]),
-@@ -249,7 +249,7 @@ module vfu_slice (
+@@ -258,7 +258,7 @@ module vfu_slice (
      .in_start       (start),
      .in_wb          (wb),
      .in_out_fmt     (out_fmt),
@@ -110,7 +110,7 @@ index f00421d..3d76558 100644
      .gen_load       (gen_load),
      .gen_load_state (wr_data_q[95:64]),
      .gen_state      (gen_states[95:64]),
-@@ -268,7 +268,7 @@ module vfu_slice (
+@@ -278,7 +278,7 @@ module vfu_slice (
      .in_start       (start),
      .in_wb          (wb),
      .in_out_fmt     (out_fmt),
@@ -120,29 +120,29 @@ index f00421d..3d76558 100644
      .gen_load_state (wr_data_q[127:96]),
      .gen_state      (gen_states[127:96]),
 diff --git a/rtl/vfu_slice_ctrl.sv b/rtl/vfu_slice_ctrl.sv
-index ab6c5fa..0e449bb 100644
+index ac40dcb..f959870 100644
 --- a/rtl/vfu_slice_ctrl.sv
 +++ b/rtl/vfu_slice_ctrl.sv
 @@ -51,7 +51,7 @@ module vfu_slice_ctrl (
    output logic        start,
    output logic        wb,
    output logic [1:0]  out_fmt,
--  output logic        sat
-+  output logic        pack_sat
- );
+-  output logic        sat,
++  output logic        pack_sat,
  
-   logic              ld_en_s0;
-@@ -64,6 +64,8 @@ module vfu_slice_ctrl (
-   logic [2:0]        b_slot_s1;
+   input  logic        scan_en
+ );
+@@ -67,6 +67,8 @@ module vfu_slice_ctrl (
    logic [7:0]        lane_fields_s0;
    logic [7:0]        lane_fields_s1;
+   logic              lane_clk;
 +  logic              sat;
 +  logic [5:1]        sat_pipe;
    logic [3:0]        cap_en_s0;
    logic [11:0]       cap_slot_s0;
    logic              st_en_s0;
-@@ -156,6 +158,16 @@ module vfu_slice_ctrl (
-     end
+@@ -164,6 +166,16 @@ module vfu_slice_ctrl (
+     {in_fmt, acc, start, out_fmt, sat} <= lane_fields_s1;
    end
  
 +  // saturation select, X+1 to X+5
