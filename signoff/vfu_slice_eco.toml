@@ -1,0 +1,82 @@
+include = "signoff/vfu_slice.limits.toml"
+design = "build/revision_b/signoff/vfu_slice_design.json"
+
+# Revision B's RTL and bench are the patched copy that make eco-tree writes.
+# Its synthesis runs in that copy, and the ECO writes its database beside it.
+[files]
+synth = "build/revision_b/build/vfu_slice/results/asap7/vfu_slice/base/1_2_yosys.v"
+odb = "build/eco/vfu_slice/6_final.odb"
+gds = "build/eco/vfu_slice/6_final.gds"
+
+# revision A's routed layout, which the ECO changes in place
+[frozen]
+start = "build/vfu_slice/results/asap7/vfu_slice/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER*"]
+reason = "filler cells give up the sites that the ECO's new cells take"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vfu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vfu_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/revision_b/rtl/models/fakeram_256x128.sv"]
+
+# the top's memories, for the testbench that tests the slice where it stands
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/revision_b/rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/revision_b/rtl/models/fakeram7_64x256.sv"]
+
+# port budgets from the split of boundary paths between the levels
+
+# drive and load of every port, as at the top
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# scan ports
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# operation word, reset and load data, launched by the top's flops
+[[timing.port]]
+name = ["op_*", "wr_data*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+
+# store data and saved generators, captured by the top's flops
+[[timing.port]]
+name = ["rd_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+# every other port while shifting
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# inputs kept for later use
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is kept so that the slice has the top's scan controls, and the slice has no reset synchronizer for it to bypass"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the chains are added in the layout, where the chains are stitched by location; the RTL leaves scan_in unread and ties scan_out low, and its clock gates take scan_en as their test enable"
