@@ -200,3 +200,187 @@ one it failed and was fixed, and one is met by the sign-off command.
      - The top's whole sign-off run (power, ir and levels). In r09a, run
        while the partition's report was missing, the slices counted 0 W.
        r09b, with the report, took 41.45 mW a slice.
+
+The plan of revision B, the E5M2 saturation ECO, was reviewed before its RTL
+patch was written, against the requirements and that plan alone. Each
+finding below has been settled in the plan. The last column gives the test
+that covers it on revision B's copy of the tree (``make eco-tree``) with its
+result, or the run planned for the physical ECO. Every new test was also
+seen to fail on a deliberate fault from revision B's ``tests/faults``, named
+in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R15
+     - high
+     - The top's net from ``u_scoreboard/op_sat`` through its buffers to the
+       four slice pins has only been repaired for slew and capacitance,
+       because revision A's slice views give the pin no arc. With the top
+       frozen, a setup miss at SS or a hold miss at FF on that net would
+       have no allowed fix, and the plan gave the pin no budget.
+     - ``op_sat`` has the 0.700 ns budget of every ``op_*`` input and, in
+       revision B's views, an arc like ``op_out_fmt[0]``'s. A hold miss gets
+       a delay cell inside the slice ECO. A setup miss gets a resized or
+       added buffer on the top's net alone, with the top's frozen check
+       keeping ``logic`` instead of ``netlist`` and naming those cells.
+     - Open. Planned run before the slice ECO is committed: the top timed
+       with revision B's slice views, setup at SS and hold at FF at each
+       ``op_sat`` pin beside ``op_out_fmt[0]``.
+   * - R16
+     - high
+     - New cells take filler sites, so a frozen check that keeps placement
+       reports every filler removed, and filler insertion run again could
+       report thousands. The 3% base of 1,545 came from r15's 51,527
+       instances, which may include fillers and taps. On logic instances
+       alone it is about 810.
+     - The base counts every instance but fillers and tap cells, read from
+       r15's database before the ECO. The slice's frozen table keeps
+       placement with the fillers excepted and a written reason.
+       ``check_placement`` must be clean, and the frozen report must show
+       about 50 cells added and none moved.
+     - Open. Planned run: frozen, placement and the cell count on the ECO's
+       database (``signoff/vfu_slice_eco.toml``, whose ``[frozen]`` table is
+       already accepted).
+   * - R17
+     - high
+     - No test caught a saturation condition without its format term. An
+       E4M3 result of 384 (0x7C) or 416 (0x7D) with ``sat`` set would become
+       352 (0x7B), and BF16 or FP32 results with a low byte of 0x7C, 0x7D,
+       0xFC or 0xFD would change too.
+     - Directed cases with ``sat`` set on E4M3 results of +-384 and +-416,
+       BF16 results 0x3F7C, 0x3F7D, 0x427C and 0x427D of both signs, FP32
+       results with low bytes 0x7C, 0x7D, 0xFC and 0xFD, and the overflow of
+       every format.
+     - Bench run ``test=formats`` (section 10) and the lane bench's
+       saturation records, both passing. Both fail with the format term
+       dropped, and so does the lockstep run with ``sat`` as issued
+       (``format_dropped``).
+   * - R18
+     - high
+     - The threshold cases were not given for each sign and ``sat`` value:
+       t + r = 2^19 against 2^19 - 1, \|x\| = 57344 and 57344.125 at
+       r = 65535, a result rounded up to 57344, sums past 65536 and past
+       FP32's range, and a carry on the near path after the anticipator's
+       one-bit correction. The behaviour table said x = 57344 where \|x\| is
+       meant.
+     - The plan's threshold table, built as eight write-backs of 16 lanes in
+       ``formats`` with r chosen by the seed, both signs and both ``sat``
+       values. Far-path carries come from chunk sums, near-path carries from
+       an addend of 2^16 to 2^17 less a product of 2^15 to 2^16 whose
+       leading one is anticipated one place high. The case generator checks
+       every lane against the table's codes. The behaviour table now says
+       \|x\|.
+     - Bench run ``test=formats`` (section 9) and the lane bench's
+       saturation records, passing. Section 9 fails with no saturation, the
+       infinity term dropped, or the chain one to four stages late
+       (``never_saturate``, ``infinity_dropped``, ``chain_plus_1`` to
+       ``_4``). The runs on the ECO netlist are planned with the physical
+       ECO.
+   * - R19
+     - medium
+     - With ``sat`` alternating back to back, a chain an even number of
+       stages off reads an equal bit, and across a gap the held bit hides an
+       offset.
+     - Sixteen back-to-back FMAs that all overflow, with a single 1 among
+       0s, a single 0 among 1s, an irregular run, and that run again with
+       gaps of two and three cycles.
+     - Bench run ``test=formats`` (section 11), passing. It fails with the
+       chain two or one stages early and one to four stages late, 6 of 6
+       (``chain_minus_2`` to ``chain_plus_4``).
+   * - R20
+     - medium
+     - No case had a dispatch stall between FMAs of different ``sat``, a
+       core reset with overflows in flight, or ``sat`` set on the other
+       operations.
+     - Same-bank operands that always miss the slots, so each FMA waits a
+       cycle, with ``sat`` alternating. Two core reset cases, in which every
+       FMA cut by the reset has one ``sat`` value and the first FMA after it
+       the other and an E5M2 overflow. ``sat`` on NOP, LOAD, STORE, CTXSW,
+       SEED and an FMA without ``wb``, each between two overflowing FMAs
+       with ``sat`` clear. The four-state run repeats the reset and
+       other-operation sequences.
+     - Bench runs ``test=formats`` (sections 12 and 13), ``test=core_reset``
+       and ``test=core_reset +cases=core_reset_reverse``, and
+       ``tests/xcheck``, all passing. Section 12 fails with the chain two
+       stages early or late, section 13 with the chain one stage off or fed
+       from the input flop (``chain_ungated``), both reset cases with the
+       chain late, which keeps a bit across the reset, and the four-state
+       run with a chain stage that never loads (``chain_stuck``).
+   * - R21
+     - high
+     - Neither the sustained workload nor the lockstep run ever had ``sat``
+       set, so neither the rate with ``sat`` nor the claim that ``sat``
+       changes only data was shown.
+     - The workload draws ``sat`` for every FMA from a generator of its own,
+       and half of its E5M2 write-backs start from a product that overflows,
+       so 80 results saturate, 25 later results that read them change, and
+       46 overflow to infinity with ``sat`` clear. The lockstep runs with
+       ``sat`` cleared for both designs, every port compared on all eleven
+       runs, and again with ``sat`` as issued, where a store lane may differ
+       only where the model's stores with and without ``sat`` differ.
+     - Bench run ``test=workload`` at 0.9844 issues a cycle, ``make
+       eco-lockstep`` and ``make eco-lockstep-sat``, all passing. The
+       workload fails with no saturation and with every chain fault. The
+       lockstep with ``sat`` cleared fails when every overflow saturates
+       (``sat_dropped``), and the one with ``sat`` as issued fails on
+       unmarked lanes (``format_dropped``).
+   * - R22
+     - medium
+     - The plan assumed that r15 holds ``pack_result`` under its name,
+       driving only the ``wb_data`` D pins, and that ``pack_infinity`` lies
+       outside ``vfu_sr_pack``. Another load of ``pack_result`` would see
+       0x7C before the correction.
+     - ``vfu_sr_saturate`` reads only ``vfu_sr_pack``'s output port and the
+       lane's ``pack_out_fmt`` and ``pack_infinity`` flops, and nothing but
+       ``wb_data`` reads ``pack_result`` in the RTL. A fanout report on r15
+       confirms each net and its loads before the ECO starts. A dependent
+       FMA reads a saturated result at the minimum issue distance, as an
+       E5M2 operand, and a STORE reads it too.
+     - Bench run ``test=formats`` (section 14), passing. It fails with no
+       saturation and with the chain late. Open: the fanout report, planned
+       at the physical ECO.
+   * - R23
+     - medium
+     - The top was treated as unchanged, but its chains through the slices
+       grow by 4 and 8 flops, and a new flop whose SI takes its neighbour's
+       QN inverts the data of every flop after it.
+     - The top's flush runs with revision B's slice netlist and chain files,
+       and the top's chain report is written again from that run.
+     - Open. Planned run: ``tests/scan/run.sh`` on the top with the ECO's
+       slices, 9 chains to flush.
+   * - R24
+     - medium
+     - The plan left to the numerics review only the saturation of sums
+       past the binade. It did not say that an infinite x stays infinite,
+       that one operation can write an infinite accumulator and a result of
+       57344, that results above 57344 lose up to one step of unbiased
+       rounding, or that BF16 is untouched.
+     - The plan lists each choice with its alternative. Three of the
+       alternatives are wrong models on which the model's tests fail.
+     - ``make eco-model-test``, 35 of 35 passing. The choices stay open
+       until the customer's review.
+   * - R25
+     - medium
+     - Integration could not tell the revisions apart, because the top and
+       its ``ID`` register are unchanged, and nothing gave revision B's
+       build or hand-off.
+     - The interface manual says what bit 12 does in each revision and that
+       the revision goes with each hand-off. ``make eco-tree`` and the
+       ``eco-*`` targets build and test revision B in ``build/revision_b``.
+     - Open. Planned with the physical ECO: revision B's hand-off views in a
+       folder of their own and its row of targets in the README.
+   * - R26
+     - low
+     - The plan did not say which spare cells remain after the ECO, or weigh
+       spare gates against new cells in filler sites.
+     - A table of spare flops and gates per lane before and after the ECO.
+       New cells go into filler sites beside ``wb_data``, and the spare
+       gates stay for later fixes unless a lane lacks free sites.
+     - Open. Planned run: the ECO's cell report on its database.

@@ -8,11 +8,12 @@ selects it for each operation. Revision A, the frozen design, ignores the bit
 and stays as built, and both revisions ship.
 
 Revision B is a functional ECO on revision A's routed partition. Its RTL,
-model and test changes stand as patches in ``eco/``, which the build applies
-to a copy of the checkout, and a script changes the routed ``vfu_slice``
-database. The top level is not changed. The model change is in
-``eco/model.patch``. The RTL patch, the test patches, the ECO script and the
-sign-off configurations are written once this plan has been reviewed.
+model and test changes stand as patches in ``eco/`` (``rtl.patch``,
+``model.patch`` and ``tests.patch``), which ``make eco-tree`` applies, in
+that order, to a copy of the checkout in ``build/revision_b``. A script will
+change the routed ``vfu_slice`` database. The top level is not changed. The
+plan was reviewed before the RTL patch was written, and the findings of that
+review stand in the design review document with the tests that cover them.
 
 Behaviour
 ---------
@@ -32,8 +33,8 @@ E5M2 results of an FMA with ``wb`` and ``out_fmt`` = 3:
    * - x
      - ``sat`` clear, and revision A
      - ``sat`` set
-   * - finite, rounded result at most 57344: x = 57344, 49152 < \|x\| <
-       57344, and 57344 < \|x\| < 65536 with t + r < 2^19
+   * - finite, rounded result at most 57344: \|x\| = 57344, 49152 < \|x\|
+       < 57344, and 57344 < \|x\| < 65536 with t + r < 2^19
      - as rounded
      - as rounded
    * - finite, 57344 < \|x\| < 65536 with t + r >= 2^19 (a carry out of the
@@ -104,13 +105,49 @@ The design has no round-to-nearest path to E5M2. An ``out_fmt`` of 3 is
 always rounded stochastically, and nearest-even rounding serves only FP32
 results and the accumulator.
 
+Choices open to the numerics review
+-----------------------------------
+
+The requirement names only a carry out of the top binade. Revision B makes
+the choices below, each of which the customer's numerics review may change.
+Each alternative changes the model's one condition and ``vfu_sr_saturate``
+alone. Three of them are wrong models on which the model's tests were seen
+to fail (saturating the carry alone, saturating an infinite x, and
+saturating every narrow format), and the third and fourth rows follow from
+the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - case
+     - revision B
+     - alternative
+   * - finite x already past the top binade (\|x\| >= 65536, also past
+       FP32's range)
+     - 57344
+     - infinity, so that only a carry saturates
+   * - infinite x (an infinite operand or accumulator)
+     - infinity
+     - 57344, as some FP8 saturating modes clamp infinity
+   * - finite x past FP32's range
+     - the accumulator is infinity and the E5M2 result is 57344, from the
+       same operation
+     - infinity for both
+   * - 57344 < \|x\| < 65536
+     - 57344 for every r, a bias of up to one E5M2 step (8192) toward zero
+     - unbiased rounding with saturation of the carry only
+   * - BF16 results
+     - infinity above the largest finite value
+     - saturation of BF16 too, which adds logic to the BF16 cone of the pack
+
 Rounding in the lane
 --------------------
 
 An operation that the lanes take in cycle X (d+4, slice cycle s+2) moves
 through the lane's stage registers one stage a cycle. Each stage register is
-enabled by the valid bit of the stage before it, and synthesis gates each
-group's clock. The lanes never stall, so the operation taken in X is in the
+enabled by the valid bit of the stage before it, through a
+``vfu_clock_gate`` on each group's clock. The lanes never stall, so the operation taken in X is in the
 pack stage in X+5.
 
 .. list-table::
@@ -252,10 +289,30 @@ The logic stands in a new module, ``vfu_sr_saturate``, between
 ``vfu_sr_pack`` and ``wb_data`` in each lane, and ``vfu_sr_pack`` is not
 changed. Because synthesis keeps each module as its own hierarchy, revision
 B's netlist of ``vfu_sr_pack`` is the same as revision A's, and the cones
-that the ECO copies stop at the ``pack_result`` nets. The routed database has
-these under the same names (``u_laneN/pack_result[k]``), driving the
-``wb_data`` D pins directly. Folding the condition into ``vfu_sr_pack``'s
-``overflow`` would resynthesize the pack cone of every result bit.
+that the ECO copies stop at the ``pack_result`` nets. Folding the condition
+into ``vfu_sr_pack``'s ``overflow`` would resynthesize the pack cone of every
+result bit.
+
+``vfu_sr_saturate`` reads only signals that exist in revision A's netlist
+outside ``vfu_sr_pack``:
+
+=========================== ============================= ==============================================
+signal                      driver in revision A          readers in revision A's RTL
+=========================== ============================= ==============================================
+``pack_result[6:0]``        ``u_sr_pack`` output port     the D pins of ``wb_data[6:0]``
+``pack_out_fmt[1:0]``       lane flops, enabled in X+4    ``u_sr_pack``
+``pack_infinity``           lane flop, enabled in X+4     ``u_sr_pack``
+``in_sat``                  ``u_ctrl/sat_pipe[5]``        none (new in revision B)
+=========================== ============================= ==============================================
+
+In the RTL nothing but ``wb_data`` reads ``pack_result``, so no other
+consumer sees the code before it is corrected. Before the ECO touches the
+database, a fanout report on r15 lists the loads of ``u_laneN/pack_result[0]``
+to ``[6]``, ``pack_out_fmt``, ``pack_infinity`` and their drivers in each
+lane. The ECO stops if a net is missing or has a load other than
+``u_sr_pack`` or a ``wb_data`` D pin, because its cones would then need the
+pack's inner nets. A dependent FMA that reads a saturated result at the
+minimum issue distance is a bench case (``formats``, section 14).
 
 The registers whose fan-in cones change are ``u_laneN/wb_data[0]``, ``[1]``
 and ``[2]`` of the four lanes, 12 in a slice. In r15's sign-off their D pins
@@ -344,10 +401,53 @@ logic of the four lanes, beside each lane's spares at about (20, 63), (36,
 90), (104, 45) and (104, 113) um. It has a whole cycle for about 200 um of
 wire and the buffers that repair adds.
 
+In the RTL the chain is ``sat_pipe[1]`` to ``[5]`` in ``vfu_slice_ctrl``,
+shifted every cycle, and the control's output to the lanes is renamed from
+``sat`` to ``pack_sat``. The lane's ``in_sat`` now belongs to the operation
+in the pack stage, X+5, where revision A's port table gives X.
+
+The op_sat path at the top
+--------------------------
+
+In revision A no arc leads from the slice's ``op_sat`` pin, so the top's
+net from ``u_scoreboard/op_sat`` through its buffers to the four pins has
+been repaired for slew and capacitance only and never timed. Revision B's
+slice views give the pin an arc into ``u_ctrl/lane_fields_s0[0]``, like
+``op_out_fmt[0]``'s into ``lane_fields_s0[1]``. The slice's constraints
+already give every ``op_*`` input the same budget of 0.700 ns from the top's
+flops (the ``op_*`` port rule of the slice's sign-off configuration), so
+``op_sat`` is held to what ``op_out_fmt[0]`` meets.
+
+Before the slice ECO is committed, the top is timed with revision B's slice
+views, and each of the four ``op_sat`` pins is reported beside
+``op_out_fmt[0]`` of the same slice: setup at SS and hold at FF, on the
+routed top of r17 or its successor. Both must be non-negative. A miss is
+mended as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - miss
+     - fix
+   * - hold at a pin
+     - a delay cell on the slice's ``op_sat`` input net inside the slice ECO,
+       so that the top stays as it is
+   * - setup inside the slice
+     - ``lane_fields_s0[0]`` placed at the pin instead of beside its
+       neighbours, within the slice ECO
+   * - setup on the top's net
+     - the top's ``op_sat`` buffers resized, or one buffer added, on that
+       net alone. The top's configuration then keeps ``logic`` in place of
+       ``netlist``, names the changed cells in its ``except`` list with the
+       reason, and the top's whole sign-off runs again
+
 Clock leaves and scan chains
 ----------------------------
 
-The flow builds both in four steps:
+r15, the layout that this plan reads, was built before the clock gates
+moved into the RTL behind ``vfu_clock_gate``. Its flow built the leaves and
+chains in four steps:
 
 - Synthesis (``flow/synth.tcl``) runs Yosys's ``clockgate`` pass. An enable
   that holds 16 flops or more gets an ``ICGx1`` whose output clocks them,
@@ -369,6 +469,12 @@ The flow builds both in four steps:
   ``BUFx12`` tree, and repair clones clock gates (``u_ctrl/_1029_`` has two
   clones).
 
+The RTL now gates the ``fire_s1`` group itself through
+``u_ctrl/u_lane_gate``, whose clock also reaches ``sat``, and synthesis
+inserts no gates. The slice's next layout, built from that RTL, takes r15's
+place as the ECO's start, and the leaves, names and positions given in this
+plan are read again on it before the ECO runs.
+
 The ECO adds no clock buffer and moves or resizes none. Each new flop's CLK
 joins the leaf net that clocks its neighbour, so ``u_ctrl/sat`` sits behind
 the ``fire_s1`` clock gate, as revision B's synthesis groups it, and the
@@ -383,6 +489,15 @@ on chain 3, so the chains hold 654 to 656 flops (r15: 654 and 655). At the
 top, chain 3 grows by 4 flops and chain 4 by 8. The reused spares keep their
 places in the chains. The ECO writes ``scan_chains.txt`` and
 ``scan_order.txt`` again for the scan shift simulation.
+
+The top's netlist does not change, but its chains 3 and 4 run through the
+slices, so the whole unit's chains are 4 and 8 flops longer. A new flop
+whose SI takes its neighbour's QN also inverts the data of every flop after
+it in the chain. The shift simulation follows the netlists, so the top's
+flush test runs with revision B's slice netlist and chain files
+(``tests/scan/run.sh vfu`` with the ECO's slice database and
+``scan_chains.txt``), and the top's own chain report, which counts only the
+top's flops, is written again from the same run.
 
 The short hops between neighbouring spares, and the new scan hops, are
 checked for hold at FF in both modes, and the ECO's hold step repairs them
@@ -408,25 +523,38 @@ What stays frozen
      - no cell added, moved or resized; three sinks added on two existing
        leaves
    * - placed cells
-     - none moved or removed; new cells go into free sites
+     - none moved, and new cells go into filler sites, whose fillers are
+       removed, with ``check_placement`` clean afterwards
    * - routing
      - only the nets that the ECO changes are routed again, incrementally
    * - top level
      - netlist, placement, routing and clock tree unchanged; it reads
-       revision B's slice views and GDS
+       revision B's slice views and GDS, and its chains through the slices
+       grow as above
    * - revision A
      - RTL, scripts, model and tests unchanged, so make rebuilds revision
        A's databases as they are
 
 The slice's ECO sign-off configuration (``signoff/vfu_slice_eco.toml``)
-includes the slice's locked limits and has a ``[frozen]`` table that starts
-from revision A's ``6_final.odb`` and keeps ports, pins, pin order, outline
-and clock tree. Its ``except`` list names the three new sinks and the five
-renamed spares, which stay in their places on their leaves. The top's
-(``signoff/vfu_eco.toml``) keeps the netlist, placement and clock tree as
-well. The limit of 3% of the partition's instances added or moved is 1,545
-of r15's 51,527 cells, and the targets script checks it from the frozen
-check's ``cells_added`` and ``cells_moved``.
+includes the slice's locked limits and reads revision B's RTL and bench
+from ``build/revision_b``. Its ``[frozen]`` table starts from revision A's
+routed ``6_final.odb`` and keeps ports, pins, pin order, outline, clock tree
+and placement, with the fillers excepted because the new cells take their
+sites. The three new sinks and the five renamed spares join the ``except``
+list once the ECO has named them, in the form that the frozen check prints.
+The top's configuration (``signoff/vfu_eco.toml``) keeps the netlist,
+placement, clock tree, ports, pins and outline of the routed top, and reads
+revision B's slice views. Both tables are accepted by ``signoff validate``
+and by runs of the function checks before any ECO database exists.
+
+The limit of 3% of the partition's instances added or moved is counted on
+logic instances, that is every instance but fillers and tap cells, because
+fillers come and go with any placement change. r15's 51,527 cells may
+include fillers and taps. The ECO reads the logic count from r15's database
+before it starts, and the limit is 3% of that (about 810 for the 27,000 cells
+of the requirements' estimate). The ECO's frozen report must show about 50
+cells added and none moved, with the removed fillers the only cells
+removed.
 
 Expected cell counts
 --------------------
@@ -461,66 +589,321 @@ Counts are for the one slice layout, which is placed four times.
      - about 50
      - 0.1% of r15's 51,527 cells, against 1,545 (3%)
 
-The 21 spare gates of each lane are left in place for later fixes.
+Spare cells of each lane, placed by ``flow/vfu_slice/spare_cells.tcl``,
+before and after the ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - spares
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - ``SDFHx1`` flops, before
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``SDFHx1`` flops, after
+     - 4
+     - 3
+     - 4
+     - 0
+   * - gates (4 NAND2, 4 NOR2, 4 INV, 2 AOI21, 2 AOI22, 3 AO22, 2 XOR2),
+       before and after
+     - 21
+     - 21
+     - 21
+     - 21
+
+The saturation logic goes into filler sites beside each lane's ``wb_data``
+registers, and the 21 spare gates of each lane are kept for later fixes.
+The spares could build part of the correction, but they sit at the centre
+of the lane's pack logic rather than at the registers, and a new cell costs
+only the fillers it replaces. Where a lane has too few free sites within
+about 10 um of its ``wb_data[2:0]``, the ECO builds that lane's correction
+from its spare gates instead.
 
 Tests
 -----
+
+Revision B's checks run in the copy that ``make eco-tree`` writes, each
+from its own make target. The case files, the lane vectors and the
+deliberate faults are part of ``eco/tests.patch``, and ``make eco-cases``
+shows that revision B's model and generators write exactly those files. The
+bench has eleven runs, revision A's ten and a second core reset case. When
+sign-off runs it from the checkout's root, ``+case_root`` points it at the
+copy's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - make target
+     - what it runs on revision B
+   * - ``eco-cases``
+     - the case and vector generators, whose output must equal the
+       patch's files
+   * - ``eco-model-test``
+     - the model's test: every row of the behaviour tables against its own
+       reference, that ``sat`` changes nothing but the E5M2 overflow codes
+       of a finite x, and that a whole-unit FMA steps the generators and
+       writes the accumulators alike with ``sat`` set and clear
+   * - ``eco-lane-test``
+     - the lane bench on the regenerated vectors, whose records carry a
+       random ``sat``, and 52 directed saturation records. The bench applies
+       ``in_sat`` in X+5 and a random bit in cycles whose pack stage holds
+       no operation.
+   * - ``eco-bench``
+     - the testbench's eleven runs on revision B's RTL
+   * - ``eco-xcheck``
+     - the four-state run, now also with overflowing FMAs of either ``sat``
+       around a core reset and ``sat`` on every other operation, whose
+       stored codes must be known and as expected
+   * - ``eco-lockstep``
+     - revision B's RTL beside the trial RTL with ``sat`` cleared for both
+       at the wrapper, every port compared in every cycle on all eleven
+       runs, where the bench expects the stores that the model computes
+       with every ``sat`` clear (``stores_sat_clear.hex``)
+   * - ``eco-lockstep-sat``
+     - the same with ``sat`` as issued: every valid, ready, scan and APB
+       port identical in every cycle, and a store lane compared wherever
+       the model's stores with and without ``sat`` agree
+   * - ``eco-faults``
+     - each deliberate fault of ``tests/faults/list``, planted in a copy,
+       must fail the test named beside it
+
+Revision B changes these case sets. The counts are of elements whose
+stores differ from those with every ``sat`` clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - case set
+     - change
+     - elements changed
+   * - ``workload``
+     - ``sat`` drawn for every FMA from a generator of its own, and half of
+       the E5M2 write-backs started from the product of registers 62 and
+       63, which overflows
+     - 105 (80 saturated)
+   * - ``formats``
+     - sections 9 to 14, below
+     - 886 (870 saturated)
+   * - ``random_1``, ``random_2``
+     - none to the operations, which already carry a random ``sat``
+     - 232 and 92
+   * - ``core_reset``, ``core_reset_reverse``
+     - every FMA cut by the reset has ``sat`` set (clear), and the first FMA
+       after it has ``sat`` clear (set) and an E5M2 overflow
+     - 120 and 16
+   * - every case set
+     - ``stores_sat_clear.hex`` beside ``stores.hex``
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - section
+     - saturation cases of ``formats``
+   * - 9
+     - the threshold table below, in eight write-backs of 16 lanes
+   * - 10
+     - ``sat`` set on E4M3 results of +-384 (0x7C) and +-416 (0x7D), BF16
+       results 0x3F7C, 0x3F7D, 0x427C and 0x427D of both signs, FP32 results
+       with low bytes 0x7C, 0x7D, 0xFC and 0xFD, and the overflow of every
+       format
+   * - 11
+     - 16 back-to-back FMAs that all overflow, with a single 1 among 0s, a
+       single 0 among 1s, an irregular run, and that run with gaps of two
+       and three cycles
+   * - 12
+     - 16 FMAs whose operands share a bank and miss the slots, so each waits
+       a cycle, with ``sat`` alternating
+   * - 13
+     - ``sat`` on NOP, LOAD, STORE, CTXSW, SEED and an FMA without ``wb``,
+       each between two overflowing FMAs with ``sat`` clear
+   * - 14
+     - a saturated result and an infinite one read back at once by an FMA
+       with E5M2 inputs and by a STORE
+
+In the threshold table, x is built in accumulator 3 from three products
+with 1.0, and a SEED just before the write-back chooses r = 65535 for one
+lane. The other lanes draw r from that seed, and their x is chosen from it.
+Every case is run with both signs and both ``sat`` values, and the case
+generator checks every lane against the codes given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - x
+     - r
+     - ``sat`` clear
+     - ``sat`` set
+   * - (2^19 - 1 - r) / 8, so t + r = 2^19 - 1
+     - as drawn
+     - 57344
+     - 57344
+   * - (2^19 - r) / 8, so t + r = 2^19, on the far path
+     - as drawn
+     - infinity
+     - 57344
+   * - 57344
+     - 65535
+     - 57344
+     - 57344
+   * - 57344.125
+     - 65535
+     - infinity
+     - 57344
+   * - (458752 - r) / 8, rounded up to 57344
+     - as drawn
+     - 57344
+     - 57344
+   * - 65536 and 1,000,000
+     - as drawn
+     - infinity
+     - 57344
+   * - about 2^129, past FP32's range
+     - as drawn
+     - infinity
+     - 57344
+   * - 57344 < \|x\| < 65536 on the near path, an addend of 2^16 to 2^17
+       less a product of 2^15 to 2^16 whose leading one is anticipated one
+       place high, with t + r >= 2^19
+     - as drawn
+     - infinity
+     - 57344
+   * - infinite operand, infinite accumulator
+     - as drawn
+     - infinity
+     - infinity
+   * - NaN
+     - as drawn
+     - NaN
+     - NaN
+
+Results on revision B's RTL, from the committed patches:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - test
-     - what it covers in revision B
-   * - ``model/test_vfu_model.py`` (``eco/model.patch``)
-     - every row of the behaviour tables, against the test's own reference,
-       which takes ``sat`` too; that ``sat`` changes nothing but the E5M2
-       overflow codes of a finite x; that a whole-unit FMA steps the
-       generators and writes the accumulators alike with ``sat`` set and
-       clear
-   * - bench cases, regenerated with the patched model
-     - ``formats`` has 110 saturating results (40 carries, 70 past the
-       binade), ``random_1`` 92 and ``random_2`` 69, all checked by the
-       bench on RTL and netlists
-   * - new directed section in ``formats``
-     - a carry with a chosen r, x = 57344, rounding to 57344 without a
-       carry, sums past the binade and beyond FP32's range, infinite
-       operands and an infinite accumulator, NaN, BF16, E4M3 and FP32 with
-       ``sat`` at their overflow, ``sat`` without ``wb``, and back-to-back
-       FMAs with ``sat`` alternating, with and without gaps, so that a chain
-       off by a stage fails
-   * - lane bench
-     - regenerated vectors (258 saturating results, all past the binade)
-       and directed carries, with ``in_sat`` applied five cycles after the
-       record's X
-   * - lockstep
-     - revision B's RTL against the trial RTL on revision A's cases, with
-       ``sat`` cleared for both at the wrapper: identical traces on every
-       port in every cycle
-   * - ``signoff run signoff/vfu_slice_eco.toml``
-     - equivalence with revision B's synthesis and RTL, gate-level runs,
-       coverage, mutants, timing, layout, frozen
-   * - ``signoff run signoff/vfu_eco.toml``
-     - the top with revision B's slice views, including the ``op_sat``
-       paths into the slices, timed for the first time
-   * - ``tests/scan/run.sh``
-     - the ECO database's eight chains flush
-   * - ``tests/xcheck/run.sh``
-     - no control output unknown after reset, on revision B's RTL
-   * - ``scripts/flat_timing.sh``, ``scripts/targets.sh``
-     - flat timing across the slice boundary, and the targets, on revision
-       B's slice with the unchanged top
+     - result
+   * - ``make eco-cases``
+     - the regenerated cases and vectors equal the patch's
+   * - ``make eco-model-test``
+     - 35 passed, 0 failed
+   * - ``make eco-lane-test``
+     - 43,822 records, 15,457 results checked, 0 errors
+   * - ``make eco-bench``
+     - 11 passed, 0 failed, with the workload at 0.9844 issues a cycle, 12
+       cycles from issue to write and an accumulate interval of 2
+   * - ``make eco-xcheck``
+     - XCHECK PASS, 19 store transfers
+   * - ``make eco-lockstep``
+     - 11 passed, 0 failed
+   * - ``make eco-lockstep-sat``
+     - 11 passed, 0 failed
+   * - ``make eco-faults``
+     - 15 caught, 0 missed
 
-The model change was checked in a copy of the checkout with the patch
-applied. The model's test passes 35 of 35. Regenerating ``tests/cases``
-and ``tests/lane/vectors.hex`` with the patched model and ``sat`` held at 0
-gives files identical to the committed ones. With the ``sat`` bits as
-generated, every rounding that ``sat`` changes is an E5M2 overflow of a
-finite x turned from 0x7C or 0xFC into 0x7B or 0xFB. In ``formats`` the
-stores then differ in exactly those 110 elements. In the random cases later
-results differ too, where an operation reads a saturated result back. Six
-wrong models each fail two to four of the new and changed tests: saturating
-to infinity, saturating without the sign, saturating every narrow format,
-saturating the carry alone, saturating with ``sat`` clear, and saturating an
-infinite x. The RTL, the benches and sign-off have not been run on revision
-B, since its RTL patch is not yet written.
+Each new test was seen to fail on at least one of the deliberate faults.
+The sections are those of ``formats``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - fault
+     - what it plants
+     - what fails
+   * - ``format_dropped``
+     - the condition without its format term
+     - the lane bench, bench runs ``formats`` (sections 8 and 10) and both
+       random runs, and the lockstep with ``sat`` as issued on unmarked
+       lanes
+   * - ``infinity_dropped``
+     - the condition without its infinite-x term
+     - the lane bench, ``formats`` (sections 9, 10 and 15) and both random
+       runs
+   * - ``sat_dropped``
+     - every E5M2 overflow saturates
+     - the lockstep with ``sat`` cleared, in all eleven runs
+   * - ``never_saturate``
+     - revision A's result
+     - ``workload``, ``formats`` (sections 7 to 12, 14 and 15), both random
+       runs and ``core_reset_reverse``
+   * - ``chain_minus_2``, ``chain_minus_1``
+     - the lanes take ``sat`` two or one stages early
+     - ``workload``, ``formats`` (sections 11 and 12, or 11 and 13) and both
+       random runs
+   * - ``chain_plus_1`` to ``chain_plus_4``
+     - the lanes take ``sat`` one to four stages late
+     - ``workload``, ``formats`` (sections 7 to 9 and 11 to 14), both random
+       runs and both core reset runs
+   * - ``chain_ungated``
+     - the chain starts at the input flop, which every operation loads, one
+       stage short
+     - ``workload``, ``formats`` (sections 8 to 15), both random runs and
+       ``core_reset_reverse``
+   * - ``chain_stuck``
+     - a chain stage that never loads
+     - the four-state run, which stores unknown codes
+
+Sign-off's function checks on revision B's RTL, run from the checkout's
+root with ``--only lock,design,bench,coverage,mutants -j 3``, end in SIGNOFF
+PARTIAL at both levels, as ``--only`` gives, with every check that ran
+passing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 26 22
+
+   * - configuration
+     - design
+     - bench
+     - coverage
+     - mutants caught
+   * - ``vfu_slice_eco``
+     - 14 of 14
+     - 14 of 14 items, 11 runs through the top
+     - lines 100% (387), branches 100% (176)
+     - 30 of 30, and 19 of 20 in control
+   * - ``vfu_eco``
+     - 14 of 14
+     - 15 of 15 items, 11 runs
+     - lines 100% (727), branches 99.71% (344 of 345, the same branch of
+       ``vfu_reset_sync`` as in revision A)
+     - 30 of 30, and 20 of 20 in control
+
+The bench's figures are those of revision A: 0.9844 issues a cycle, 12
+cycles from issue to write and an accumulate interval of 2. Lock compares
+the checkout with the locked limits, which the checkout of these runs did
+not have beside it, so it had nothing to compare. In a copy of the same
+checkout placed beside the locked limits, lock passes for both
+configurations, which include the slice's and the top's locked limits
+files.
+
+The slice's one survivor is control mutant 105, ``u_ctrl.drain[1]`` stuck
+at 1 in ``read_en | drain``, the chip enable of bank 1's memory. It adds a
+read of bank 1 in every cycle that neither reads nor writes the bank. A
+read's data is captured only at the end of the cycle after the read, by a
+slot or by ``rd_data``, and the extra read at that edge changes the
+memory's output only after the capture, while a write cycle makes no read.
+No port can show the mutant, so no test can catch it, and sign-off's proof
+did not finish within its time. It lies in revision A's bank code, which
+revision B does not change.
+
+Not yet run, because they need revision B's synthesis or the ECO's
+database: equivalence and the RTL comparison, the gate-level runs,
+structure, crossings, frozen, timing, layout, DRC, LVS, power and IR of
+either configuration, the top's timing of ``op_sat`` (the op_sat path at
+the top), the fanout report on r15 (the logic change), the scan flush of
+both levels, flat timing and the targets scripts.

@@ -55,6 +55,14 @@ core reset ends, while the queue (132 entries) is full, and while the queue
 memory is draining after a dispatch stall. The offering side may hold
 ``iss_valid`` high across any number of cycles.
 
+Bit 12 of ``iss_op`` (``sat``) is ignored by revision A. In revision B it
+makes an FMA's E5M2 result saturate to 57344 where revision A gives
+infinity, as the specification gives. The two revisions have the same ports,
+timing and registers, and ``ID`` reads 0x56465531 in both, so software
+cannot tell them apart through the unit. The revision is recorded with each
+hand-off, and software that sets ``sat`` must know that it runs on revision
+B.
+
 Load return
 -----------
 

@@ -157,8 +157,10 @@ Every finite x above 57344 in magnitude therefore gives 57344 whatever r.
 The bit has no effect on BF16, E4M3 and FP32 results, on the accumulator,
 which is always ``RNE32(x)``, or on the generator, which steps as it does
 without the bit. Operations other than FMA ignore it, and so does an FMA
-without ``wb``. Revision B is built as an ECO on revision A's layout
-(doc/eco_e5m2_saturation.rst).
+without ``wb``. In revision B the slice control carries the bit five cycles
+beyond the lane word, and each lane reads ``in_sat`` in X+5, beside the
+operation in its pack stage. Revision B is built as an ECO on revision A's
+layout, as the plan "E5M2 saturation (revision B)" describes.
 
 Generator
 ~~~~~~~~~
@@ -679,7 +681,7 @@ from a report, a review or a failing test. Changes since the freeze:
 
 Revision B, the E5M2 saturation, leaves the frozen RTL as it is. It is a
 functional ECO on revision A's routed slice, with its RTL change as a patch
-applied to a copy (doc/eco_e5m2_saturation.rst).
+applied to a copy, as the plan "E5M2 saturation (revision B)" describes.
 
 The outlines at freeze are:
 
