@@ -899,7 +899,8 @@ slot or by ``rd_data``, and the extra read at that edge changes the
 memory's output only after the capture, while a write cycle makes no read.
 No port can show the mutant, so no test can catch it, and sign-off's proof
 did not finish within its time. It lies in revision A's bank code, which
-revision B does not change.
+revision B does not change, and revision A's slice draws the same mutant
+and keeps it as its one survivor too (30 of 30, and 19 of 20 in control).
 
 Not yet run, because they need revision B's synthesis or the ECO's
 database: equivalence and the RTL comparison, the gate-level runs,
