@@ -536,11 +536,12 @@ lappend report_lines $line
 global_route -end_incremental
 
 # routing
-# Only the nets whose pins changed or whose cells moved lose their wires, and
-# the rest keep theirs. A net on whose pin the router stops with DRT-1231 (no
-# access point) loses its wires as well, and the route runs again. With
-# ECO_FULL_REROUTE=1 every net is routed again along its guides instead.
-set full_reroute [knob ECO_FULL_REROUTE 0]
+# Every net loses its wires and is routed again along its guides. With
+# ECO_INCREMENTAL_ROUTE=1 only the nets whose pins changed or whose cells
+# moved lose theirs, but on r18 the router then left 494 markers against
+# kept wires through 60 passes. A net on whose pin the router stops with
+# DRT-1231 (no access point) loses its wires, and the route runs again.
+set incremental [knob ECO_INCREMENTAL_ROUTE 0]
 set unguided {}
 set rerouted {}
 foreach net [$block getNets] {
@@ -549,7 +550,7 @@ foreach net [$block getNets] {
   if {![llength [$net getGuides]]} {
     lappend unguided [$net getName]
   }
-  if {!$full_reroute && ![dict exists $changed [$net getName]]} continue
+  if {$incremental && ![dict exists $changed [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -31,13 +31,15 @@ r15   vfu_slice   ECO, sign-off +21.3    0.0        +3.5           0         0  
 r16   vfu         global route  -153.6   -86943     +20.0          0         not run    34302 n/a      d1b386d, eaa46bf
 r17   vfu         ECO, sign-off +3.9     0.0        -5.7           0         0          33721 4754     d1b386d, 30b2c5d
 r18   vfu         global route  -58.8    -115.2     +20.0          0         not run    n/a   n/a      d1b386d, 13ebfb2
+r19   vfu_slice   global route  +10.6    0.0        +10.0          0         not run    n/a   n/a      792d280, 792d280
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r04 <r04_slice_route.rst>`_, `r05 <r05_slice_route.rst>`_, `r06 <r06_top_route.rst>`_,
 `r07 <r07_slice_route.rst>`_, `r08 <r08_top_route.rst>`_, `r09 <r09_top_route.rst>`_,
 `r10 and r11 <r10_slice_eco.rst>`_, `r12 <r12_top_route.rst>`_, `r13 and r14 <r13_top_eco.rst>`_,
-`r15 and r16 <r15_r16_rebuild.rst>`_, `r17 and r18 <r17_top_route.rst>`_.
+`r15 and r16 <r15_r16_rebuild.rst>`_, `r17 and r18 <r17_top_route.rst>`_,
+`r18's routing, ECO and sign-off <r18_top_signoff.rst>`_, `r19 <r19_slice_clock_gates.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its
