@@ -30,7 +30,7 @@ r14   vfu         ECO, sign-off +15.4    0.0        -6.0           n/a       0  
 r15   vfu_slice   ECO, sign-off +21.3    0.0        +3.5           0         0          51527 6671     c09a09e, 9015445
 r16   vfu         global route  -153.6   -86943     +20.0          0         not run    34302 n/a      d1b386d, eaa46bf
 r17   vfu         ECO, sign-off +3.9     0.0        -5.7           0         0          33721 4754     d1b386d, 30b2c5d
-r18   vfu         global route  -58.8    -115.2     +20.0          0         not run    n/a   n/a      d1b386d, 13ebfb2
+r18   vfu         detail route  +20.4    0.0        -9.4           0         0 (router) n/a   n/a      d1b386d, 13ebfb2
 r19   vfu_slice   global route  +10.6    0.0        +10.0          0         not run    n/a   n/a      792d280, 792d280
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
@@ -47,11 +47,13 @@ sign-off run was stopped in DRC and wrote no report. r13 and r14 redo only
 the timing ECO and the final stage on r12's routed database; r13's figures
 come from a sign-off run of slack, electrical and clocks only, and the cells
 of both from the flow's final report.
-r16's and r18's rows give the flow's figures at global route: setup after the
+r18's row gives sign-off's timing on its routed database, before any
+timing ECO (both ECO attempts failed, runs/r18_top_signoff.rst), and the
+router's violation count. r16's row and r19's give the flow's figures at global route: setup after the
 repair's setup pass, hold after its hold pass. The flow times func mode with
-``scan_en`` free, and r18's four failing endpoints there are scan inputs fed
-from lockup latches, which sign-off's func mode does not time; its worst path
-from ``st_ready`` has +49.0 ps. The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r17),
+``scan_en`` free, and at r18's global route its four failing endpoints were
+scan inputs fed from lockup latches, which sign-off's func mode does not
+time; its worst path from ``st_ready`` had +49.0 ps there. The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r17),
 and the routed ones vfu_slice_route.png (r15) and vfu_route.png (r17), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.

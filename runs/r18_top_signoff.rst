@@ -92,3 +92,72 @@ top with 14 threads).
 r18 therefore has no timing ECO and no final database in this session. Its
 routed database (before the ECO) was judged by sign-off's timing checks
 alone, with ``-D stage=5_route``.
+
+Sign-off timing on the routed layout
+------------------------------------
+
+``signoff run signoff/vfu.toml -D stage=5_route --only
+parasitics,corners,slack,clocks,electrical -j 6`` (14 minutes) read r18's
+routed database before any ECO. The store head now stays inside the
+port-skew limit, and the register furthest from the mean is an early one in
+the load port::
+
+  port_skew/func/SS/clk  pass  0.058463 ns (at most 0.0588), u_load_port/wr_data[157]$_DFF_P_/CLK
+                               at 0.4946, mean 0.5531; 0 of 1629 port registers over
+  port_skew/func/TT/clk  pass  0.041776 ns (at most 0.0588), u_load_port/first_q[109]$_DFF_P_/CLK
+  port_skew/func/FF/clk  pass  0.03788 ns (at most 0.0588), u_load_port/first_q[109]$_DFF_P_/CLK
+  slew/func/TT           fail  79.339 ps (at most 60), _23_/CLK; 2 of 5082 pins over
+  hold/func/SS           fail  -0.013744 ns, u_load_port/wr_data[497]$_DFF_P_/QN to
+                               u_store_port/credit_q[2]$_SDFFE_PN1P_/SI; 1 of 11664 endpoints miss
+
+================================== ================ =====================
+figure                             r17, sign-off    r18, routed, no ECO
+================================== ================ =====================
+port-register skew, SS             71.1 ps (fail)   58.5 ps (pass)
+port-register skew, TT             59.9 ps (fail)   41.8 ps
+setup, SS                          +3.9 ps          +20.4 ps
+hold, FF                           -5.7 ps (head)   -9.4 ps (a scan input)
+hold misses into the head          2                0
+clock-pin slew, TT                 50.2 ps          79.3 ps (2 pins)
+signal slew over 320 ps, SS        3 pins           41 pins
+================================== ================ =====================
+
+r17's figures are after its timing ECO, and r18's before one. r18's
+misses are those that the ECO is there for: one scan input's hold, two
+register clock pins (the ECO's clock step buffered three leaves in both
+attempts), and slew on ``scan_mode`` into the slices (up to 1,174 ps, which
+the ECO's chain along its loads repairs) and on nets that the ECO's slew
+step reads. None of r17's misses on the head is left, so r18's approach
+holds: the two levels of gates beside each head register and the enable
+trees let the head be clocked 10 ps after the mean instead of 35.
+
+The head's clock, stage by stage
+--------------------------------
+
+A script of its own in a scratch folder read the clock arrival at SS of
+every register on a ``clk`` port path (1,624 of them) on each database,
+against their mean. The first two rows time the tree on estimated wires,
+the last on the routed extraction.
+
+================================== ================= =============================
+database (parasitics)              mean arrival      head, from the mean
+================================== ================= =============================
+tree (placement estimate)          765.8 ps          +26.1 to +66.4 ps
+global route (route estimate)      686.4 ps          +15.8 to +32.8 ps
+detailed route (extracted)         591.3 ps          +13.6 to +48.0 ps
+sign-off on the routed layout      553.1 ps          worst port register -58.5 ps
+================================== ================= =============================
+
+The head gains about 15 ps of spread from global route to the extracted
+wires, where r17 gained 26 ps from the tree to sign-off. The limit is now
+set by the load port's early registers as much as by the head, so r18 has
+0.3 ps of the 58.8 ps left at SS before its ECO.
+
+Open after this session
+-----------------------
+
+- r18's timing ECO with the full reroute, its final stage and a whole
+  sign-off run, to see whether the ECO's clock buffers and hold cells keep
+  the port skew within 58.8 ps.
+- The top is then laid out again on r19's partition, whose RTL has the
+  clock-gate wrapper (the last planned top run).

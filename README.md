@@ -17,16 +17,22 @@ weaknesses.
 
 ## Status
 
-Both levels are routed, through their timing ECO, with GDS and whole
-sign-off runs in both modes, on a build folder made again from empty in
-this checkout's history (runs/r15_r16_rebuild.rst, runs/r17_top_route.rst).
-The partition's r15 is SIGNOFF PASS (27 checks). The top's r17 is SIGNOFF
-FAIL: 26 checks pass, clocks fails on port-register skew (71.1 ps at SS
-against 58.8 ps), and slack (hold -5.7 ps at FF on 2 endpoints) and
-electrical (3 pins up to 336.0 ps against 320 ps at SS) are open. Every miss
-is in [signoff/pending](signoff/pending) with its figure and cause. The
-next run, r18, changes the top's placement and tree for those misses (see
-"The top" below); it has not yet been taken to sign-off.
+Not signed off. The partition's r15 (flow 9015445, RTL c09a09e) is SIGNOFF
+PASS (27 checks). The top's last whole sign-off, r17 (flow 30b2c5d, RTL
+d1b386d), is SIGNOFF FAIL: clocks fails on port-register skew (71.1 ps at SS
+against 58.8 ps, on the store head), and slack (hold -5.7 ps at FF on 2 head
+endpoints) and electrical (3 pins up to 336.0 ps at SS) are open. Every
+miss is in [signoff/pending](signoff/pending) with its figure and cause.
+
+The top's r18 (flow 13ebfb2) holds the gates before each store head
+register beside it and clocks the head 10 ps after the mean instead of
+35 ps. Routed, and read by sign-off's timing checks before any ECO, it
+passes port-register skew (58.5 ps at SS, now set by an early load-port
+register) with no hold miss into the head and setup +20.4 ps at SS. Its
+timing ECO did not complete: the attempt to route only the changed nets
+stopped once on DRT-1231 and then left 494 markers against kept wires, so
+the ECO keeps its full reroute, still to be run on r18
+(runs/r18_top_signoff.rst).
 
 The RTL is frozen at commit c09a09e, with three later changes that a report,
 a failing test or the requirements called for, listed in the specification's
@@ -34,22 +40,31 @@ Freeze section: the scan lockup latches between slices (b6d2302), the APB
 count handshake, whose halves now both reset on either reset (6ba70eb,
 d1b386d), after a second review of the plan (doc/design_review.rst, R10 to
 R14), and the clock gates, which now stand in the RTL behind a wrapper
-(`vfu_clock_gate`) where synthesis used to insert them. The layouts below
-were built before the last change. Both levels have been synthesized from it
-and compared with it (equiv and rtl pass), but not yet laid out. The outlines
-are those of the specification's Freeze section: the slice is 131.922 x
-171.450 um (core 127.602 x 167.130 um, 21,326 um2) and the top 568.008 x
-284.040 um (core 563.706 x 279.720 um, 157,680 um2). The figures below come
-from the runs recorded under runs/, with the commit of the RTL and of the
-flow: r15 is the partition's layout at flow 9015445, r17 the top's at flow
-30b2c5d on RTL d1b386d.
+(`vfu_clock_gate`, 792d280) where synthesis used to insert them. The
+partition's r19 is being laid out from it (through detailed routing so far,
+runs/r19_slice_clock_gates.rst); r15 and r17 predate it. The outlines are
+those of the specification's Freeze section and pass the locked goals: the
+slice is 131.922 x 171.450 um (22,618 um2, height over width 1.2996) and
+the top 568.008 x 284.040 um (161,337 um2, width over height 1.9997), read
+by `signoff run --only placement,goals` on r15 and r17.
+
+Revision B adds the E5M2 saturation behind the operation's `sat` bit as a
+functional ECO (doc/eco_e5m2_saturation.rst). Its RTL, model and test
+changes stand in eco/ as patches that `make eco-tree` applies to a copy.
+Its bench, lane bench, four-state run, both lockstep runs, planted faults
+and sign-off's function checks pass on the RTL; its layout ECO, sign-off
+and hand-off views are not built yet.
+
+The figures below come from the runs recorded under runs/, with the commit
+of the RTL and of the flow: r15 is the partition's layout at flow 9015445,
+r17 the top's at flow 30b2c5d on RTL d1b386d.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | sign-off bench, r15; the top's RTL at d1b386d |
 | issue to register write | at most 12 cycles | 12 | sign-off bench, r15 and d1b386d |
 | dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r15 and d1b386d |
-| port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases, the reset races left out | `make lockstep`, eaa46bf |
+| port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases, the reset races left out | `make lockstep`, 792d280 |
 | slice setup at SS, routed, 5% OCV | not negative | +21.3 ps | r15, 9015445 |
 | slice hold at FF and SS, routed | not negative | +3.5 ps, +13.9 ps | r15 |
 | slice clock-pin slew at TT | at most 60 ps | 42.8 ps | r15 |
@@ -71,6 +86,7 @@ flow: r15 is the partition's layout at flow 9015445, r17 the top's at flow
 | top setup at SS, routed | not negative | +3.9 ps | r17, 30b2c5d |
 | top hold at SS, TT and FF, routed | not negative | +19.6 and +8.4 ps; -5.7 ps at FF into `st_data[156]` (2 endpoints), open | r17 |
 | top skew at port registers | within 58.8 ps of the mean | 71.1 ps at SS, 59.9 ps at TT, 55.0 ps at FF (`st_data[39]`), open | r17 |
+| top skew at port registers, routed before the ECO | within 58.8 ps of the mean | 58.5 ps at SS (`u_load_port/wr_data[157]`), 41.8 ps at TT, 37.9 ps at FF | r18, 13ebfb2, sign-off timing checks only |
 | top clocks (skew at ports, clock-pin slew) | 58.8 ps, 60 ps | 14 of 16 items pass; clock-pin slew 50.2 ps at TT | r17 |
 | top signal slew | at most 320 ps | 336.0 ps at SS (3 pins), 322.8 ps at TT (1 pin), none over at FF, open | r17 |
 | top RTL comparison, equivalence | pass | pass, pass | r17 |
