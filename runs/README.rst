@@ -31,7 +31,7 @@ r15   vfu_slice   ECO, sign-off +21.3    0.0        +3.5           0         0  
 r16   vfu         global route  -153.6   -86943     +20.0          0         not run    34302 n/a      d1b386d, eaa46bf
 r17   vfu         ECO, sign-off +3.9     0.0        -5.7           0         0          33721 4754     d1b386d, 30b2c5d
 r18   vfu         detail route  +20.4    0.0        -9.4           0         0 (router) n/a   n/a      d1b386d, 13ebfb2
-r19   vfu_slice   global route  +10.6    0.0        +10.0          0         not run    n/a   n/a      792d280, 792d280
+r19   vfu_slice   detail route  +8.0     0.0        -4.3           0         0 (router) n/a   n/a      792d280, 792d280
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
@@ -49,7 +49,8 @@ come from a sign-off run of slack, electrical and clocks only, and the cells
 of both from the flow's final report.
 r18's row gives sign-off's timing on its routed database, before any
 timing ECO (both ECO attempts failed, runs/r18_top_signoff.rst), and the
-router's violation count. r16's row and r19's give the flow's figures at global route: setup after the
+router's violation count. r19's row gives the timing ECO's own reading of its
+routed database on the extracted wires, before its repairs. r16's row gives the flow's figures at global route: setup after the
 repair's setup pass, hold after its hold pass. The flow times func mode with
 ``scan_en`` free, and at r18's global route its four failing endpoints were
 scan inputs fed from lockup latches, which sign-off's func mode does not

@@ -41,6 +41,14 @@ clock tree, repair               14.0 min; after the tree and its repair, setup 
 global route                     12.3 min, 0 overflow; setup +10.6 ps after repair, hold
                                  met at its 10 ps margin with 121 hold buffers; usage
                                  31.2% on M2 and 34.9% on M3 (r15: 30.8% and 34.0%)
+detailed route                   203.4 min of wall time, 80 of them held, with r18's
+                                 ECO beside it for most of the rest (13.2 h of CPU; r15:
+                                 14.6 h in 87 min on 12 threads); 0 violations, peak
+                                 17.4 GB. Read by the timing ECO on the extracted wires
+                                 (func mode with ``scan_en`` free): setup +8.0 ps and
+                                 hold +12.7 ps at SS, hold -4.3 ps at FF
+timing ECO                       started at 03:14 with the full reroute, and stopped
+                                 unfinished when the session ended
 ================================ ==========================================================
 
 Placement density
