@@ -55,7 +55,9 @@ repair's setup pass, hold after its hold pass. The flow times func mode with
 ``scan_en`` free, and at r18's global route its four failing endpoints were
 scan inputs fed from lockup latches, which sign-off's func mode does not
 time; its worst path from ``st_ready`` had +49.0 ps there. The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r17),
-and the routed ones vfu_slice_route.png (r15) and vfu_route.png (r17), each
+and the routed ones vfu_slice_route.png (r15), vfu_route.png (r17),
+vfu_route_r18.png (r18 before its ECO) and vfu_slice_route_r19.png (r19
+before its ECO), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.
 
