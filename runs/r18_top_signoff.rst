@@ -61,7 +61,7 @@ The pin's net (``u_load_port/_01929_``, the scan path from
 give such a net up and route again, but the Tcl error carries only the
 message ID, so it found no pin and stopped. The script now keeps the
 route's log lines (``utl::teeStringBegin``) and reads the pins from them
-(e638f5d). The ECO was started again with 14 threads, with the partition's
+(7f9157f). The ECO was started again with 14 threads, with the partition's
 run held (SIGSTOP) meanwhile.
 
 The second attempt stopped on the same pin at the start of the router's
