@@ -156,12 +156,41 @@ top-synth: slice-views
 endif
 
 # hand-off views of both levels
-.PHONY: handoff
-handoff: slice-views top-views
-	$(foreach level,slice top,mkdir -p build/handoff/$($(level)_DESIGN) && \
-	  cp $($(level)_RESULTS)/6_final.gds $($(level)_RESULTS)/6_final.v $($(level)_RESULTS)/6_final.spef \
-	    $($(level)_RESULTS)/6_final.sdc build/$($(level)_DESIGN)/views/* build/handoff/$($(level)_DESIGN)/ &&) true
-	ls -l build/handoff/*
+# Revision B's views will come from its layout ECO, which is not built yet.
+HANDOFF = build/handoff/A
+HANDOFF_CORNERS = slow:SS typical:TT fast:FF
+HANDOFF_PARASITICS = $(foreach level,vfu_slice vfu,$(foreach corner,SS TT FF,build/signoff/$(level)/parasitics/$(corner).spef))
+
+.PHONY: handoff handoff-run
+handoff: $(HANDOFF_PARASITICS) slice-views top-views
+	$(MAKE) --no-print-directory handoff-run
+	mkdir -p build/handoff/B
+	ls -l $(HANDOFF)/*
+
+handoff-run: $(foreach level,slice top,$(level)-handoff)
+
+# Sign-off extracts the parasitics; make does not run it for the hand-off.
+build/signoff/%.spef:
+	@echo "$@ is missing: run make signoff first"; exit 1
+
+define handoff
+.PHONY: $(1)-handoff
+$(1)-handoff:
+	for corner in SS TT FF; do spef=build/signoff/$$($(1)_DESIGN)/parasitics/$$$$corner.spef; \
+	  test $$$$spef -nt $$($(1)_RESULTS)/6_final.odb || { echo "$$$$spef is older than the layout: run make signoff again"; exit 1; }; done
+	rm -rf $$(HANDOFF)/$$($(1)_DESIGN) && mkdir -p $$(HANDOFF)/$$($(1)_DESIGN)
+	cp $$($(1)_RESULTS)/6_final.gds $$(HANDOFF)/$$($(1)_DESIGN)/$$($(1)_DESIGN).gds
+	cp $$($(1)_RESULTS)/6_final.v $$(HANDOFF)/$$($(1)_DESIGN)/$$($(1)_DESIGN).v
+	cp $$(addprefix build/$$($(1)_DESIGN)/views/$$($(1)_DESIGN),.lef _slow.lib _typical.lib _fast.lib) $$(HANDOFF)/$$($(1)_DESIGN)/
+	$$(foreach pair,$$(HANDOFF_CORNERS),cp build/signoff/$$($(1)_DESIGN)/parasitics/$$(lastword $$(subst :, ,$$(pair))).spef \
+	  $$(HANDOFF)/$$($(1)_DESIGN)/$$($(1)_DESIGN)_$$(firstword $$(subst :, ,$$(pair))).spef &&) true
+	$$(foreach mode,func shift,SIGNOFF_MODE=$$(mode) HANDOFF_LEVEL=$$($(1)_DESIGN) HANDOFF_NETLIST=$$($(1)_RESULTS)/6_final.v \
+	  HANDOFF_PARASITICS=build/signoff/$$($(1)_DESIGN)/parasitics HANDOFF_SLICE_VIEWS=build/vfu_slice/views \
+	  HANDOFF_SDC=$$(HANDOFF)/$$($(1)_DESIGN)/$$($(1)_DESIGN)_$$(mode).sdc sta -no_splash -threads 2 -exit scripts/handoff_sdc.tcl &&) true
+endef
+
+$(eval $(call handoff,slice))
+$(eval $(call handoff,top))
 
 # function checks
 .PHONY: model-test lane-test bench lockstep xcheck ci

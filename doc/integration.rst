@@ -101,11 +101,27 @@ slices.
 Views
 -----
 
-``make handoff`` writes the hand-off views of each level into
-``build/handoff``: the GDS, the abstract LEF, Liberty for the slow, typical
-and fast corners (each written in a session that loads only that corner),
-the final netlist, SPEF and the SDC. The SDC takes the mode from the
-environment (``SIGNOFF_MODE`` is ``func`` or ``shift``).
+``make handoff`` writes the hand-off views of revision A into
+``build/handoff/A``, one directory for each level, ``vfu_slice`` and ``vfu``.
+Each holds, under the level's name:
+
+- ``LEVEL.gds``, the final layout, and ``LEVEL.v``, its netlist;
+- ``LEVEL.lef``, the abstract, and ``LEVEL_slow.lib``, ``LEVEL_typical.lib``
+  and ``LEVEL_fast.lib``, each written in a session that loads only that
+  corner;
+- ``LEVEL_slow.spef``, ``LEVEL_typical.spef`` and ``LEVEL_fast.spef``, the
+  parasitics that sign-off extracted at SS, TT and FF;
+- ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the level's constraints as
+  OpenSTA reads them with ``SIGNOFF_MODE`` set to the mode, on the final
+  netlist and its parasitics at all three corners
+  (``scripts/handoff_sdc.tcl``). The port delays name the register nearest
+  the mean clock arrival at every corner as their reference pin.
+
+The target fails when sign-off's parasitics are missing or older than the
+layout, since it does not run sign-off itself.
+
+``build/handoff/B`` will hold the same files for revision B, from its layout
+ECO, which is not built yet.
 
 What was not checked
 --------------------

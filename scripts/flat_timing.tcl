@@ -1,3 +1,5 @@
+source [file dirname [info script]]/kit_libraries.tcl
+
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -76,22 +78,11 @@ if {[llength $missing]} {
 }
 
 # libraries
-# The memories have a single typical view, which serves both corners.
-set lib_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-set libraries {}
-foreach flavour {LVT SLVT} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_${kit_corner}_nldm_2*.lib*]
-    if {[llength $found] != 1} {
-      result libraries 0 "$family $flavour $kit_corner: [llength $found] files in $lib_dir"
-      finish
-    }
-    lappend libraries [lindex $found 0]
-  }
+if {[catch {kit_libraries $kit_corner} libraries]} {
+  result libraries 0 $libraries
+  finish
 }
-foreach memory {fakeram_256x128 fakeram7_128x64 fakeram7_64x256} {
-  lappend libraries $lib_dir/$memory.lib
-}
+set libraries [concat $libraries [memory_libraries]]
 foreach library $libraries {
   read_liberty $library
 }

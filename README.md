@@ -118,7 +118,7 @@ library only).
 | `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires (at the top also a threshold swap on setup paths, clock buffers for far registers and slew repair by `repair_design`), every net routed again along its guides |
 | `make slice-final`, `make top-final` | final report, GDS and the routed picture, from the ECO's database |
 | `make slice-views`, `make top-views` | LEF and Liberty of a routed level, one corner a session |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of revision A in build/handoff/A |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, the scan shift simulation, flat timing and the target scripts |
 | `make slice-check`, `make top-check` | the floorplan and scan targets on a placed database |
 | `make eco-tree` | revision B (the E5M2 saturation): the checkout copied to build/revision_b with eco/rtl.patch, eco/model.patch and eco/tests.patch applied |
