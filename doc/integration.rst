@@ -189,8 +189,11 @@ Known weaknesses
   routes' estimates, and nothing in the flow holds them together after the
   global route. In r14, after the timing ECO had routed every net again, the
   second pair came 23 to 26 ps after the first at SS, and flat timing read
-  -12.7 ps of hold at FF into ``u_slice2``. Since the timing ECO routes only
-  the nets that it changes, the clock nets keep their routed wires.
+  -12.7 ps of hold at FF into ``u_slice2``.
+- The timing ECO routes every net of its level again along its guides, so
+  nets that it does not change move too. Two of r17's three slew misses
+  (336.0 and 325.7 ps at SS) read 227.5 and 250.9 ps before its ECO. Routing
+  only the changed nets left 494 markers against kept wires on r18.
 - The flow times the top in func mode with ``scan_en`` free, so that scan
   paths get hold repair, and so it also times the scan inputs at the
   functional period. Its repair then works on paths that sign-off does not
