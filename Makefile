@@ -2,7 +2,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 # The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
 # DFFHQx4 has no scan twin.
