@@ -103,7 +103,7 @@ $(1)-route-run:
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # timing ECO on the routed database: slew and hold on the extracted wires
-$(1)_ECO_STAGE = $$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl flow/extract_routed.tcl" \
+$(1)_ECO_STAGE = $$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl flow/extract_routed.tcl flow/eco_route.tcl" \
 	  $$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_eco $$($(1)_ECO_ARGS)
 
 $(1)-eco: $(1)-route
@@ -131,7 +131,7 @@ $(1)-views: $(1)-final
 	  $$(MAKE) --no-print-directory $(1)-views-run VIEW_STAGE=6_final VIEW_SET=views
 
 $(1)-views-run:
-	$$(foreach corner,slow typical fast,$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/write_views.tcl CORNERS=$$(corner) \
+	$$(foreach corner,slow typical fast,$$($(1)_FLOW) $$(VIEW_FLOW_ARGS) run RUN_SCRIPT=$$(CURDIR)/flow/write_views.tcl CORNERS=$$(corner) \
 	  VIEW_STAGE=$$(VIEW_STAGE) VIEW_SET=$$(VIEW_SET) RUN_LOG_NAME_STEM=$$(VIEW_SET)_$$(corner) &&) true
 
 $(1)-check: $(1)-place
@@ -154,6 +154,32 @@ top-synth: slice-early-views
 else
 top-synth: slice-views
 endif
+
+# revision B's layout: the E5M2 saturation as a functional ECO on revision
+# A's final partition (flow/vfu_slice/sat_eco.tcl), in the flow variant sat,
+# and its views, one corner a session
+SAT_RESULTS = build/vfu_slice/results/asap7/vfu_slice/sat
+.PHONY: slice-sat-eco slice-sat-eco-run slice-sat-views
+slice-sat-eco: slice-final
+	$(STAGE) $(STAMPS)/slice-sat-eco $(SAT_RESULTS)/6_final.gds \
+	  "$(STAMPS)/slice-final flow/vfu_slice/sat_eco.tcl flow/eco_route.tcl" \
+	  $(MAKE) --no-print-directory slice-sat-eco-run
+
+slice-sat-eco-run:
+	mkdir -p $(SAT_RESULTS)
+	cp $(slice_RESULTS)/6_final.odb $(SAT_RESULTS)/6_eco_start.odb
+	cp $(slice_RESULTS)/6_final.sdc $(SAT_RESULTS)/6_eco_start.sdc
+	cp $(slice_RESULTS)/6_final.sdc $(SAT_RESULTS)/5_route.sdc
+	$(slice_FLOW) FLOW_VARIANT=sat run RUN_SCRIPT=$(CURDIR)/flow/vfu_slice/sat_eco.tcl RUN_LOG_NAME_STEM=6_eco_sat \
+	  SAT_ECO_BASE=$(CURDIR)/$(slice_RESULTS)
+	$(slice_FLOW) FLOW_VARIANT=sat do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
+	IMAGE_ODB=$(SAT_RESULTS)/6_final.odb IMAGE_PNG=build/vfu_slice/vfu_slice_sat_route.png \
+	  IMAGE_RESOLUTION=$(slice_IMAGE_RESOLUTION) $(IMAGE)
+
+slice-sat-views: slice-sat-eco
+	$(STAGE) $(STAMPS)/slice-sat-views build/vfu_slice/views_b/vfu_slice_fast.lib \
+	  "$(STAMPS)/slice-sat-eco flow/write_views.tcl" \
+	  $(MAKE) --no-print-directory slice-views-run VIEW_FLOW_ARGS=FLOW_VARIANT=sat VIEW_STAGE=6_final VIEW_SET=views_b
 
 # hand-off views of both levels
 # Revision B's views will come from its layout ECO, which is not built yet.

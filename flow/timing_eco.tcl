@@ -539,17 +539,12 @@ global_route -end_incremental
 # Every net loses its wires and is routed again along its guides. With
 # ECO_INCREMENTAL_ROUTE=1 only the nets whose pins changed or whose cells
 # moved lose theirs, but on r18 the router then left 494 markers against
-# kept wires through 60 passes. A net on whose pin the router stops with
-# DRT-1231 (no access point) loses its wires, and the route runs again.
+# kept wires through 60 passes.
 set incremental [knob ECO_INCREMENTAL_ROUTE 0]
-set unguided {}
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
-  }
   if {$incremental && ![dict exists $changed [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -557,76 +552,11 @@ foreach net [$block getNets] {
     lappend rerouted [$net getName]
   }
 }
-if {[llength $unguided]} {
-  utl::error FLW 941 "[llength $unguided] nets without global route: [join [lrange $unguided 0 9] {, }]"
-}
-# the incremental global route has already taken the wires of some changed nets
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
-      && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-set line "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here, $unrouted to route"
+set line "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
 puts "eco: $line"
 lappend report_lines $line
-
-# the nets of the pins that the router's DRT-1231 messages name
-proc stopped_nets {messages} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return [lsort -unique $nets]
-}
-
-# The error that the router raises names only the message, so its log lines
-# are kept to find the pins.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1} message]
-  set messages [utl::teeStringEnd]
-  if {!$failed} break
-  set stopped [stopped_nets $messages]
-  if {$message ne "DRT-1231" || ![llength $stopped] || [incr attempts] > 3} {
-    error $message
-  }
-  foreach net $stopped {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    set line "route: [$net getName] lost its wires after DRT-1231"
-    puts "eco: $line"
-    lappend report_lines $line
-  }
-}
-set markers [drt::detailed_route_num_drvs]
-if {$markers > 0} {
-  utl::error FLW 942 "the ECO's routing left $markers markers"
-}
-
-# every signal net with two pins or more has wires
-set open {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend open [$net getName]
-  }
-}
-if {[llength $open]} {
-  utl::error FLW 943 "[llength $open] nets without wires after the ECO: [join [lrange $open 0 9] {, }]"
-}
+source $::env(FLOW_DIR)/eco_route.tcl
+lappend report_lines {*}[eco_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
 
 filler_placement $::env(FILL_CELLS)
 global_connect

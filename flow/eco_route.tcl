@@ -1,0 +1,91 @@
+# Detailed routing of an ECO on a routed database, shared by the timing ECO
+# (flow/timing_eco.tcl) and the partition's saturation ECO
+# (flow/vfu_slice/sat_eco.tcl). The caller has run global_route
+# -end_incremental and taken away the wires of the nets to route.
+#
+# eco_route DRC_REPORT routes, and returns its report lines. A net on whose
+# pin the router stops with DRT-1231 (no access point) loses its wires too,
+# and the route runs again, at most three times. Any marker left, any signal
+# net without a global route or without wires afterwards, stops the script.
+
+proc eco_signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# the nets of the pins that the router's DRT-1231 messages name
+proc eco_stopped_nets {messages} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc eco_route {drc_report} {
+  set lines {}
+  set unguided {}
+  set unrouted 0
+  foreach net [eco_signal_nets] {
+    if {![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 941 "[llength $unguided] nets without global route: [join [lrange $unguided 0 9] {, }]"
+  }
+  lappend lines "route: $unrouted nets to route"
+
+  # The error that the router raises names only the message, so its log
+  # lines are kept to find the pins.
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} break
+    set stopped [eco_stopped_nets $messages]
+    if {$message ne "DRT-1231" || ![llength $stopped] || [incr attempts] > 3} {
+      error $message
+    }
+    foreach net $stopped {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set line "route: [$net getName] lost its wires after DRT-1231"
+      puts "eco: $line"
+      lappend lines $line
+    }
+  }
+  set markers [drt::detailed_route_num_drvs]
+  if {$markers > 0} {
+    utl::error FLW 942 "the ECO's routing left $markers markers"
+  }
+
+  set open {}
+  foreach net [eco_signal_nets] {
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 943 "[llength $open] nets without wires after the ECO: [join [lrange $open 0 9] {, }]"
+  }
+  return $lines
+}
