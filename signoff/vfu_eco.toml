@@ -37,9 +37,9 @@ model = ["build/revision_b/rtl/models/fakeram_256x128.sv"]
 # revision B's slice, with views of the ECO's layout, one corner a session
 [[macro]]
 name = "vfu_slice"
-lef = "build/eco/vfu_slice/views/vfu_slice.lef"
-gds = "build/eco/vfu_slice/6_final.gds"
-lib = { slow = "build/eco/vfu_slice/views/vfu_slice_slow.lib", typical = "build/eco/vfu_slice/views/vfu_slice_typical.lib", fast = "build/eco/vfu_slice/views/vfu_slice_fast.lib" }
+lef = "build/vfu_slice/views_b/vfu_slice.lef"
+gds = "build/vfu_slice/results/asap7/vfu_slice/sat/6_final.gds"
+lib = { slow = "build/vfu_slice/views_b/vfu_slice_slow.lib", typical = "build/vfu_slice/views_b/vfu_slice_typical.lib", fast = "build/vfu_slice/views_b/vfu_slice_fast.lib" }
 
 # resets
 [[crossing]]

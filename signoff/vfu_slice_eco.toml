@@ -2,11 +2,12 @@ include = "signoff/vfu_slice.limits.toml"
 design = "build/revision_b/signoff/vfu_slice_design.json"
 
 # Revision B's RTL and bench are the patched copy that make eco-tree writes.
-# Its synthesis runs in that copy, and the ECO writes its database beside it.
+# Its synthesis runs in that copy; the layout ECO (make slice-sat-eco) writes
+# its database in the partition's flow variant sat.
 [files]
 synth = "build/revision_b/build/vfu_slice/results/asap7/vfu_slice/base/1_2_yosys.v"
-odb = "build/eco/vfu_slice/6_final.odb"
-gds = "build/eco/vfu_slice/6_final.gds"
+odb = "build/vfu_slice/results/asap7/vfu_slice/sat/6_final.odb"
+gds = "build/vfu_slice/results/asap7/vfu_slice/sat/6_final.gds"
 
 # revision A's routed layout, which the ECO changes in place
 [frozen]

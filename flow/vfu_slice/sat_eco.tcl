@@ -294,12 +294,23 @@ set s0 [control_flop [register [bit u_ctrl/lane_fields_s0 0] DFF_P] $s0_next]
 set s1 [control_flop [register [bit u_ctrl/lane_fields_s1 0] DFFE_PP] $s1_next]
 set sat [control_flop [register u_ctrl/sat DFF_P] $fmt_next]
 
+# op_sat takes a copy of op_out_fmt[0]'s input path, with its hold cells
 set op_sat [[$block findBTerm op_sat] getNet]
 if {$op_sat eq "NULL"} {
   set op_sat [odb::dbNet_create $block op_sat]
   [$block findBTerm op_sat] connect $op_sat
 }
-[$s0 findITerm D] connect $op_sat
+set map [dict create [[$block findBTerm {op_out_fmt[0]}] getNet] $op_sat]
+[$s0 findITerm D] connect [copy_cone [$s0_next findITerm D] $map u_ctrl/eco_sat_input]
+# the copy of the input buffer stands at the op_sat pin, inside the core
+set pin_box [[$block findBTerm op_sat] getBBox]
+set core [$block getCoreArea]
+set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+foreach iterm [loads $op_sat] {
+  [$iterm getInst] setLocation $pin_x $pin_y
+  note "input: [[$iterm getInst] getName] at the op_sat pin, [where [$iterm getInst]]"
+}
 set map [dict create [pin_net $s0_next QN] [pin_net $s0 QN] [pin_net $s1_next QN] [pin_net $s1 QN]]
 [$s1 findITerm D] connect [copy_cone [$s1_next findITerm D] $map u_ctrl/eco_sat_hold]
 set map [dict create [pin_net $s1_next QN] [pin_net $s1 QN]]
@@ -407,11 +418,9 @@ proc legalize {} {
 }
 legalize
 
-# hold at the fast corner on placement estimates for the new wires, and the
-# routed parasitics of the rest are not read here: a changed register input
-# under 5 ps gets a delay cell
-estimate_parasitics -placement
-set fast [sta::find_scene fast]
+# hold at the fast corner on placement estimates for every wire: a changed
+# register input under 5 ps gets a delay cell ahead of it, a round at a time,
+# at most four
 set endpoints {}
 foreach inst [concat [list $s0 $s1 $sat] $pipe $wb_flops] {
   foreach pin {D SI} {
@@ -419,10 +428,12 @@ foreach inst [concat [list $s0 $s1 $sat] $pipe $wb_flops] {
   }
 }
 set delay_cells 0
-foreach iterm $endpoints {
-  set slack [get_property [sta::find_pin [pin_name $iterm]] slack_min]
-  if {$slack eq "" || $slack eq "INF"} continue
-  if {$slack < 5.0} {
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set added_now 0
+  foreach iterm $endpoints {
+    set slack [get_property [sta::find_pin [pin_name $iterm]] slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= 5.0} continue
     set net [$iterm getNet]
     set cell [add_cell HB1xp67_ASAP7_75t_L eco_sat_hold_cell_[incr delay_cells] [[$iterm getInst] getLocation]]
     set output [new_net eco_sat_hold_cell]
@@ -430,10 +441,10 @@ foreach iterm $endpoints {
     $iterm connect $output
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $output
-    note [format "hold: %s at %.1f ps on placement estimates, delay cell %s" [pin_name $iterm] $slack [$cell getName]]
+    incr added_now
+    note [format "hold round %d: %s at %.1f ps on placement estimates, delay cell %s" $round [pin_name $iterm] $slack [$cell getName]]
   }
-}
-if {$delay_cells} {
+  if {!$added_now} break
   legalize
 }
 check_placement -verbose
