@@ -5,8 +5,12 @@
 #
 # eco_route DRC_REPORT routes, and returns its report lines. A net on whose
 # pin the router stops with DRT-1231 (no access point) loses its wires too,
-# and the route runs again, at most three times. Any marker left, any signal
-# net without a global route or without wires afterwards, stops the script.
+# and the route runs again, at most three times. The router does not rip up
+# the wires that the caller kept, so a marker against them stays through
+# every pass (r18's top: 494 markers after 60 passes): each net that the
+# report names at a marker left then loses its wires, and the route runs
+# again, at most three times. Any marker left after that, any signal net
+# without a global route or without wires afterwards, stops the script.
 
 proc eco_signal_nets {} {
   set nets {}
@@ -29,6 +33,28 @@ proc eco_stopped_nets {messages} {
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend nets [$iterm getNet]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# the signal nets that the router's marker report names (srcs: net:NAME)
+proc eco_marked_nets {drc_report} {
+  set block [ord::get_db_block]
+  set in [open $drc_report]
+  set text [read $in]
+  close $in
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} continue
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL"} {
+        utl::error FLW 944 "the marker report names net [string range $source 4 end], which the database lacks"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
     }
   }
   return [lsort -unique $nets]
@@ -74,6 +100,22 @@ proc eco_route {drc_report} {
     }
   }
   set markers [drt::detailed_route_num_drvs]
+  set rounds 0
+  while {$markers > 0 && [incr rounds] <= 3} {
+    set marked [eco_marked_nets $drc_report]
+    if {![llength $marked]} break
+    foreach net $marked {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set line "route: $markers markers left, [llength $marked] nets named at them lose their wires (round $rounds)"
+    puts "eco: $line"
+    lappend lines $line
+    detailed_route -output_drc $drc_report -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+  }
   if {$markers > 0} {
     utl::error FLW 942 "the ECO's routing left $markers markers"
   }

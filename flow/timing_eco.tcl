@@ -536,27 +536,49 @@ lappend report_lines $line
 global_route -end_incremental
 
 # routing
-# Every net loses its wires and is routed again along its guides. With
-# ECO_INCREMENTAL_ROUTE=1 only the nets whose pins changed or whose cells
-# moved lose theirs, but on r18 the router then left 494 markers against
-# kept wires through 60 passes.
-set incremental [knob ECO_INCREMENTAL_ROUTE 0]
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {$incremental && ![dict exists $changed [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    lappend rerouted [$net getName]
+# Only the nets whose pins changed or whose cells moved lose their wires, and
+# eco_route (flow/eco_route.tcl) routes them, ripping up the kept wires that
+# its markers name. If that fails, the tool's message goes into the report,
+# every net loses its wires and is routed again along its guides, as every
+# ECO up to r19 did. ECO_INCREMENTAL_ROUTE=0 goes straight to the full
+# reroute.
+proc destroy_wires {nets} {
+  set destroyed {}
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      lappend destroyed [$net getName]
+    }
+  }
+  return $destroyed
+}
+set incremental [knob ECO_INCREMENTAL_ROUTE 1]
+source $::env(FLOW_DIR)/eco_route.tcl
+set routed 0
+if {$incremental} {
+  set rerouted [destroy_wires [dict values $changed]]
+  set line "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
+  puts "eco: $line"
+  lappend report_lines $line
+  if {[catch {eco_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt} result]} {
+    set line "route: the incremental route failed ($result); every net is routed again"
+    puts "eco: $line"
+    lappend report_lines $line
+  } else {
+    lappend report_lines {*}$result
+    set routed 1
   }
 }
-set line "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
-puts "eco: $line"
-lappend report_lines $line
-source $::env(FLOW_DIR)/eco_route.tcl
-lappend report_lines {*}[eco_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
+if {!$routed} {
+  set rerouted [destroy_wires [$block getNets]]
+  set line "route: full reroute, [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
+  puts "eco: $line"
+  lappend report_lines $line
+  lappend report_lines {*}[eco_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
