@@ -3,7 +3,9 @@
 # (flow/vfu_slice/sat_eco.tcl). The caller has run global_route
 # -end_incremental and taken away the wires of the nets to route.
 #
-# eco_route DRC_REPORT routes, and returns its report lines. A net on whose
+# eco_route DRC_REPORT ?PASSES? routes, and returns its report lines. PASSES,
+# if given, caps each route at that many of the router's passes, so that a
+# route stuck on kept wires reaches the rip-up below sooner. A net on whose
 # pin the router stops with DRT-1231 (no access point) loses its wires too,
 # and the route runs again, at most three times. The router does not rip up
 # the wires that the caller kept, so a marker against them stays through
@@ -60,7 +62,11 @@ proc eco_marked_nets {drc_report} {
   return [lsort -unique $nets]
 }
 
-proc eco_route {drc_report} {
+proc eco_route {drc_report {passes {}}} {
+  set options [list -output_drc $drc_report -verbose 1]
+  if {$passes ne {}} {
+    lappend options -droute_end_iter $passes
+  }
   set lines {}
   set unguided {}
   set unrouted 0
@@ -82,7 +88,7 @@ proc eco_route {drc_report} {
   set attempts 0
   while 1 {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route {*}$options} message]
     set messages [utl::teeStringEnd]
     if {!$failed} break
     set stopped [eco_stopped_nets $messages]
@@ -113,7 +119,7 @@ proc eco_route {drc_report} {
     set line "route: $markers markers left, [llength $marked] nets named at them lose their wires (round $rounds)"
     puts "eco: $line"
     lappend lines $line
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route {*}$options
     set markers [drt::detailed_route_num_drvs]
   }
   if {$markers > 0} {

@@ -538,7 +538,9 @@ global_route -end_incremental
 # routing
 # Only the nets whose pins changed or whose cells moved lose their wires, and
 # eco_route (flow/eco_route.tcl) routes them, ripping up the kept wires that
-# its markers name. If that fails, the tool's message goes into the report,
+# its markers name, each route capped at ECO_ROUTE_PASSES of the router's
+# passes (r18's incremental attempt stayed at 494 markers from its fifth pass
+# to its 63rd). If that fails, the tool's message goes into the report,
 # every net loses its wires and is routed again along its guides, as every
 # ECO up to r19 did. ECO_INCREMENTAL_ROUTE=0 goes straight to the full
 # reroute.
@@ -563,7 +565,7 @@ if {$incremental} {
   set line "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
   puts "eco: $line"
   lappend report_lines $line
-  if {[catch {eco_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt} result]} {
+  if {[catch {eco_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt [knob ECO_ROUTE_PASSES 16]} result]} {
     set line "route: the incremental route failed ($result); every net is routed again"
     puts "eco: $line"
     lappend report_lines $line
