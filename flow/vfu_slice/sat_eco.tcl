@@ -496,7 +496,10 @@ set in [open $base/scan_order.txt]
 set order [open $::env(RESULTS_DIR)/scan_order.txt w]
 set lengths {}
 while {[gets $in line] >= 0} {
-  lassign $line chain name
+  # the name keeps its escapes, as the database spells it
+  if {![regexp {^(\S+) (\S+)$} $line -> chain name]} {
+    utl::error FLW 958 "scan order line not understood: $line"
+  }
   if {[dict exists $renamed $name]} {
     set name [dict get $renamed $name]
   }
