@@ -181,6 +181,20 @@ slice-sat-views: slice-sat-eco
 	  "$(STAMPS)/slice-sat-eco flow/write_views.tcl" \
 	  $(MAKE) --no-print-directory slice-views-run VIEW_FLOW_ARGS=FLOW_VARIANT=sat VIEW_STAGE=6_final VIEW_SET=views_b
 
+# where the top's store head is clocked against the registers' mean, at each
+# stage that has a database (flow/vfu/head_clock.tcl); not a stage, a report
+HEAD_CLOCK_REPORT = $(CURDIR)/build/vfu/reports/asap7/vfu/base/head_clock.txt
+.PHONY: top-head-clock
+top-head-clock:
+	rm -f $(HEAD_CLOCK_REPORT)
+	for stage in 4_cts 5_1_grt 5_route 5_5_eco; do \
+	  if [ -f $(top_RESULTS)/$$stage.odb ]; then \
+	    $(top_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vfu/head_clock.tcl RUN_LOG_NAME_STEM=head_clock_$$stage \
+	      HEAD_STAGE=$$stage HEAD_CLOCK_REPORT=$(HEAD_CLOCK_REPORT) || exit 1; \
+	  fi; \
+	done
+	cat $(HEAD_CLOCK_REPORT)
+
 # hand-off views of both levels
 # Revision B's views will come from its layout ECO, which is not built yet.
 HANDOFF = build/handoff/A

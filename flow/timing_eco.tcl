@@ -542,8 +542,10 @@ global_route -end_incremental
 # passes (r18's incremental attempt stayed at 494 markers from its fifth pass
 # to its 63rd). If that fails, the tool's message goes into the report,
 # every net loses its wires and is routed again along its guides, as every
-# ECO up to r19 did. ECO_INCREMENTAL_ROUTE=0 goes straight to the full
-# reroute.
+# ECO up to r19 did. The full reroute is the default: on r20's partition the
+# incremental route of 57 changed nets left 797 markers after its first pass
+# (292 metal-spacing on M1 and 452 on M2, among kept wires) and 743 after its
+# third, so ECO_INCREMENTAL_ROUTE=1 turns it on.
 proc destroy_wires {nets} {
   set destroyed {}
   foreach net $nets {
@@ -557,7 +559,7 @@ proc destroy_wires {nets} {
   }
   return $destroyed
 }
-set incremental [knob ECO_INCREMENTAL_ROUTE 1]
+set incremental [knob ECO_INCREMENTAL_ROUTE 0]
 source $::env(FLOW_DIR)/eco_route.tcl
 set routed 0
 if {$incremental} {

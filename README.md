@@ -115,7 +115,7 @@ library only).
 | `make lockstep` | the testbench on the current and trial RTL side by side |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-route`, `make top-route` | clock tree and routing |
-| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires (at the top also a threshold swap on setup paths, clock buffers for far registers and slew repair by `repair_design`), then only the changed nets routed again, or every net if that fails |
+| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires (at the top also a threshold swap on setup paths, clock buffers for far registers and slew repair by `repair_design`), every net routed again along its guides (`ECO_INCREMENTAL_ROUTE=1`: only the changed nets) |
 | `make slice-final`, `make top-final` | final report, GDS and the routed picture, from the ECO's database |
 | `make slice-views`, `make top-views` | LEF and Liberty of a routed level, one corner a session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of revision A in build/handoff/A |
