@@ -18,8 +18,9 @@
 #   registers,
 # - puts a delay cell ahead of any changed register input that the placement
 #   estimate gives under 5 ps of hold at the fast corner,
-# - legalizes the new cells with every other cell locked, and routes only the
-#   nets that it has changed,
+# - legalizes the new cells with every other cell locked, and routes
+#   every net again (or, with SAT_ECO_INCREMENTAL_ROUTE=1, only the nets
+#   that it has changed),
 # and writes 6_1_fill.odb, the chain files and 6_eco_sat.txt.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -468,16 +469,43 @@ foreach inst [$block getInsts] {
 note "cells: [llength $added] added, [dict size $renamed] spare flops renamed, $moved moved; [dict size $changed] nets changed"
 global_route -end_incremental
 
-# routing: only the changed nets lose their wires
-foreach net [dict values $changed] {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# routing
+# The router, run again on revision A's routed partition with nothing changed
+# (r20, one pass), found 303 markers at half of its first pass, and the
+# timing ECO's route of its 57 changed nets stayed at 743 markers, so every
+# net is routed again along its guides. SAT_ECO_INCREMENTAL_ROUTE=1 routes
+# only the changed nets instead, each route capped at SAT_ECO_ROUTE_PASSES of
+# the router's passes, and falls back to the full reroute if that fails, with
+# the tool's message in the report.
+proc destroy_signal_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
+  return $count
 }
 source $::env(FLOW_DIR)/eco_route.tcl
-foreach line [eco_route $::env(REPORTS_DIR)/6_eco_sat_drc.rpt] {
+set incremental [expr {[info exists ::env(SAT_ECO_INCREMENTAL_ROUTE)] && $::env(SAT_ECO_INCREMENTAL_ROUTE) eq "1"}]
+set passes [expr {[info exists ::env(SAT_ECO_ROUTE_PASSES)] ? $::env(SAT_ECO_ROUTE_PASSES) : 8}]
+set result {}
+if {$incremental} {
+  note "route: [dict size $changed] nets changed, [destroy_signal_wires [dict values $changed]] of them lost their wires here"
+  if {[catch {eco_route $::env(REPORTS_DIR)/6_eco_sat_drc.rpt $passes} result]} {
+    note "route: the route of the changed nets failed ($result); every net is routed again"
+    set incremental 0
+  }
+}
+if {!$incremental} {
+  note "route: full reroute, [dict size $changed] nets changed, [destroy_signal_wires [eco_signal_nets]] nets lost their wires"
+  set result [eco_route $::env(REPORTS_DIR)/6_eco_sat_drc.rpt]
+}
+foreach line $result {
   note $line
 }
 foreach net [dict values $changed] {
