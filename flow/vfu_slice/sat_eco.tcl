@@ -471,9 +471,10 @@ global_route -end_incremental
 
 # routing
 # The router, run again on revision A's routed partition with nothing changed
-# (r20, one pass), found 303 markers at half of its first pass, and the
-# timing ECO's route of its 57 changed nets stayed at 743 markers, so every
-# net is routed again along its guides. SAT_ECO_INCREMENTAL_ROUTE=1 routes
+# (r20), found 743 markers in its first pass (292 metal-spacing on M1, 451 on
+# M2), the count at which the timing ECO's route of its 57 changed nets stayed,
+# so the markers come from routing the layout again, not from the change, and
+# every net is routed again along its guides. SAT_ECO_INCREMENTAL_ROUTE=1 routes
 # only the changed nets instead, each route capped at SAT_ECO_ROUTE_PASSES of
 # the router's passes, and falls back to the full reroute if that fails, with
 # the tool's message in the report.
