@@ -1,0 +1,60 @@
+# Where the store head's clock stands, stage by stage
+# Reads one stage's database of the top (HEAD_STAGE: 4_cts, 5_1_grt, 5_route,
+# 5_5_eco or 6_final) with the parasitics that the flow has there (placement
+# estimates after the tree, global-route estimates at global route, extracted
+# wires from detailed routing on) and prints the clock arrival at SS of the
+# 512 store head registers against the mean of all the top's registers, the
+# figure that the port-register skew limit (58.8 ps) bounds. The tree hook
+# aims the head TOP_STORE_HEAD_CLOCK_LATE_PS after that mean.
+# The line goes to HEAD_CLOCK_REPORT as well.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(HEAD_STAGE)
+load_design $stage.odb $stage.sdc
+set_propagated_clock [all_clocks]
+switch -glob $stage {
+  4_cts {
+    estimate_parasitics -placement
+    set parasitics "placement estimates"
+  }
+  5_1_grt {
+    estimate_parasitics -global_routing
+    set parasitics "global-route estimates"
+  }
+  default {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set parasitics "extracted wires"
+  }
+}
+
+set all {}
+set head {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} continue
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    utl::error FLW 961 "no clock arrival at [$inst getName]/CLK"
+  }
+  lappend all $arrival
+  if {[regexp {^u_store_port/st_data\\?\[} [$inst getName]]} {
+    lappend head $arrival
+  }
+}
+if {[llength $head] != 512} {
+  utl::error FLW 962 "found [llength $head] store head registers, not 512"
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set registers_mean [mean $all]
+set line [format "%s (%s): %d registers, mean %.1f ps at SS; head %+.1f to %+.1f ps from it, mean %+.1f ps" \
+  $stage $parasitics [llength $all] $registers_mean \
+  [expr {[tcl::mathfunc::min {*}$head] - $registers_mean}] \
+  [expr {[tcl::mathfunc::max {*}$head] - $registers_mean}] \
+  [expr {[mean $head] - $registers_mean}]]
+puts "head clock: $line"
+set report [open $::env(HEAD_CLOCK_REPORT) a]
+puts $report $line
+close $report
