@@ -18,15 +18,16 @@ vfu,wire_length_um,629943
 vfu_slice,bench_accumulate_interval_cycles,2
 vfu_slice,bench_fma_issues_per_cycle,0.9844
 vfu_slice,bench_issue_to_write_cycles,12
-vfu_slice,cell_area_um2,6670.98
+vfu_slice,cell_area_um2,6667.48
 vfu_slice,core_area_um2,21326.1
 vfu_slice,die_area_um2,22618
 vfu_slice,excepted_endpoints,0
 vfu_slice,exceptions,2
-vfu_slice,hold_slack_ns,0.003519
+vfu_slice,height_to_width,1.29963
+vfu_slice,hold_slack_ns,0.006138
 vfu_slice,period_ns,1.176
-vfu_slice,power_mw,41.4471
-vfu_slice,setup_slack_ns,0.021299
-vfu_slice,synth_cells,44818
+vfu_slice,power_mw,41.4294
+vfu_slice,setup_slack_ns,0.02624
+vfu_slice,synth_cells,44734
 vfu_slice,timed_endpoints,22492
-vfu_slice,wire_length_um,266845
+vfu_slice,wire_length_um,267323
