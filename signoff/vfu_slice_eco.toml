@@ -13,8 +13,25 @@ gds = "build/vfu_slice/results/asap7/vfu_slice/sat/6_final.gds"
 [frozen]
 start = "build/vfu_slice/results/asap7/vfu_slice/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "filler cells give up the sites that the ECO's new cells take"
+# The frozen check does not count filler cells. The excepted cells are the
+# ECO's flops: the five spare flops renamed into the saturation chain leave
+# under their spare names (placement and clock tree) and join the clock tree
+# under their register names, and the three control flops that revision A's
+# synthesis removed join clock leaves beside their neighbours.
+except = ["spare_lane1_flop0", "spare_lane1_flop1", "spare_lane1_flop2", "spare_lane1_flop3", "spare_lane3_flop0",
+  "u_ctrl.sat_pipe*1*$_DFF_P_", "u_ctrl.sat_pipe*2*$_DFF_P_", "u_ctrl.sat_pipe*3*$_DFF_P_", "u_ctrl.sat_pipe*4*$_DFF_P_",
+  "u_ctrl.pack_sat$_DFF_P_", "u_ctrl.sat$_DFF_P_", "u_ctrl.lane_fields_s0*0*$_DFF_P_", "u_ctrl.lane_fields_s1*0*$_DFFE_PP_"]
+reason = "revision B's saturation chain: spare flops renamed to u_ctrl.sat_pipe[1] to [4] and u_ctrl.pack_sat keep their sites and clock leaves under their register names, and u_ctrl.sat, lane_fields_s0[0] and lane_fields_s1[0] are new flops on existing clock leaves (the saturation ECO's plan, Clock leaves and scan chains)"
+
+# the ECO's size: at most 3% of revision A's logic instances added (1,541 of
+# 51,372, read by the ECO before it starts), and none moved
+[[goal]]
+figure = "cells_added"
+max = 1541
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
