@@ -17,28 +17,39 @@ switch -glob $stage {
     set parasitics "placement estimates"
   }
   5_1_grt {
-    estimate_parasitics -global_routing
+    # the guides of the database serve the global-route estimate
+    if {[catch {estimate_parasitics -global_routing} message]} {
+      utl::error FLW 963 "no global-route estimate on $stage.odb: $message"
+    }
     set parasitics "global-route estimates"
   }
   default {
+    # written and read back, as the timing ECO does: the extraction alone
+    # left the slow corner without wire delays (mean 403.9 ps on r21's routed
+    # layout, against 601 to 657 ps on its worst path read from the SPEF)
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(HEAD_CLOCK_REPORT)]_$stage.spef
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted wires"
   }
 }
 
+# the timing graph, which get_property does not build
+report_worst_slack -max -digits 1
 set all {}
 set head {}
-foreach inst [[ord::get_db_block] getInsts] {
+# every register clock pin that the timer knows, read from its side, since
+# the hierarchical database names some cells that find_pin does not resolve
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
   if {![[$inst getMaster] isSequential]} continue
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL"} continue
-  set pin [sta::find_pin "[$inst getName]/CLK"]
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
-    utl::error FLW 961 "no clock arrival at [$inst getName]/CLK"
+    utl::error FLW 961 "no clock arrival at [get_full_name $pin]"
   }
   lappend all $arrival
-  if {[regexp {^u_store_port/st_data\\?\[} [$inst getName]]} {
+  if {[string match {u_store_port/st_data\[*} [get_full_name $pin]]} {
     lappend head $arrival
   }
 }
