@@ -31,3 +31,19 @@ vfu_slice,setup_slack_ns,0.02624
 vfu_slice,synth_cells,44734
 vfu_slice,timed_endpoints,22492
 vfu_slice,wire_length_um,267323
+vfu_slice_eco,bench_accumulate_interval_cycles,2
+vfu_slice_eco,bench_fma_issues_per_cycle,0.9844
+vfu_slice_eco,bench_issue_to_write_cycles,12
+vfu_slice_eco,cell_area_um2,6672.77
+vfu_slice_eco,core_area_um2,21326.1
+vfu_slice_eco,die_area_um2,22618
+vfu_slice_eco,excepted_endpoints,0
+vfu_slice_eco,exceptions,2
+vfu_slice_eco,height_to_width,1.29963
+vfu_slice_eco,hold_slack_ns,0.006146
+vfu_slice_eco,period_ns,1.176
+vfu_slice_eco,power_mw,41.4361
+vfu_slice_eco,setup_slack_ns,0.023882
+vfu_slice_eco,synth_cells,44896
+vfu_slice_eco,timed_endpoints,22514
+vfu_slice_eco,wire_length_um,268088
