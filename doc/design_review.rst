@@ -245,9 +245,14 @@ in parentheses.
        placement with the fillers excepted and a written reason.
        ``check_placement`` must be clean, and the frozen report must show
        about 50 cells added and none moved.
-     - Open. Planned run: frozen, placement and the cell count on the ECO's
-       database (``signoff/vfu_slice_eco.toml``, whose ``[frozen]`` table is
-       already accepted).
+     - Run r22 on r20's partition: the ECO counted 51,372 logic
+       instances (3%: 1,541) before it started and added 53 cells, moved
+       none and renamed 5 spare flops. Sign-off of
+       ``signoff/vfu_slice_eco.toml`` passes frozen (ports, pins, pin order,
+       outline, clock tree and placement, with the 13 renamed or new flops
+       excepted, since the check does not count fillers), placement, and
+       the goals of at most 1,541 cells added (58, the renamed spares
+       counted too) and none moved (runs/r22_slice_saturation_eco.rst).
    * - R17
      - high
      - No test caught a saturation condition without its format term. An
@@ -344,8 +349,11 @@ in parentheses.
        FMA reads a saturated result at the minimum issue distance, as an
        E5M2 operand, and a STORE reads it too.
      - Bench run ``test=formats`` (section 14), passing. It fails with no
-       saturation and with the chain late. Open: the fanout report, planned
-       at the physical ECO.
+       saturation and with the chain late. The ECO's fanout report on r20's
+       partition (r22) found each of the four lanes' ``pack_result[0]`` to
+       ``[6]`` read only by its ``wb_data`` D pin, and ``pack_out_fmt`` and
+       ``pack_infinity`` read from QN by one gate and one scan input or hold
+       cell each; the script stops on any other load, and did not.
    * - R23
      - medium
      - The top was treated as unchanged, but its chains through the slices
@@ -353,8 +361,10 @@ in parentheses.
        QN inverts the data of every flop after it.
      - The top's flush runs with revision B's slice netlist and chain files,
        and the top's chain report is written again from that run.
-     - Open. Planned run: ``tests/scan/run.sh`` on the top with the ECO's
-       slices, 9 chains to flush.
+     - Open. The partition's flush with revision B's chains passes (r22:
+       8 of 8, chain 3 grown from 655 to 658 flops, and now read as not
+       inverted, so the top's chain report changes); the top's flush with
+       revision B's slices has not been run.
    * - R24
      - medium
      - The plan left to the numerics review only the saturation of sums
@@ -374,8 +384,10 @@ in parentheses.
      - The interface manual says what bit 12 does in each revision and that
        the revision goes with each hand-off. ``make eco-tree`` and the
        ``eco-*`` targets build and test revision B in ``build/revision_b``.
-     - Open. Planned with the physical ECO: revision B's hand-off views in a
-       folder of their own and its row of targets in the README.
+     - Partly done. Revision B's partition views are written to a folder
+       of their own, build/vfu_slice/views_b (r22), and its sign-off figures
+       stand in the README beside revision A's. Open: the top on revision
+       B and ``make handoff`` for revision B.
    * - R26
      - low
      - The plan did not say which spare cells remain after the ECO, or weigh
@@ -383,4 +395,8 @@ in parentheses.
      - A table of spare flops and gates per lane before and after the ECO.
        New cells go into filler sites beside ``wb_data``, and the spare
        gates stay for later fixes unless a lane lacks free sites.
-     - Open. Planned run: the ECO's cell report on its database.
+     - Run r22: every lane had 8 spare flops and 21 spare gates. The ECO
+       took lane 1's flops 0 to 3 and lane 3's flop 0 for the saturation
+       chain, so lane 1 keeps 4 spare flops and lane 3 keeps 7, and all 84
+       spare gates remain. Its 53 new cells took filler sites beside their
+       cones.

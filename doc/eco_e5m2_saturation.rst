@@ -902,9 +902,16 @@ did not finish within its time. It lies in revision A's bank code, which
 revision B does not change, and revision A's slice draws the same mutant
 and keeps it as its one survivor too (30 of 30, and 19 of 20 in control).
 
-Not yet run, because they need revision B's synthesis or the ECO's
-database: equivalence and the RTL comparison, the gate-level runs,
-structure, crossings, frozen, timing, layout, DRC, LVS, power and IR of
-either configuration, the top's timing of ``op_sat`` (the op_sat path at
-the top), the fanout report on r15 (the logic change), the scan flush of
-both levels, flat timing and the targets scripts.
+The partition's layout ECO (r22) ran on revision A's partition r20, which
+was rebuilt from the same RTL as r15 with the clock gates behind their
+wrapper. Its fanout report confirmed the nets that the change joins, and a
+whole sign-off of ``vfu_slice_eco`` is SIGNOFF PASS (29 checks): equivalence
+with revision B's synthesis, the RTL comparison, the gate-level runs,
+structure, crossings, frozen, timing, layout, DRC, LVS, power and IR. The
+partition's scan flush with revision B's chains passes, 8 of 8
+(runs/r22_slice_saturation_eco.rst).
+
+Not yet run, because they need the top on revision B's partition: every
+check of ``vfu_eco`` beyond the function checks above, the top's timing of
+``op_sat`` (the op_sat path at the top), the top's scan flush through
+revision B's chains, flat timing and the targets scripts on revision B.

@@ -120,8 +120,10 @@ Each holds, under the level's name:
 The target fails when sign-off's parasitics are missing or older than the
 layout, since it does not run sign-off itself.
 
-``build/handoff/B`` will hold the same files for revision B, from its layout
-ECO, which is not built yet.
+``build/handoff/B`` will hold the same files for revision B. Revision B's
+partition is built (r22, signed off, with its views in
+``build/vfu_slice/views_b``), but the top on it is not, and the hand-off
+target does not yet copy revision B's files.
 
 What was not checked
 --------------------
@@ -193,7 +195,20 @@ Known weaknesses
 - The timing ECO routes every net of its level again along its guides, so
   nets that it does not change move too. Two of r17's three slew misses
   (336.0 and 325.7 ps at SS) read 227.5 and 250.9 ps before its ECO. Routing
-  only the changed nets left 494 markers against kept wires on r18.
+  only the changed nets left 494 markers against kept wires on r18 and 743 on
+  the partition's r20, and the router, run again on r20's routed partition
+  with nothing changed, found the same 743 markers in its first pass, so
+  they come from routing the layout again, not from the ECO. Revision B's
+  layout ECO routes every net again for the same reason. The route of only
+  the changed nets, with rip-up rounds for the kept nets named at markers,
+  stays behind ``ECO_INCREMENTAL_ROUTE=1`` and ``SAT_ECO_INCREMENTAL_ROUTE=1``
+  and has not been run on either level.
+- Revision B's layout ECO creates its cells and nets in the partition's top
+  module under names that carry the lanes' paths, in a hierarchical
+  database. The SPEF reader takes those names as hierarchy, so 741 names of
+  the ECO's SPEF are not found when revision B's Liberty views are written,
+  and those nets are timed there without wires. Sign-off's own extraction
+  and timing of revision B pass.
 - The flow times the top in func mode with ``scan_en`` free, so that scan
   paths get hold repair, and so it also times the scan inputs at the
   functional period. Its repair then works on paths that sign-off does not
