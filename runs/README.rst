@@ -33,6 +33,7 @@ r17   vfu         ECO, sign-off +3.9     0.0        -5.7           0         0  
 r18   vfu         detail route  +20.4    0.0        -9.4           0         0 (router) n/a   n/a      d1b386d, 13ebfb2
 r19   vfu_slice   detail route  +8.0     0.0        -4.3           0         0 (router) n/a   n/a      792d280, 792d280
 r20   vfu_slice   ECO, sign-off +26.2    0.0        +6.1           0         0          51368 6667     792d280, e836e94
+r21   vfu         ECO, sign-off -110.0   -1727      +10.1          0         0          34655 4894     792d280, e836e94
 r22   vfu_slice   rev. B ECO,   +23.9    0.0        +6.1           n/a       0          51421 6673     792d280 and eco/, 062e165
                   sign-off
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
@@ -43,7 +44,7 @@ Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r10 and r11 <r10_slice_eco.rst>`_, `r12 <r12_top_route.rst>`_, `r13 and r14 <r13_top_eco.rst>`_,
 `r15 and r16 <r15_r16_rebuild.rst>`_, `r17 and r18 <r17_top_route.rst>`_,
 `r18's routing, ECO and sign-off <r18_top_signoff.rst>`_, `r19 <r19_slice_clock_gates.rst>`_,
-`r20 <r20_slice_rebuild.rst>`_, `r22 <r22_slice_saturation_eco.rst>`_.
+`r20 <r20_slice_rebuild.rst>`_, `r21 <r21_top_route.rst>`_, `r22 <r22_slice_saturation_eco.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its
@@ -61,8 +62,8 @@ scan inputs fed from lockup latches, which sign-off's func mode does not
 time; its worst path from ``st_ready`` had +49.0 ps there. The placement pictures are vfu_slice_place.png (r01) and vfu_place.png (r17),
 and the routed ones vfu_slice_route.png (r15), vfu_route.png (r17),
 vfu_route_r18.png (r18 before its ECO), vfu_slice_route_r19.png (r19
-before its ECO) and vfu_slice_route_r20.png (r20) and
-vfu_slice_sat_route_r22.png (r22, revision B), each
+before its ECO) and vfu_slice_route_r20.png (r20),
+vfu_route_r21.png (r21) and vfu_slice_sat_route_r22.png (r22, revision B), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.
 

@@ -2,19 +2,20 @@ name,figure,value
 vfu,bench_accumulate_interval_cycles,2
 vfu,bench_fma_issues_per_cycle,0.9844
 vfu,bench_issue_to_write_cycles,12
-vfu,cell_area_um2,4753.58
+vfu,cell_area_um2,4895.12
 vfu,core_area_um2,157680
 vfu,die_area_um2,161337
 vfu,excepted_endpoints,300
 vfu,exceptions,11
-vfu,hold_slack_ns,-0.005731
+vfu,hold_slack_ns,0.010057
 vfu,max_delays_ns,1.176
 vfu,period_ns,1.176
-vfu,power_mw,187.887
-vfu,setup_slack_ns,0.003928
-vfu,synth_cells,20568
+vfu,power_mw,187.825
+vfu,setup_slack_ns,-0.110043
+vfu,synth_cells,20756
 vfu,timed_endpoints,24458
-vfu,wire_length_um,629943
+vfu,width_to_height,1.99975
+vfu,wire_length_um,640176
 vfu_slice,bench_accumulate_interval_cycles,2
 vfu_slice,bench_fma_issues_per_cycle,0.9844
 vfu_slice,bench_issue_to_write_cycles,12
