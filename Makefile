@@ -187,7 +187,7 @@ HEAD_CLOCK_REPORT = $(CURDIR)/build/vfu/reports/asap7/vfu/base/head_clock.txt
 .PHONY: top-head-clock
 top-head-clock:
 	rm -f $(HEAD_CLOCK_REPORT)
-	for stage in 4_cts 5_1_grt 5_route 5_5_eco; do \
+	for stage in 4_cts 5_1_grt 5_route 6_final; do \
 	  if [ -f $(top_RESULTS)/$$stage.odb ]; then \
 	    $(top_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vfu/head_clock.tcl RUN_LOG_NAME_STEM=head_clock_$$stage \
 	      HEAD_STAGE=$$stage HEAD_CLOCK_REPORT=$(HEAD_CLOCK_REPORT) || exit 1; \

@@ -72,10 +72,13 @@ at each stage, with the parasitics that the flow has there::
   4_cts (placement estimates): mean 818.3 ps; head -10.2 to +51.1 ps from it, mean +24.2 ps
   5_1_grt (global-route estimates): mean 717.5 ps; head +0.2 to +48.7 ps from it, mean +21.3 ps
   5_route (extracted wires): mean 622.8 ps; head +18.9 to +67.2 ps from it, mean +38.5 ps
+  6_final (extracted wires): mean 623.7 ps; head +18.8 to +69.0 ps from it, mean +40.6 ps
 
 The head moves about 17 ps later against the mean between global and
-detailed routing, on top of the hook's aim of +10 ps. The report on the
-ECO's database was not finished in this session.
+detailed routing, on top of the hook's aim of +10 ps, and 2 ps more in the
+ECO. Sign-off's port-skew limit counts from the mean of the 1,629 port
+registers (591.4 ps at SS in r21), which stands earlier than the mean of all
+registers, so the head passes it.
 
 Sign-off
 --------

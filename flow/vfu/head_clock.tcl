@@ -1,6 +1,6 @@
 # Where the store head's clock stands, stage by stage
-# Reads one stage's database of the top (HEAD_STAGE: 4_cts, 5_1_grt, 5_route,
-# 5_5_eco or 6_final) with the parasitics that the flow has there (placement
+# Reads one stage's database of the top (HEAD_STAGE: 4_cts, 5_1_grt, 5_route
+# or 6_final, after the ECO) with the parasitics that the flow has there (placement
 # estimates after the tree, global-route estimates at global route, extracted
 # wires from detailed routing on) and prints the clock arrival at SS of the
 # 512 store head registers against the mean of all the top's registers, the
