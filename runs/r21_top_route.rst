@@ -76,9 +76,10 @@ at each stage, with the parasitics that the flow has there::
 
 The head moves about 17 ps later against the mean between global and
 detailed routing, on top of the hook's aim of +10 ps, and 2 ps more in the
-ECO. Sign-off's port-skew limit counts from the mean of the 1,629 port
-registers (591.4 ps at SS in r21), which stands earlier than the mean of all
-registers, so the head passes it.
+ECO. Sign-off's port-skew check reads its mean at 591.4 ps at SS in r21,
+32 ps earlier than this report's mean of all registers, and finds no head
+register over its limit; which registers and parasitics its mean takes was
+not read, so the two figures are not compared further.
 
 Sign-off
 --------
