@@ -123,12 +123,16 @@ longer the register furthest from the mean. What fails:
 
 - setup: the hold cells that the ECO put on the head's paths, as above;
 - clocks: ``u_load_port/second_q[386]`` is 126.5 ps after the port
-  registers' mean at SS. It sits on ``clknet_leaf_22_u_load_port/stage_clk``,
-  where the ECO's clock step added a buffer for 4 pins over 58 ps; that the
-  buffer is what delays this register is likely but was not traced;
-- electrical: ``scan_out[7]`` is driven by ``wire3480`` (BUFx24), a buffer
-  that the flow's wire repair placed, at 712 ps; why its slew is so high at
-  a 10 fF port load was not traced. ``ring_q[617]/D`` reads 328.1 ps at SS.
+  registers' mean at SS. Traced on the final database with its SPEF: its
+  clock pin is on ``far_register_clock_net15675``, a net of the tree hook's
+  own buffer for registers far out on their clock nets
+  (flow/vfu/cts_post.tcl), and its clock latency at SS, 764.6 ps, is the
+  largest of any register (the smallest is 316.6 ps). The hook's far-register
+  buffer, not the ECO, makes it late;
+- electrical: ``scan_out[7]`` is driven by ``wire3480`` (BUFx24), which the
+  flow's wire repair placed at (262.9, 176.6) um, while the port sits on the
+  west edge at (0, 177.4) um: the last 263 um of wire, with no buffer,
+  give 712 ps. ``ring_q[617]/D`` reads 328.1 ps at SS.
 
 ``scripts/flat_timing.sh`` on r21 with r20, read flat: setup -101.1 ps at
 SS from ``st_ready`` into ``st_data[479]``, the same miss; every path across
