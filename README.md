@@ -18,7 +18,7 @@ weaknesses.
 ## Status
 
 Not signed off at the top. The figures below come from the runs of
-2026-12-22 (commits e836e94 to 5f29530), recorded under runs/, on the frozen
+2026-12-22 (commits e836e94 to d8909e3), recorded under runs/, on the frozen
 RTL with the clock gates behind their wrapper (792d280).
 
 - The partition's r20 is SIGNOFF PASS (28 checks), with its scan chains
@@ -42,6 +42,10 @@ RTL with the clock gates behind their wrapper (792d280).
   timing ECO and revision B's ECO route every net again: the router, run
   again on the unchanged routed partition, finds 743 markers that it cannot
   clear among kept wires, so routing only the changed nets was not used.
+- `make signoff` was not run as one command in this session: each level's
+  stages, both sign-off runs, the scan shift simulations, flat timing and the
+  target scripts ran one by one on the same databases, and `make handoff`
+  wrote revision A's views from them.
 
 The RTL is frozen at commit c09a09e, with three later changes that a report,
 a failing test or the requirements called for, listed in the specification's
