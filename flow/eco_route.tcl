@@ -14,14 +14,35 @@
 # again, at most three times. Any marker left after that, any signal net
 # without a global route or without wires afterwards, stops the script.
 
+# a net that the router routes: a signal net with two pins or more
+proc eco_is_signal_net {net} {
+  return [expr {[$net getSigType] ni {POWER GROUND}
+    && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
+}
+
 proc eco_signal_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend nets $net
+    if {[eco_is_signal_net $net]} {
+      lappend nets $net
+    }
   }
   return $nets
+}
+
+# takes the wires away from the signal nets among NETS, and returns the names
+# of those that had wires
+proc eco_destroy_wires {nets} {
+  set destroyed {}
+  foreach net $nets {
+    if {![eco_is_signal_net $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      lappend destroyed [$net getName]
+    }
+  }
+  return $destroyed
 }
 
 # the nets of the pins that the router's DRT-1231 messages name

@@ -546,24 +546,11 @@ global_route -end_incremental
 # incremental route of 57 changed nets left 797 markers after its first pass
 # (292 metal-spacing on M1 and 452 on M2, among kept wires) and 743 after its
 # third, so ECO_INCREMENTAL_ROUTE=1 turns it on.
-proc destroy_wires {nets} {
-  set destroyed {}
-  foreach net $nets {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      lappend destroyed [$net getName]
-    }
-  }
-  return $destroyed
-}
 set incremental [knob ECO_INCREMENTAL_ROUTE 0]
 source $::env(FLOW_DIR)/eco_route.tcl
 set routed 0
 if {$incremental} {
-  set rerouted [destroy_wires [dict values $changed]]
+  set rerouted [eco_destroy_wires [dict values $changed]]
   set line "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
   puts "eco: $line"
   lappend report_lines $line
@@ -577,7 +564,7 @@ if {$incremental} {
   }
 }
 if {!$routed} {
-  set rerouted [destroy_wires [$block getNets]]
+  set rerouted [eco_destroy_wires [$block getNets]]
   set line "route: full reroute, [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
   puts "eco: $line"
   lappend report_lines $line

@@ -478,32 +478,19 @@ global_route -end_incremental
 # only the changed nets instead, each route capped at SAT_ECO_ROUTE_PASSES of
 # the router's passes, and falls back to the full reroute if that fails, with
 # the tool's message in the report.
-proc destroy_signal_wires {nets} {
-  set count 0
-  foreach net $nets {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
 source $::env(FLOW_DIR)/eco_route.tcl
 set incremental [expr {[info exists ::env(SAT_ECO_INCREMENTAL_ROUTE)] && $::env(SAT_ECO_INCREMENTAL_ROUTE) eq "1"}]
 set passes [expr {[info exists ::env(SAT_ECO_ROUTE_PASSES)] ? $::env(SAT_ECO_ROUTE_PASSES) : 8}]
 set result {}
 if {$incremental} {
-  note "route: [dict size $changed] nets changed, [destroy_signal_wires [dict values $changed]] of them lost their wires here"
+  note "route: [dict size $changed] nets changed, [llength [eco_destroy_wires [dict values $changed]]] of them lost their wires here"
   if {[catch {eco_route $::env(REPORTS_DIR)/6_eco_sat_drc.rpt $passes} result]} {
     note "route: the route of the changed nets failed ($result); every net is routed again"
     set incremental 0
   }
 }
 if {!$incremental} {
-  note "route: full reroute, [dict size $changed] nets changed, [destroy_signal_wires [eco_signal_nets]] nets lost their wires"
+  note "route: full reroute, [dict size $changed] nets changed, [llength [eco_destroy_wires [eco_signal_nets]]] nets lost their wires"
   set result [eco_route $::env(REPORTS_DIR)/6_eco_sat_drc.rpt]
 }
 foreach line $result {
