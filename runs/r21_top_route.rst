@@ -66,20 +66,22 @@ Where the head's clock stands
 -----------------------------
 
 ``make top-head-clock`` (flow/vfu/head_clock.tcl) reads the clock arrival at
-SS of the 512 head registers against the mean of the top's 5,093 registers
-at each stage, with the parasitics that the flow has there::
+SS of the 512 head registers against the mean of the top's registers (5,032,
+clock gates and blocks left out), each arrival midway between early and late,
+with the tree hooks' own procedures (flow/vfu/cts_procs.tcl), at each stage
+with the parasitics that the flow has there::
 
-  4_cts (placement estimates): mean 818.3 ps; head -10.2 to +51.1 ps from it, mean +24.2 ps
-  5_1_grt (global-route estimates): mean 717.5 ps; head +0.2 to +48.7 ps from it, mean +21.3 ps
-  5_route (extracted wires): mean 622.8 ps; head +18.9 to +67.2 ps from it, mean +38.5 ps
-  6_final (extracted wires): mean 623.7 ps; head +18.8 to +69.0 ps from it, mean +40.6 ps
+  4_cts (placement estimates): mean 774.1 ps; head -17.6 to +37.7 ps from it, mean +12.8 ps
+  5_1_grt (global-route estimates): mean 681.0 ps; head -5.9 to +38.8 ps from it, mean +13.1 ps
+  5_route (extracted wires): mean 590.1 ps; head +13.1 to +57.3 ps from it, mean +30.6 ps
+  6_final (extracted wires): mean 590.9 ps; head +13.0 to +58.9 ps from it, mean +32.6 ps
 
-The head moves about 17 ps later against the mean between global and
-detailed routing, on top of the hook's aim of +10 ps, and 2 ps more in the
-ECO. Sign-off's port-skew check reads its mean at 591.4 ps at SS in r21,
-32 ps earlier than this report's mean of all registers, and finds no head
-register over its limit; which registers and parasitics its mean takes was
-not read, so the two figures are not compared further.
+The head sits near the hook's aim of +10 ps through global routing, moves
+about 17 ps later against the mean in detailed routing, and 2 ps more in the
+ECO, which takes its latest register to the edge of the 58.8 ps limit. On the
+final database the mean (590.9 ps) is within 0.5 ps of the one that
+sign-off's port-skew check reads (591.4 ps), which found no head register
+over the limit.
 
 Sign-off
 --------

@@ -3,8 +3,9 @@
 # or 6_final, after the ECO) with the parasitics that the flow has there (placement
 # estimates after the tree, global-route estimates at global route, extracted
 # wires from detailed routing on) and prints the clock arrival at SS of the
-# 512 store head registers against the mean of all the top's registers, the
-# figure that the port-register skew limit (58.8 ps) bounds. The tree hook
+# 512 store head registers against the mean of the top's registers, read by
+# the tree hooks' procedures (cts_procs.tcl), the figure that the
+# port-register skew limit (58.8 ps) bounds. The tree hook
 # aims the head TOP_STORE_HEAD_CLOCK_LATE_PS after that mean.
 # The line goes to HEAD_CLOCK_REPORT as well.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -35,29 +36,19 @@ switch -glob $stage {
   }
 }
 
-# the timing graph, which get_property does not build
-report_worst_slack -max -digits 1
-set all {}
+# the tree hooks' own readings: each register's clock arrival at SS, midway
+# between early and late, and the mean over the registers (clock gates and
+# blocks left out), as the hook aims the head against it
+source [file join [file dirname [info script]] cts_procs.tcl]
+set all [register_arrivals slow]
 set head {}
-# every register clock pin that the timer knows, read from its side, since
-# the hierarchical database names some cells that find_pin does not resolve
-foreach pin [get_pins -hierarchical */CLK] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![[$inst getMaster] isSequential]} continue
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    utl::error FLW 961 "no clock arrival at [get_full_name $pin]"
-  }
-  lappend all $arrival
+foreach pin [sta::all_registers -clock clk -clock_pins] {
   if {[string match {u_store_port/st_data\[*} [get_full_name $pin]]} {
-    lappend head $arrival
+    lappend head [clock_arrival $pin slow]
   }
 }
 if {[llength $head] != 512} {
   utl::error FLW 962 "found [llength $head] store head registers, not 512"
-}
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 set registers_mean [mean $all]
 set line [format "%s (%s): %d registers, mean %.1f ps at SS; head %+.1f to %+.1f ps from it, mean %+.1f ps" \
