@@ -44,9 +44,16 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # behind a clock buffer that the ECO timed on placement parasitics), and at
 # 25 ps at the slices' pins, since flat timing read hold into u_slice2 at
 # -12.7 ps on r14, where the top's own sign-off found no miss. The
-# partition's ECO runs without these steps, at 5 ps.
+# partition's ECO runs without these steps, at 5 ps. Before the hold cells,
+# the top's own steps (TOP_ECO_STEPS) move port registers' clock pins that
+# stand too far from the port registers' mean and take hold buffers off the
+# worst paths of endpoints that miss setup, and each hold cell reads hold and
+# setup again as it goes in: in r21 the hold cells on the store head's data
+# pins broke setup from st_ready by 110 ps.
+TOP_ECO_STEPS = vfu/eco_port_skew.tcl vfu/eco_setup_recovery.tcl
+top_ECO_INPUTS = $(addprefix flow/,$(TOP_ECO_STEPS)) flow/clock_macros.tcl flow/vfu/cts_procs.tcl
 top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW_REPAIR=resizer ECO_SLEW_TARGET_PS=256 \
-  ECO_HOLD_MARGIN_PS=15 ECO_HOLD_BLOCK_MARGIN_PS=25
+  ECO_HOLD_MARGIN_PS=15 ECO_HOLD_BLOCK_MARGIN_PS=25 ECO_STEPS='$(TOP_ECO_STEPS)' ECO_HOLD_LIVE=1
 
 # stages
 # Each stage runs again when the content of its inputs or of the stage before
@@ -103,7 +110,7 @@ $(1)-route-run:
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # timing ECO on the routed database: slew and hold on the extracted wires
-$(1)_ECO_STAGE = $$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl flow/extract_routed.tcl flow/eco_route.tcl" \
+$(1)_ECO_STAGE = $$(STAGE) $$(STAMPS)/$(1)-eco $$($(1)_RESULTS)/5_5_eco.odb "$$(STAMPS)/$(1)-route flow/timing_eco.tcl flow/extract_routed.tcl flow/eco_route.tcl $$($(1)_ECO_INPUTS)" \
 	  $$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_eco $$($(1)_ECO_ARGS)
 
 $(1)-eco: $(1)-route

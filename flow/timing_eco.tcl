@@ -1,3 +1,36 @@
+# Timing ECO on the routed database (the stage after detailed routing).
+#
+# Steps, in order, each on the timing of the one before:
+#   1. extraction of the routed layout in a session of its own, and a summary
+#      of setup and hold at SS and FF;
+#   2. setup (ECO_SETUP_VT_SWAP=1): cells on the worst path into each endpoint
+#      under ECO_SETUP_MARGIN_PS (5 ps) at SS go from LVT to SLVT, at most
+#      three rounds;
+#   3. clock slew (ECO_CLOCK_SLEW_PS, 0 = off): register clock pins over the
+#      limit at SS get a buffer among them on their leaf net;
+#   4. signal slew against ECO_SLEW_TARGET_PS (288 ps, nine tenths of the
+#      specification's 320 ps): ECO_SLEW_REPAIR=split (the default) puts a
+#      buffer on each group of loads of a slow net; =resizer hands the slow
+#      nets, output-port nets among them, to repair_design and chains strong
+#      buffers along any that it leaves;
+#   5. a level's own steps (ECO_STEPS, scripts under flow/ sourced in
+#      order; the top's are flow/vfu/eco_port_skew.tcl and
+#      flow/vfu/eco_setup_recovery.tcl);
+#   6. hold: data pins of registers, memories and blocks under
+#      ECO_HOLD_MARGIN_PS (5 ps; ECO_HOLD_BLOCK_MARGIN_PS at blocks) get a
+#      delay cell while they keep 60 ps of setup, at most four rounds;
+#      ECO_HOLD_WALK=1 moves the cell back along the hold path to the first
+#      pin with that setup to spare, and with ECO_HOLD_LIVE=1 each cell reads
+#      hold and setup again as it goes in;
+#   7. detailed placement of the new and resized cells, the others locked;
+#   8. routing: every net again along its guides (the default), or with
+#      ECO_INCREMENTAL_ROUTE=1 only the changed nets, ECO_ROUTE_PASSES router
+#      passes at most (flow/eco_route.tcl);
+#   9. fill, the database (5_5_eco.odb), the extraction after the ECO and
+#      the report (5_5_eco.txt).
+# Steps 2, 3 and 5 are off by default and step 4 splits nets, so that the
+# partition's ECO runs as it did for r11.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -28,6 +61,8 @@ set hold_walk [knob ECO_HOLD_WALK 0]
 set slew_repair [knob ECO_SLEW_REPAIR split]
 set hold_margin [knob ECO_HOLD_MARGIN_PS 5.0]
 set hold_block_margin [knob ECO_HOLD_BLOCK_MARGIN_PS $hold_margin]
+set level_steps [knob ECO_STEPS ""]
+set hold_live [knob ECO_HOLD_LIVE 0]
 set clock_buffer BUFx12_ASAP7_75t_L
 set driver_buffer BUFx12f_ASAP7_75t_L
 set chain_span [expr {60 * [$block getDbUnitsPerMicron]}]
@@ -302,8 +337,18 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {![llength $loads]} continue
-  set worst [tcl::mathfunc::max {*}[lmap iterm $loads {get_property [sta::find_pin [pin_name $iterm]] slew_max}]]
+  # an output port is a load too, for the resizer's repair (r21's scan_out[7]
+  # read 712 ps at sign-off, at the end of 263 um of unbuffered wire)
+  set port_slews {}
+  if {$slew_repair eq "resizer"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend port_slews [get_property [sta::find_pin [$bterm getName]] slew_max]
+      }
+    }
+  }
+  if {![llength $loads] && ![llength $port_slews]} continue
+  set worst [tcl::mathfunc::max {*}[lmap iterm $loads {get_property [sta::find_pin [pin_name $iterm]] slew_max}] {*}$port_slews]
   if {$worst > $slew_target} {
     lappend slow_nets [list $net $loads $worst]
   }
@@ -402,7 +447,7 @@ if {$slew_repair eq "resizer"} {
         lappend current $iterm
       }
     }
-    if {[llength $current] != [llength $loads]} continue
+    if {![llength $current] || [llength $current] != [llength $loads]} continue
     set inst [$driver getInst]
     set cells [chain_cells $driver_buffer eco_chain_buffer $current [centre [list $driver]] $chain_span]
     incr drive_buffers $cells
@@ -419,6 +464,12 @@ if {$slew_repair eq "resizer"} {
   puts "eco: $line"
   lappend report_lines $line
   lappend report_lines {*}[summary "after the slew repair"]
+}
+
+# a level's own steps, each a script that uses the variables and procedures
+# above
+foreach script $level_steps {
+  source $::env(FLOW_DIR)/$script
 }
 
 # hold
@@ -448,6 +499,14 @@ for {set round 1} {$round <= 4} {incr round} {
   set added 0
   foreach miss $misses {
     lassign $miss iterm slack setup
+    if {$hold_live} {
+      # as timed now, after the cells that this round has put in before it
+      set pin [sta::find_pin [pin_name $iterm]]
+      set slack [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      set margin [expr {[[[$iterm getInst] getMaster] isBlock] ? $hold_block_margin : $hold_margin}]
+      if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
+    }
     if {$setup ne "INF" && $setup < $hold_setup_floor} {
       set back ""
       if {$hold_walk} {

@@ -1,0 +1,50 @@
+# Setup recovery, a step of the top's timing ECO (flow/timing_eco.tcl sources
+# it from ECO_STEPS after its slew repair and before its hold cells; it uses
+# that script's variables and procedures).
+#
+# Hold buffers that stand on the worst path into an endpoint under
+# setup_margin at SS come out: the flow's own (hold<N>, from its repair after
+# the tree and at global route), earlier ECO cells and any other HB cell. The
+# hold step after this then meets hold again where the path has setup to
+# spare, reading hold and setup afresh at each cell it puts in. In r21 the
+# store head's data pins carried such buffers for hold from the store ring,
+# whose gated clock launches it about 80 ps before the head at FF, and they
+# stood on the st_ready paths too, which missed setup by 110 ps.
+
+# the step, in a procedure of its own so that its names stay its own
+proc eco_setup_recovery {} {
+  upvar #0 block block report_lines report_lines routed_pins routed_pins setup_margin setup_margin
+  set removed {}
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set iterm [db_iterm $pin]
+      if {$iterm eq "NULL" || [$iterm getInst] eq "NULL"} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[regexp {(^|/)(hold[0-9]+|eco_hold_cell_[0-9]+)$} $name] || [string match HB* [[$inst getMaster] getName]]} {
+        dict set removed $name 1
+      }
+    }
+  }
+  if {[dict size $removed]} {
+    remove_buffers [get_cells [dict keys $removed]]
+  }
+  set gone 0
+  foreach name [dict keys $removed] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr gone
+    }
+  }
+  set line [format "setup recovery: %d endpoints under %.0f ps, %d hold buffers on their worst paths, %d removed" \
+    [llength $ends] $setup_margin [dict size $removed] $gone]
+  puts "eco: $line"
+  lappend report_lines $line
+  # the nets that the removal joined lose their routed parasitics
+  if {[dict size $routed_pins]} {
+    set dropped [reannotate]
+    lappend report_lines "setup recovery: $dropped changed nets timed on placement parasitics"
+  }
+  lappend report_lines {*}[summary "after the setup recovery"]
+}
+eco_setup_recovery
