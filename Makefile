@@ -188,6 +188,33 @@ slice-sat-views: slice-sat-eco
 	  "$(STAMPS)/slice-sat-eco flow/write_views.tcl" \
 	  $(MAKE) --no-print-directory slice-views-run VIEW_FLOW_ARGS=FLOW_VARIANT=sat VIEW_STAGE=6_final VIEW_SET=views_b
 
+# revision B's synthesis, in the patched copy: the netlist that sign-off's
+# equiv compares revision B's partition with
+.PHONY: eco-slice-synth
+eco-slice-synth: eco-tree
+	$(MAKE) --no-print-directory -C $(ECO_TREE) slice-synth NUM_CORES=$(NUM_CORES)
+
+# revision B's top: revision A's routed top, whose layout revision B leaves as
+# it is, streamed out again with revision B's partition in place of A's
+SAT_TOP_GDS = build/eco/vfu/6_final.gds
+.PHONY: top-sat-gds top-sat-gds-run
+top-sat-gds: top-final slice-sat-eco
+	$(STAGE) $(STAMPS)/top-sat-gds $(SAT_TOP_GDS) "$(STAMPS)/top-final $(STAMPS)/slice-sat-eco" \
+	  $(MAKE) --no-print-directory top-sat-gds-run
+
+# revision B's top views: the same layout timed with revision B's partition
+# views, one corner a session
+.PHONY: top-sat-views
+top-sat-views: top-final slice-sat-views
+	$(STAGE) $(STAMPS)/top-sat-views build/vfu/views_b/vfu_fast.lib \
+	  "$(STAMPS)/top-final $(STAMPS)/slice-sat-views flow/write_views.tcl" \
+	  $(MAKE) --no-print-directory top-views-run VIEW_STAGE=6_final VIEW_SET=views_b SLICE_VIEW_SET=views_b
+
+top-sat-gds-run:
+	mkdir -p $(dir $(SAT_TOP_GDS))logs
+	$(top_FLOW) do-gds-merged ADDITIONAL_GDS=$(CURDIR)/$(SAT_RESULTS)/6_final.gds \
+	  GDS_MERGED_FILE=$(CURDIR)/$(SAT_TOP_GDS) LOG_DIR=$(CURDIR)/$(dir $(SAT_TOP_GDS))logs
+
 # where the top's store head is clocked against the registers' mean, at each
 # stage that has a database (flow/vfu/head_clock.tcl); not a stage, a report
 HEAD_CLOCK_REPORT = $(CURDIR)/build/vfu/reports/asap7/vfu/base/head_clock.txt
@@ -202,42 +229,45 @@ top-head-clock:
 	done
 	cat $(HEAD_CLOCK_REPORT)
 
-# hand-off views of both levels
-# Revision B's views will come from its layout ECO, which is not built yet.
-HANDOFF = build/handoff/A
+# hand-off views of both levels of both revisions, in build/handoff/A and B:
+# revision B's partition is its layout ECO (flow variant sat) with views_b,
+# and its top is revision A's layout with revision B's partition in the GDS
 HANDOFF_CORNERS = slow:SS typical:TT fast:FF
-HANDOFF_PARASITICS = $(foreach level,vfu_slice vfu,$(foreach corner,SS TT FF,build/signoff/$(level)/parasitics/$(corner).spef))
+HANDOFF_PARASITICS = $(foreach level,vfu_slice vfu vfu_slice_eco vfu_eco,$(foreach corner,SS TT FF,build/signoff/$(level)/parasitics/$(corner).spef))
 
 .PHONY: handoff handoff-run
-handoff: $(HANDOFF_PARASITICS) slice-views top-views
+handoff: $(HANDOFF_PARASITICS) slice-views top-views slice-sat-views top-sat-views top-sat-gds
 	$(MAKE) --no-print-directory handoff-run
-	mkdir -p build/handoff/B
-	ls -l $(HANDOFF)/*
+	ls -l build/handoff/*/*
 
-handoff-run: $(foreach level,slice top,$(level)-handoff)
+handoff-run: $(foreach revision,A B,$(foreach level,slice top,$(level)-handoff-$(revision)))
 
 # Sign-off extracts the parasitics; make does not run it for the hand-off.
 build/signoff/%.spef:
 	@echo "$@ is missing: run make signoff first"; exit 1
 
+# handoff LEVEL REVISION RESULTS VIEWS GDS SIGNOFF_OUT SLICE_VIEWS
 define handoff
-.PHONY: $(1)-handoff
-$(1)-handoff:
-	for corner in SS TT FF; do spef=build/signoff/$$($(1)_DESIGN)/parasitics/$$$$corner.spef; \
-	  test $$$$spef -nt $$($(1)_RESULTS)/6_final.odb || { echo "$$$$spef is older than the layout: run make signoff again"; exit 1; }; done
-	rm -rf $$(HANDOFF)/$$($(1)_DESIGN) && mkdir -p $$(HANDOFF)/$$($(1)_DESIGN)
-	cp $$($(1)_RESULTS)/6_final.gds $$(HANDOFF)/$$($(1)_DESIGN)/$$($(1)_DESIGN).gds
-	cp $$($(1)_RESULTS)/6_final.v $$(HANDOFF)/$$($(1)_DESIGN)/$$($(1)_DESIGN).v
-	cp $$(addprefix build/$$($(1)_DESIGN)/views/$$($(1)_DESIGN),.lef _slow.lib _typical.lib _fast.lib) $$(HANDOFF)/$$($(1)_DESIGN)/
-	$$(foreach pair,$$(HANDOFF_CORNERS),cp build/signoff/$$($(1)_DESIGN)/parasitics/$$(lastword $$(subst :, ,$$(pair))).spef \
-	  $$(HANDOFF)/$$($(1)_DESIGN)/$$($(1)_DESIGN)_$$(firstword $$(subst :, ,$$(pair))).spef &&) true
-	$$(foreach mode,func shift,SIGNOFF_MODE=$$(mode) HANDOFF_LEVEL=$$($(1)_DESIGN) HANDOFF_NETLIST=$$($(1)_RESULTS)/6_final.v \
-	  HANDOFF_PARASITICS=build/signoff/$$($(1)_DESIGN)/parasitics HANDOFF_SLICE_VIEWS=build/vfu_slice/views \
-	  HANDOFF_SDC=$$(HANDOFF)/$$($(1)_DESIGN)/$$($(1)_DESIGN)_$$(mode).sdc sta -no_splash -threads 2 -exit scripts/handoff_sdc.tcl &&) true
+.PHONY: $(1)-handoff-$(2)
+$(1)-handoff-$(2): out = build/handoff/$(2)/$$($(1)_DESIGN)
+$(1)-handoff-$(2):
+	for corner in SS TT FF; do spef=$(6)/parasitics/$$$$corner.spef; \
+	  test $$$$spef -nt $(3)/6_final.odb || { echo "$$$$spef is older than the layout: run make signoff again"; exit 1; }; done
+	rm -rf $$(out) && mkdir -p $$(out)
+	cp $(5) $$(out)/$$($(1)_DESIGN).gds
+	cp $(3)/6_final.v $$(out)/$$($(1)_DESIGN).v
+	cp $$(addprefix $(4)/$$($(1)_DESIGN),.lef _slow.lib _typical.lib _fast.lib) $$(out)/
+	$$(foreach pair,$$(HANDOFF_CORNERS),cp $(6)/parasitics/$$(lastword $$(subst :, ,$$(pair))).spef \
+	  $$(out)/$$($(1)_DESIGN)_$$(firstword $$(subst :, ,$$(pair))).spef &&) true
+	$$(foreach mode,func shift,SIGNOFF_MODE=$$(mode) HANDOFF_LEVEL=$$($(1)_DESIGN) HANDOFF_NETLIST=$(3)/6_final.v \
+	  HANDOFF_PARASITICS=$(6)/parasitics HANDOFF_SLICE_VIEWS=$(7) \
+	  HANDOFF_SDC=$$(out)/$$($(1)_DESIGN)_$$(mode).sdc sta -no_splash -threads 2 -exit scripts/handoff_sdc.tcl &&) true
 endef
 
-$(eval $(call handoff,slice))
-$(eval $(call handoff,top))
+$(eval $(call handoff,slice,A,$(slice_RESULTS),build/vfu_slice/views,$(slice_RESULTS)/6_final.gds,build/signoff/vfu_slice,build/vfu_slice/views))
+$(eval $(call handoff,top,A,$(top_RESULTS),build/vfu/views,$(top_RESULTS)/6_final.gds,build/signoff/vfu,build/vfu_slice/views))
+$(eval $(call handoff,slice,B,$(SAT_RESULTS),build/vfu_slice/views_b,$(SAT_RESULTS)/6_final.gds,build/signoff/vfu_slice_eco,build/vfu_slice/views_b))
+$(eval $(call handoff,top,B,$(top_RESULTS),build/vfu/views_b,$(SAT_TOP_GDS),build/signoff/vfu_eco,build/vfu_slice/views_b))
 
 # function checks
 .PHONY: model-test lane-test bench lockstep xcheck ci
@@ -309,6 +339,8 @@ eco-faults: eco-tree
 eco-function: eco-cases eco-model-test eco-lane-test eco-bench eco-xcheck eco-lockstep eco-lockstep-sat
 
 # both levels to GDS, sign-off and the project's own checks on the layouts
+# both revisions: revision B's partition (its synthesis in the patched copy,
+# its layout ECO and views) and revision B's top GDS
 .PHONY: signoff
-signoff: top-views
+signoff: top-views eco-slice-synth slice-sat-views top-sat-views top-sat-gds
 	scripts/signoff_all.sh

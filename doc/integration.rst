@@ -1,10 +1,12 @@
 Sarzana-VFU integration notes
 =============================
 
-These notes are for the team that places ``vfu`` in the die. They cover the
-block's outline, pins, clocks, resets, port budgets, test, power, the views
-that are handed over and what was not checked. The port behaviour is in the
-interface manual and the design in the specification.
+``vfu`` is the Sarzana-VFU vector unit as one hardened block, a top level
+that places the partition ``vfu_slice`` four times. It ships in two
+revisions, A and B, which differ only in the E5M2 saturation and are placed
+alike. These notes are for the team that places the block in the die. The
+port behaviour is in the interface manual and the design in the
+specification.
 
 Outline and pins
 ----------------
@@ -98,12 +100,127 @@ typical-only views are estimates. The block drew 187.9 mW in the sustained
 workload at TT in r17's sign-off, 181.0 mW of it in the memories and the
 slices.
 
+Revisions
+---------
+
+Two revisions of ``vfu`` ship. They have the same ports, port timing
+budgets, cycle timing and registers, and in function they differ only in
+what the operation's saturation select does. The select is bit 12 of
+``iss_op``, the ``sat`` field of the operation word, and it is an input of
+the issue port in both revisions. The top carries it with the operation to
+the ``op_sat`` pin of each slice.
+
+======== ==================================== ======================================== =====================
+revision design                               effect of ``sat`` set                    views
+======== ==================================== ======================================== =====================
+A        the frozen design                    none, the bit is reserved                ``build/handoff/A``
+B        revision A with the customer's E5M2  an FMA's E5M2 result that overflows      ``build/handoff/B``
+         saturation, added as a functional    from a finite sum is 57,344 with the
+         ECO after netlist freeze             sum's sign, in place of infinity
+======== ==================================== ======================================== =====================
+
+A revision is chosen by placing the views of its hand-off directory. The
+partition's pins, outline, LEF abstract and clock tree are the same in both
+revisions, and so are the top's floorplan and pins, so the die's floorplan
+and its connections to the block do not depend on the revision. The ``ID``
+register reads 0x56465531 in both, and software cannot tell the revisions
+apart through the unit. The revision placed must therefore be recorded with
+the die, because software that sets ``sat`` must know that it runs on
+revision B (the interface manual, section "Issue").
+
+Revision B's partition adds scan flops to chains 3 and 4, which run through
+the slices, and a flop added to a chain can change the inversion of the
+flops after it. The chain lengths and inversions used by the tester are
+therefore those of the revision placed.
+
+Saturation select in revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision A, ``sat`` has no effect (the specification, section
+"Stochastic rounding"). The top holds the bit in the queue with the rest of
+the operation, and the scoreboard's ``op_sat`` register drives the
+``op_sat`` pins of the four slices through buffers. Inside the slice the bit
+is carried to each lane's ``in_sat`` port, which no logic reads, so the flow
+removes the slice's flops that would hold it. The routed partition's
+``op_sat`` pin connects to no cell, and the partition's views have no timing
+arc on it. The top's net to the four pins is therefore repaired for slew and
+capacitance only and is not timed (the plan "E5M2 saturation (revision B)",
+section "Where op_sat travels in revision A").
+
+Saturation select in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B, an FMA with ``sat`` set that writes an E5M2 result (``wb``
+set and ``out_fmt`` 3) gives 57,344, the largest finite E5M2 value, with the
+sign of x wherever revision A gives infinity for a finite x. Here x is the
+exact sum, and t and r are as in the specification, section "Stochastic
+rounding". This covers a stochastic rounding that carries out of the
+top binade (57,344 < \|x\| < 65,536 with t + r >= 2^19) and a sum whose
+magnitude is already 65,536 or more before rounding. With ``sat`` clear
+every result is as in revision A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - x
+     - E5M2 result, ``sat`` clear
+     - E5M2 result, ``sat`` set
+   * - finite, rounded magnitude 57,344 or less
+     - as rounded
+     - as rounded
+   * - finite, 57,344 < \|x\| < 65,536 and the rounding carries out of the
+       top binade
+     - infinity (0x7C, 0xFC)
+     - 57,344 (0x7B, 0xFB)
+   * - finite, \|x\| of 65,536 or more before rounding, also beyond FP32's
+       range
+     - infinity (0x7C, 0xFC)
+     - 57,344 (0x7B, 0xFB)
+   * - infinite, from an infinite operand or accumulator
+     - infinity (0x7C, 0xFC)
+     - infinity (0x7C, 0xFC)
+   * - NaN, from a NaN input, infinity times zero or infinities of opposite
+       signs
+     - NaN (0x7E)
+     - NaN (0x7E)
+
+With ``sat`` set, every finite x above 57,344 in magnitude thus gives 57,344
+whatever r, and the rounding is not unbiased in that range. The bit changes nothing else:
+
+================================== ==========================================================
+item                               with ``sat`` set in revision B
+================================== ==========================================================
+BF16 result                        infinity above the largest finite value, as in revision A
+E4M3 result                        448 above the largest finite value, as in revision A
+FP32 result (nearest even)         RNE32(x), with overflow to infinity
+accumulator                        RNE32(x), with overflow to infinity
+generator                          one step for every stochastic write-back
+FMA without ``wb``                 no result is written and the generator does not step
+NOP, LOAD, STORE, CTXSW, SEED      the bit is ignored
+================================== ==========================================================
+
+An accumulator that has overflowed to infinity makes the next step's x
+infinite, and that step's E5M2 result is infinity whatever ``sat``. A finite
+x beyond FP32's range writes an infinite accumulator and, with ``sat`` set,
+an E5M2 result of 57,344 in the same operation. The customer's requirement
+names only the carry out of the top binade. The saturation of a sum already
+past it, and the other choices listed in the plan "E5M2 saturation
+(revision B)", section "Choices open to the numerics review", are to be
+confirmed in the customer's numerics review.
+
+Revision B's partition views give ``op_sat`` a timing arc into its input
+flop like that of ``op_out_fmt[0]``, and the pin has the same budget as
+every other ``op_*`` input, 700 ps for the top's half of the path. The top's
+net to the four pins is therefore timed with revision B's views.
+
 Views
 -----
 
-``make handoff`` writes the hand-off views of revision A into
-``build/handoff/A``, one directory for each level, ``vfu_slice`` and ``vfu``.
-Each holds, under the level's name:
+``make handoff`` writes the hand-off views of each revision into a
+directory of its own, ``build/handoff/A`` and ``build/handoff/B``. Each
+holds one directory for each level, ``vfu_slice`` and ``vfu``, and each of
+these holds, under the level's name:
 
 - ``LEVEL.gds``, the final layout, and ``LEVEL.v``, its netlist;
 - ``LEVEL.lef``, the abstract, and ``LEVEL_slow.lib``, ``LEVEL_typical.lib``
@@ -117,13 +234,26 @@ Each holds, under the level's name:
   (``scripts/handoff_sdc.tcl``). The port delays name the register nearest
   the mean clock arrival at every corner as their reference pin.
 
+The two revisions' files come from these layouts:
+
+============= ========================== ==================================================
+level         revision A                 revision B
+============= ========================== ==================================================
+``vfu_slice`` revision A's partition     the layout ECO of revision A's partition
+``vfu``       revision A's top           revision A's top, with revision B's partition
+============= ========================== ==================================================
+
+Every file of revision B's ``vfu_slice`` is its own. Its GDS and netlist are
+those of the layout ECO, and its LEF has the same abstract as revision A's.
+Its Liberty views are written at the three corners, one corner a session,
+its SPEF comes from its own sign-off extraction, and its SDC is written for
+func and shift mode. Revision B's ``vfu`` keeps revision A's top layout and
+netlist unchanged. Its GDS is streamed again with revision B's partition in
+place of revision A's, and its Liberty views are written with revision B's
+partition views.
+
 The target fails when sign-off's parasitics are missing or older than the
 layout, since it does not run sign-off itself.
-
-``build/handoff/B`` will hold the same files for revision B. Revision B's
-partition is built (r22, signed off, with its views in
-``build/vfu_slice/views_b``), but the top on it is not, and the hand-off
-target does not yet copy revision B's files.
 
 What was not checked
 --------------------

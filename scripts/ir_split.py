@@ -19,8 +19,9 @@ def rail_drops(path, name):
             report = json.load(handle)
     except (OSError, ValueError) as error:
         raise Unreadable(f"{path}: {error}")
-    if report.get("name") != name:
-        raise Unreadable(f"{path} is the report of {report.get('name')!r}, not {name}")
+    # revision B's configurations carry the level's name with _eco
+    if report.get("name") not in (name, f"{name}_eco"):
+        raise Unreadable(f"{path} is the report of {report.get('name')!r}, not {name} or {name}_eco")
     check = report.get("checks", {}).get("ir")
     if check is None:
         state = "was not run" if "ir" in report.get("not_run", []) else "is missing"
