@@ -46,14 +46,16 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # -12.7 ps on r14, where the top's own sign-off found no miss. The
 # partition's ECO runs without these steps, at 5 ps. Before the hold cells,
 # the top's own steps (TOP_ECO_STEPS) move port registers' clock pins that
-# stand too far from the port registers' mean and take hold buffers off the
-# worst paths of endpoints that miss setup, and each hold cell reads hold and
-# setup again as it goes in: in r21 the hold cells on the store head's data
-# pins broke setup from st_ready by 110 ps.
-TOP_ECO_STEPS = vfu/eco_port_skew.tcl vfu/eco_setup_recovery.tcl
+# stand too far from the port registers' mean, take hold buffers off the
+# worst paths of endpoints under 60 ps of setup, and meet hold at the store
+# head's data pins on pins that st_ready does not reach; each hold cell reads
+# hold and setup again as it goes in. In r21 and r23 the hold cells on the
+# head's gates broke setup from st_ready by 110 and 113 ps.
+TOP_ECO_STEPS = vfu/eco_port_skew.tcl vfu/eco_setup_recovery.tcl vfu/eco_head_hold.tcl
 top_ECO_INPUTS = $(addprefix flow/,$(TOP_ECO_STEPS)) flow/clock_macros.tcl flow/vfu/cts_procs.tcl
 top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW_REPAIR=resizer ECO_SLEW_TARGET_PS=256 \
-  ECO_HOLD_MARGIN_PS=15 ECO_HOLD_BLOCK_MARGIN_PS=25 ECO_STEPS='$(TOP_ECO_STEPS)' ECO_HOLD_LIVE=1
+  ECO_HOLD_MARGIN_PS=15 ECO_HOLD_BLOCK_MARGIN_PS=25 ECO_STEPS='$(TOP_ECO_STEPS)' ECO_HOLD_LIVE=1 \
+  ECO_SETUP_RECOVERY_PS=60
 
 # stages
 # Each stage runs again when the content of its inputs or of the stage before

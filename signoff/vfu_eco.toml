@@ -13,6 +13,15 @@ gds = "build/eco/vfu/6_final.gds"
 start = "build/vfu/results/asap7/vfu/base/6_final.odb"
 keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
+# the top's own layout takes no cell from revision B
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vfu.sdc"]

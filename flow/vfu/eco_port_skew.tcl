@@ -5,7 +5,7 @@
 # The specification holds every register on a port path within 5% of the
 # period (58.8 ps) of those registers' mean clock arrival, at every corner.
 # A register of the clk domain on a port path whose arrival at SS stands more
-# than ECO_PORT_SKEW_PS (45 ps) from that mean, as routed, has its clock pin
+# than ECO_PORT_SKEW_PS (57 ps) from that mean, as routed, has its clock pin
 # moved to the ungated leaf net whose register pins within
 # ECO_PORT_SKEW_RADIUS_UM (15 um) of it arrive nearest the mean, if that is
 # nearer than it is now; a buffer left driving nothing goes. In r21, u_load_port/second_q[386] stood 126.5 ps
@@ -17,7 +17,10 @@
 source $::env(FLOW_DIR)/clock_macros.tcl
 source $::env(FLOW_DIR)/vfu/cts_procs.tcl
 
-set port_skew_limit [knob ECO_PORT_SKEW_PS 45.0]
+# The store head stands up to about 57 ps after the mean on purpose, and the
+# load port's first registers about 49 ps before it (r23's routed top), so
+# only the registers beyond that move.
+set port_skew_limit [knob ECO_PORT_SKEW_PS 57.0]
 set port_skew_radius [knob ECO_PORT_SKEW_RADIUS_UM 15.0]
 set port_skew_skipped {clk pclk rst_n presetn}
 

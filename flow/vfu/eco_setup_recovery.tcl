@@ -3,7 +3,7 @@
 # that script's variables and procedures).
 #
 # Hold buffers that stand on the worst path into an endpoint under
-# setup_margin at SS come out: the flow's own (hold<N>, from its repair after
+# ECO_SETUP_RECOVERY_PS of setup at SS (by default the setup margin) come out: the flow's own (hold<N>, from its repair after
 # the tree and at global route), earlier ECO cells and any other HB cell. The
 # hold step after this then meets hold again where the path has setup to
 # spare, reading hold and setup afresh at each cell it puts in. In r21 the
@@ -14,8 +14,9 @@
 # the step, in a procedure of its own so that its names stay its own
 proc eco_setup_recovery {} {
   upvar #0 block block report_lines report_lines routed_pins routed_pins setup_margin setup_margin
+  set margin [knob ECO_SETUP_RECOVERY_PS $setup_margin]
   set removed {}
-  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
+  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
   foreach end $ends {
     foreach pin [[$end path] pins] {
       set iterm [db_iterm $pin]
@@ -27,8 +28,16 @@ proc eco_setup_recovery {} {
       }
     }
   }
+  # remove_buffers with no instance found removes every buffer, so the names
+  # go in one by one and the count is checked after. Under the incremental
+  # global route it stopped on r23's top with GRT-0703 (no segment connects
+  # to the pin position), so the global route is brought up to date first and
+  # taken up again after.
+  set count [llength [$block getInsts]]
   if {[dict size $removed]} {
-    remove_buffers [get_cells [dict keys $removed]]
+    global_route -end_incremental
+    remove_buffers {*}[dict keys $removed]
+    global_route -start_incremental
   }
   set gone 0
   foreach name [dict keys $removed] {
@@ -36,8 +45,11 @@ proc eco_setup_recovery {} {
       incr gone
     }
   }
+  if {$count - [llength [$block getInsts]] != $gone} {
+    utl::error FLW 962 "setup recovery: [expr {$count - [llength [$block getInsts]]}] cells went, $gone of them named"
+  }
   set line [format "setup recovery: %d endpoints under %.0f ps, %d hold buffers on their worst paths, %d removed" \
-    [llength $ends] $setup_margin [dict size $removed] $gone]
+    [llength $ends] $margin [dict size $removed] $gone]
   puts "eco: $line"
   lappend report_lines $line
   # the nets that the removal joined lose their routed parasitics
