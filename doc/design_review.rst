@@ -230,9 +230,11 @@ in parentheses.
        a delay cell inside the slice ECO. A setup miss gets a resized or
        added buffer on the top's net alone, with the top's frozen check
        keeping ``logic`` instead of ``netlist`` and naming those cells.
-     - Open. Planned run before the slice ECO is committed: the top timed
-       with revision B's slice views, setup at SS and hold at FF at each
-       ``op_sat`` pin beside ``op_out_fmt[0]``.
+     - Run in part. Sign-off of the top on revision B's partition views
+       (r24) times every ``op_sat`` pin and misses setup and hold only on
+       the paths that revision A's top misses too (signoff/pending); the
+       slack at the ``op_sat`` pins beside ``op_out_fmt[0]``'s was not read
+       out.
    * - R16
      - high
      - New cells take filler sites, so a frozen check that keeps placement
@@ -361,10 +363,13 @@ in parentheses.
        QN inverts the data of every flop after it.
      - The top's flush runs with revision B's slice netlist and chain files,
        and the top's chain report is written again from that run.
-     - Open. The partition's flush with revision B's chains passes (r22:
-       8 of 8, chain 3 grown from 655 to 658 flops, and now read as not
-       inverted, so the top's chain report changes); the top's flush with
-       revision B's slices has not been run.
+     - Done. The partition's flush with revision B's chains passes (r22:
+       8 of 8, chain 3 grown from 655 to 658 flops). The top's flush with
+       revision B's slice netlist and chain report passes 9 of 9 chains
+       (r24), chain 3 grown from 3,245 to 3,257 flops and still read as
+       inverted at the top's ports. The top's own chain report counts only
+       the top's flops, which revision B leaves as they are, so it stays as
+       written.
    * - R24
      - medium
      - The plan left to the numerics review only the saturation of sums
@@ -384,10 +389,11 @@ in parentheses.
      - The interface manual says what bit 12 does in each revision and that
        the revision goes with each hand-off. ``make eco-tree`` and the
        ``eco-*`` targets build and test revision B in ``build/revision_b``.
-     - Partly done. Revision B's partition views are written to a folder
-       of their own, build/vfu_slice/views_b (r22), and its sign-off figures
-       stand in the README beside revision A's. Open: the top on revision
-       B and ``make handoff`` for revision B.
+     - Done. Revision B's partition views are written to a folder of
+       their own, build/vfu_slice/views_b, the top's views with them to
+       build/vfu/views_b, and ``make handoff`` writes build/handoff/B beside
+       build/handoff/A. The integration notes say how to choose a revision
+       and what the ``sat`` bit does in each.
    * - R26
      - low
      - The plan did not say which spare cells remain after the ECO, or weigh

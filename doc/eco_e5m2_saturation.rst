@@ -911,7 +911,10 @@ structure, crossings, frozen, timing, layout, DRC, LVS, power and IR. The
 partition's scan flush with revision B's chains passes, 8 of 8
 (runs/r22_slice_saturation_eco.rst).
 
-Not yet run, because they need the top on revision B's partition: every
-check of ``vfu_eco`` beyond the function checks above, the top's timing of
-``op_sat`` (the op_sat path at the top), the top's scan flush through
-revision B's chains, flat timing and the targets scripts on revision B.
+Both were rebuilt from the checkout in r23 with the same figures. The top
+on revision B's partition (r24) keeps revision A's top layout, with
+revision B's partition views and GDS. Its sign-off (``vfu_eco``) is
+SIGNOFF OPEN, open only where revision A's top is, on the same paths, which
+the pending list gives. The top's scan flush through revision B's chains passes 9 of 9, and
+flat timing and the target scripts on revision B give revision A's results
+(runs/r23_r24_top_eco.rst).

@@ -276,8 +276,24 @@ Known weaknesses
   registers are clocked after the registers' mean. The hold paths from the
   ring and from ``rd_staged`` into the head meet the setup paths from
   ``st_ready`` at the same pins, so hold delay at those pins has little
-  setup slack to spend. The timing ECO puts their delay cells back on the
-  hold path, at the multiplexer's input, where it can.
+  setup slack to spend. The timing ECO meets hold at the head's data pins
+  on pins that ``st_ready`` does not reach (r24), and every ``st_ready``
+  path then meets setup.
+- The timing ECO times each net that it changes on the routed extraction of
+  the net's old pins, or on none, until its final extraction. On r23 it read
+  over 100 ps more setup on a store-head path than the routed result had,
+  and on r24 it read the hold of ``u_load_port/second_q[386]``, whose clock
+  pin it had moved to another leaf, as met, where sign-off reads -1.7 ps at
+  FF.
+- The scan chains pass from the last slice to the top's own flops through
+  lockup latches placed near the slices. In func mode sign-off times the
+  half-cycle paths from those latches to the top's first flops of chains 6
+  and 7, through about 250 ps of wire-repair buffers, and they miss setup
+  at SS by up to 19.8 ps (r24). Shift mode, at 10 ns, passes.
+- ``scan_out[7]`` is driven across 263 um of wire with no buffer and reads
+  712 ps of slew at SS (r21 and r24). The timing ECO's slew step reads
+  output ports, but ``repair_design`` leaves that net, and the ECO's own
+  buffer chains serve only cell loads.
 - The timing ECO reads slew at SS only. A chain that it builds groups loads
   by their distance from the driver only, with no limit on the count of
   loads in a group.

@@ -26,7 +26,10 @@ judge() {
   done
 }
 
-CHECK_LEVEL=vfu_slice CHECK_ODB=$slice_odb $openroad scripts/check_floorplan.tcl >"$out/floorplan_slice.log" 2>&1
+# the starting utilization is read from the synthesis beside the database,
+# or from TARGETS_SLICE_RESULTS (revision B's layout ECO has none of its own)
+CHECK_LEVEL=vfu_slice CHECK_ODB=$slice_odb CHECK_RESULTS=${TARGETS_SLICE_RESULTS:-$(dirname "$slice_odb")} \
+  $openroad scripts/check_floorplan.tcl >"$out/floorplan_slice.log" 2>&1
 judge vfu_slice "$out/floorplan_slice.log" aspect starting_utilization keep_out_cells keep_out_blockages keep_out_wires
 CHECK_LEVEL=vfu CHECK_ODB=$top_odb CHECK_SLICE_ODB=$slice_odb $openroad scripts/check_floorplan.tcl >"$out/floorplan_top.log" 2>&1
 judge vfu "$out/floorplan_top.log" aspect channels keep_out_cells keep_out_blockages keep_out_wires slice_hole
