@@ -30,8 +30,9 @@ wrapper (792d280).
   synthesis, keeps revision A's ports, pins, outline and clock tree, adds 53
   cells and moves none, and its chains flush.
 - The top, revision A (r24, the fifth attempt at the store head), is
-  SIGNOFF FAIL only because its pending row for clocks now covers nothing
-  (port-register skew passes), and otherwise OPEN on two classes. Slack:
+  SIGNOFF FAIL only because its pending row for clocks covered nothing
+  (port-register skew passes; the row is removed, and the clocks check run
+  alone then passes), and otherwise OPEN on two classes. Slack:
   setup -19.8 ps at SS in func mode on three scan-input paths that start at
   lockup latches, and hold -1.7 ps at FF into one load-port register. Every
   `st_ready` path meets setup (r21 missed by 110.0 ps). Electrical:
