@@ -11,11 +11,12 @@
 #   4. signal slew against ECO_SLEW_TARGET_PS (288 ps, nine tenths of the
 #      specification's 320 ps): ECO_SLEW_REPAIR=split (the default) puts a
 #      buffer on each group of loads of a slow net; =resizer hands the slow
-#      nets, output-port nets among them, to repair_design and chains strong
-#      buffers along any that it leaves;
+#      nets, output-port nets among them, to repair_design, chains strong
+#      buffers along the cell loads of any that it leaves, and puts a row of
+#      them between such a net's driver and its output port;
 #   5. a level's own steps (ECO_STEPS, scripts under flow/ sourced in
-#      order; the top's are flow/vfu/eco_port_skew.tcl and
-#      flow/vfu/eco_setup_recovery.tcl);
+#      order; the top's are TOP_ECO_STEPS in the Makefile, each described
+#      in its own file);
 #   6. hold: data pins of registers, memories and blocks under
 #      ECO_HOLD_MARGIN_PS (5 ps; ECO_HOLD_BLOCK_MARGIN_PS at blocks) get a
 #      delay cell while they keep 60 ps of setup, at most four rounds;
@@ -77,18 +78,22 @@ proc extract {name} {
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
+# a line of the ECO's report (5_5_eco.txt), also written to the log; the
+# level's own steps write theirs with it too
+set report_lines {}
+proc note {line} {
+  puts "eco: $line"
+  lappend ::report_lines $line
+}
+
+# worst setup, worst hold and setup TNS at SS and FF, into the report
 proc summary {label} {
-  set lines {}
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    lappend lines [format "%s, %s: worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps" $label $corner \
+    note [format "%s, %s: worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps" $label $corner \
       [ps [sta::worst_slack_scene $scene max]] [ps [sta::worst_slack_scene $scene min]] \
       [ps [sta::total_negative_slack_scene_cmd $scene max]]]
   }
-  foreach line $lines {
-    puts "eco: $line"
-  }
-  return $lines
 }
 
 proc pin_name {iterm} {
@@ -168,6 +173,33 @@ proc chain_cells {master prefix loads driver span} {
   return [llength $groups]
 }
 
+# A row of MASTER cells from the driver of NET to its output port BTERM, one
+# each SPAN of the distance between them, the last beside the port. The port
+# keeps its net, as the resizer's port buffers leave it; the driver and the
+# net's cell loads move to a net of their own. Returns the cell count.
+proc repeat_to_port {master prefix net bterm span} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  lassign [centre [list $driver]] dx dy
+  lassign [centre [list $bterm]] px py
+  set count [expr {max(1, int(ceil((abs($px - $dx) + abs($py - $dy)) / double($span))))}]
+  set previous [odb::dbNet_create $block ${prefix}_input_[expr {$::eco_cells + 1}]]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  for {set step 1} {$step <= $count} {incr step} {
+    set index [incr ::eco_cells]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    [$cell findITerm A] connect $previous
+    set previous [expr {$step < $count ? [odb::dbNet_create $block ${prefix}_net_$index] : $net}]
+    [$cell findITerm Y] connect $previous
+    $cell setLocation [expr {$dx + ($px - $dx) * $step / $count}] [expr {$dy + ($py - $dy) * $step / $count}]
+    $cell setPlacementStatus PLACED
+  }
+  return $count
+}
+
 # cells as routed
 set before {}
 foreach inst [$block getInsts] {
@@ -179,7 +211,7 @@ exec env EXTRACT_ODB=5_route.odb EXTRACT_SDC=5_route.sdc EXTRACT_SPEF=5_5_eco_be
   $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract_routed.tcl \
   >@ stdout 2>@ stderr
 read_spef $::env(RESULTS_DIR)/5_5_eco_before.spef
-set report_lines [summary "routed"]
+summary "routed"
 
 # each net's pins as routed, to tell later which nets the ECO has changed
 proc net_pins {net} {
@@ -193,8 +225,14 @@ if {$slew_repair eq "resizer"} {
 }
 
 # Times the nets that the ECO has not changed on their extracted wires again,
-# and leaves the others on the parasitics they have: the routed extraction is
-# copied without the sections of changed nets, and read.
+# and the others on placement parasitics. read_spef drops the resizer's
+# estimates of every net, and a later read_spef adds to the nets read before,
+# so the routed extraction is copied without the sections of changed nets and
+# read, and then the placement estimate's sections of the changed nets. Up to
+# r24 only the first file was read, and the changed nets had no wires at all
+# in the ECO's timing: r24's port-skew step moved a register's clock pin to a
+# leaf net, and the hold step read that register as met where sign-off read
+# -1.7 ps at FF. Returns the count of changed nets.
 proc reannotate {} {
   set kept {}
   foreach net [[ord::get_db_block] getNets] {
@@ -203,36 +241,55 @@ proc reannotate {} {
       dict set kept [string map {\\ {}} $name] 1
     }
   }
-  set in [open $::env(RESULTS_DIR)/5_5_eco_before.spef]
-  set out [open $::env(RESULTS_DIR)/5_5_eco_kept.spef w]
-  set names {}
+  # the placement estimate of every net, in a file a corner (the corners'
+  # wires are alike); read_spef below drops it from the session
+  estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_5_eco_estimate.spef
+  set changed 0
+  foreach {source target keep} [list 5_5_eco_before.spef 5_5_eco_kept.spef 1 \
+      5_5_eco_estimate_slow.spef 5_5_eco_changed.spef 0] {
+    set count [spef_sections $::env(RESULTS_DIR)/$source $::env(RESULTS_DIR)/$target $kept $keep]
+    if {!$keep} {
+      set changed $count
+    }
+  }
+  read_spef $::env(RESULTS_DIR)/5_5_eco_kept.spef
+  read_spef $::env(RESULTS_DIR)/5_5_eco_changed.spef
+  return $changed
+}
+
+# Copies the SPEF file SOURCE into TARGET with its header and the sections
+# of the nets that are (KEEP 1) or are not (KEEP 0) keys of NAMES, and
+# returns the count of sections copied.
+proc spef_sections {source target names keep} {
+  set in [open $source]
+  set out [open $target w]
+  set map {}
   set mapping 0
-  set skip 0
-  set dropped 0
+  set copy 1
+  set copied 0
   while {[gets $in line] >= 0} {
     if {$line eq "*NAME_MAP"} {
       set mapping 1
     } elseif {$mapping && [regexp {^\*[A-Z]} $line]} {
       set mapping 0
     } elseif {$mapping && [regexp {^(\*\d+) (.*)$} $line -> index name]} {
-      dict set names $index [string map {\\ {}} $name]
+      dict set map $index [string map {\\ {}} $name]
     }
     if {[regexp {^\*D_NET (\S+)} $line -> index]} {
-      set name [expr {[dict exists $names $index] ? [dict get $names $index] : [string map {\\ {}} $index]}]
-      set skip [expr {![dict exists $kept $name]}]
-      incr dropped $skip
+      set name [expr {[dict exists $map $index] ? [dict get $map $index] : [string map {\\ {}} $index]}]
+      set copy [expr {[dict exists $names $name] == $keep}]
+      incr copied $copy
     }
-    if {!$skip} {
+    if {$copy} {
       puts $out $line
     }
-    if {$skip && $line eq "*END"} {
-      set skip 0
+    if {!$copy && $line eq "*END"} {
+      set copy 1
     }
   }
   close $in
   close $out
-  read_spef $::env(RESULTS_DIR)/5_5_eco_kept.spef
-  return $dropped
+  return $copied
 }
 
 remove_fillers
@@ -288,12 +345,10 @@ if {$setup_vt_swap} {
         incr swapped
       }
     }
-    set line [format "setup round %d: %d endpoints under %.0f ps, %d cells to SLVT in all" $round $count $setup_margin $swapped]
-    puts "eco: $line"
-    lappend report_lines $line
+    note [format "setup round %d: %d endpoints under %.0f ps, %d cells to SLVT in all" $round $count $setup_margin $swapped]
     if {!$count} break
   }
-  lappend report_lines {*}[summary "after the threshold swap"]
+  summary "after the threshold swap"
 }
 
 # clock
@@ -317,9 +372,7 @@ if {$clock_slew_limit > 0} {
     set cell [insert_cell $clock_buffer eco_clock_buffer $iterms]
     [[$cell findITerm Y] getNet] setSigType CLOCK
     incr clock_buffers
-    set line [format "clock: %s, %d register clock pins over %.0f ps, 1 buffer" $name [llength $iterms] $clock_slew_limit]
-    puts "eco: $line"
-    lappend report_lines $line
+    note [format "clock: %s, %d register clock pins over %.0f ps, 1 buffer" $name [llength $iterms] $clock_slew_limit]
   }
   lappend report_lines "clock: $clock_buffers buffers"
 }
@@ -368,9 +421,7 @@ foreach entry $slow_nets {
     insert_cell $slew_buffer eco_slew_buffer $group
     incr slew_buffers
   }
-  set line [format "slew: %s, %d loads at up to %.1f ps, %d buffers" $name [llength $loads] $worst $groups]
-  puts "eco: $line"
-  lappend report_lines $line
+  note [format "slew: %s, %d loads at up to %.1f ps, %d buffers" $name [llength $loads] $worst $groups]
 }
 lappend report_lines "slew: $slew_buffers buffers on [llength $slow_nets] nets"
 }
@@ -412,9 +463,7 @@ if {$slew_repair eq "resizer"} {
     set box [$port getBBox]
     set cells [chain_cells $driver_buffer eco_chain_buffer $current \
       [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $chain_span]
-    set line [format "slew: %s, driven by its port: a chain of %d buffers along its loads" [$net getName] $cells]
-    puts "eco: $line"
-    lappend report_lines $line
+    note [format "slew: %s, driven by its port: a chain of %d buffers along its loads" [$net getName] $cells]
   }
   set held {}
   foreach net [$block getNets] {
@@ -430,9 +479,7 @@ if {$slew_repair eq "resizer"} {
   foreach net $held {
     $net setDoNotTouch 0
   }
-  set line "slew: [llength $slow_nets] nets over [format %.0f $slew_target] ps, [expr {[llength [$block getInsts]] - $cells_before}] buffers from repair_design"
-  puts "eco: $line"
-  lappend report_lines $line
+  note "slew: [llength $slow_nets] nets over [format %.0f $slew_target] ps, [expr {[llength [$block getInsts]] - $cells_before}] buffers from repair_design"
   set drive_buffers 0
   foreach entry $slow_nets {
     lassign $entry net loads worst
@@ -451,23 +498,41 @@ if {$slew_repair eq "resizer"} {
     set inst [$driver getInst]
     set cells [chain_cells $driver_buffer eco_chain_buffer $current [centre [list $driver]] $chain_span]
     incr drive_buffers $cells
-    set line [format "slew: %s, %d loads at up to %.1f ps, left by repair_design: a chain of %d buffers from %s" \
+    note [format "slew: %s, %d loads at up to %.1f ps, left by repair_design: a chain of %d buffers from %s" \
       $name [llength $current] $worst $cells [$inst getName]]
-    puts "eco: $line"
-    lappend report_lines $line
   }
   lappend report_lines "slew: $drive_buffers buffers in chains"
+  # an output port at the end of a slow net that repair_design left as it
+  # was (on placement parasitics the net reads under the target) gets a row
+  # of strong buffers from the net's driver to the port: r21's and r24's
+  # scan_out[7] read 712 ps at sign-off, at the end of 263 um of wire
+  set port_buffers 0
+  foreach entry $slow_nets {
+    lassign $entry net loads worst
+    set driver_name [dict get $slow_names [$net getName]]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} continue
+      set now [$bterm getNet]
+      set driver [$now getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $driver_name} continue
+      set cells [repeat_to_port $driver_buffer eco_port_buffer $now $bterm $chain_span]
+      incr port_buffers $cells
+      note [format "slew: %s, left by repair_design: %d buffers from %s to the port" \
+        [$bterm getName] $cells [[$driver getInst] getName]]
+    }
+  }
+  lappend report_lines "slew: $port_buffers buffers to output ports"
   # the hold cells below are placed on the extracted wires of the nets left
   # as routed, and on placement parasitics for the rest
   set dropped [reannotate]
-  set line "slew: $dropped changed nets timed on placement parasitics, the rest on the routed extraction"
-  puts "eco: $line"
-  lappend report_lines $line
-  lappend report_lines {*}[summary "after the slew repair"]
+  note "slew: $dropped changed nets timed on placement parasitics, the rest on the routed extraction"
+  summary "after the slew repair"
 }
 
 # a level's own steps, each a script that uses the variables and procedures
-# above
+# above; a step that moves a cell puts its name in eco_unlocked, so that
+# detailed placement below legalizes it
+set eco_unlocked {}
 foreach script $level_steps {
   source $::env(FLOW_DIR)/$script
 }
@@ -525,9 +590,7 @@ for {set round 1} {$round <= 4} {incr round} {
         continue
       }
       dict unset short [pin_name $iterm]
-      set line [format "hold: %s, %.1f ps hold, %.1f ps setup: delay cell at %s" [pin_name $iterm] $slack $setup [pin_name $back]]
-      puts "eco: $line"
-      lappend report_lines $line
+      note [format "hold: %s, %.1f ps hold, %.1f ps setup: delay cell at %s" [pin_name $iterm] $slack $setup [pin_name $back]]
       set iterm $back
     }
     insert_cell $hold_cell eco_hold_cell [list $iterm]
@@ -538,23 +601,20 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$hold_block_margin != $hold_margin} {
     append under [format " (%.0f ps at blocks)" $hold_block_margin]
   }
-  set line [format "hold round %d: %d pins under %s, %d delay cells" $round [llength $misses] $under $added]
-  puts "eco: $line"
-  lappend report_lines $line
+  note [format "hold round %d: %d pins under %s, %d delay cells" $round [llength $misses] $under $added]
   if {!$added} break
 }
 foreach {name why} $short {
-  set line "hold: $name left, $why"
-  puts "eco: $line"
-  lappend report_lines $line
+  note "hold: $name left, $why"
 }
 lappend report_lines "hold: $hold_cells delay cells"
 
-# only the new cells and those resized to another width move
+# only the new cells, those resized to another width and those that a
+# level's step has moved (names in eco_unlocked) move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" && $name ni $eco_unlocked
       && [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -589,9 +649,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set line "cells: $::eco_cells added, $resized resized, $moved moved"
-puts "eco: $line"
-lappend report_lines $line
+note "cells: $::eco_cells added, $resized resized, $moved moved"
 global_route -end_incremental
 
 # routing
@@ -610,13 +668,9 @@ source $::env(FLOW_DIR)/eco_route.tcl
 set routed 0
 if {$incremental} {
   set rerouted [eco_destroy_wires [dict values $changed]]
-  set line "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
-  puts "eco: $line"
-  lappend report_lines $line
+  note "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
   if {[catch {eco_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt [knob ECO_ROUTE_PASSES 16]} result]} {
-    set line "route: the incremental route failed ($result); every net is routed again"
-    puts "eco: $line"
-    lappend report_lines $line
+    note "route: the incremental route failed ($result); every net is routed again"
   } else {
     lappend report_lines {*}$result
     set routed 1
@@ -624,9 +678,7 @@ if {$incremental} {
 }
 if {!$routed} {
   set rerouted [eco_destroy_wires [$block getNets]]
-  set line "route: full reroute, [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
-  puts "eco: $line"
-  lappend report_lines $line
+  note "route: full reroute, [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
   lappend report_lines {*}[eco_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
 }
 
@@ -640,7 +692,7 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
 
 extract 5_5_eco_after
-lappend report_lines {*}[summary "after the ECO"]
+summary "after the ECO"
 report_check_types -max_slew -violators
 set report [open $::env(REPORTS_DIR)/5_5_eco.txt w]
 puts $report "# generated by flow/timing_eco.tcl"

@@ -57,17 +57,13 @@ proc eco_head_hold {} {
       insert_cell $hold_cell eco_head_hold_cell [list $target]
       incr added
     }
-    set line [format "head hold round %d: %d head data pins under %.0f ps, %d delay cells off st_ready's paths" \
+    note [format "head hold round %d: %d head data pins under %.0f ps, %d delay cells off st_ready's paths" \
       $round $short $hold_margin $added]
-    puts "eco: $line"
-    lappend report_lines $line
     incr cells $added
     if {!$added} break
   }
   foreach {name why} $left {
-    set line "head hold: $name left to the hold step, $why, every pin back on its hold path reached by st_ready or short of setup"
-    puts "eco: $line"
-    lappend report_lines $line
+    note "head hold: $name left to the hold step, $why, every pin back on its hold path reached by st_ready or short of setup"
   }
   lappend report_lines "head hold: $cells delay cells"
 }

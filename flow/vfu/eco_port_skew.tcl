@@ -8,9 +8,12 @@
 # than ECO_PORT_SKEW_PS (57 ps) from that mean, as routed, has its clock pin
 # moved to the ungated leaf net whose register pins within
 # ECO_PORT_SKEW_RADIUS_UM (15 um) of it arrive nearest the mean, if that is
-# nearer than it is now; a buffer left driving nothing goes. In r21, u_load_port/second_q[386] stood 126.5 ps
-# after the mean at SS, alone on the net of the tree hook's buffer for
-# registers far out on their clock nets (flow/vfu/cts_post.tcl).
+# nearer than it is now; a buffer left driving nothing goes. In r21,
+# u_load_port/second_q[386] stood 126.5 ps after the mean at SS, alone on the
+# net of the tree hook's buffer for registers far out on their clock nets
+# (flow/vfu/cts_post.tcl). The leaf nets that change are then timed on
+# placement parasitics (reannotate), so that the hold step reads the moved
+# register on its new leaf's wires.
 # Port paths here start at the data input ports and end at the output ports;
 # clock, reset and scan ports are left out.
 
@@ -32,15 +35,6 @@ proc port_skew_ports {direction} {
     lappend ports $port
   }
   return $ports
-}
-
-proc port_register_offsets {registers} {
-  set arrivals {}
-  dict for {name inst} $registers {
-    dict set arrivals $name [pin_arrival [$inst findITerm CLK]]
-  }
-  set port_mean [mean [dict values $arrivals]]
-  return [list $port_mean $arrivals]
 }
 
 # the step, in a procedure of its own so that its names stay its own
@@ -71,17 +65,19 @@ proc eco_port_skew {} {
     utl::error FLW 961 "port skew: no register of the clk domain found on a port path"
   }
 
-  lassign [port_register_offsets $port_registers] port_mean arrivals
+  set arrivals {}
+  dict for {name inst} $port_registers {
+    dict set arrivals $name [pin_arrival [$inst findITerm CLK]]
+  }
+  set port_mean [mean [dict values $arrivals]]
   set far {}
   dict for {name arrival} $arrivals {
     if {abs($arrival - $port_mean) > $port_skew_limit} {
       lappend far $name
     }
   }
-  set line [format "port skew: %d registers of clk on port paths, mean %.1f ps at SS, %d more than %.0f ps from it" \
+  note [format "port skew: %d registers of clk on port paths, mean %.1f ps at SS, %d more than %.0f ps from it" \
     [dict size $port_registers] $port_mean [llength $far] $port_skew_limit]
-  puts "eco: $line"
-  lappend report_lines $line
 
   set port_moves 0
   if {[llength $far]} {
@@ -118,26 +114,20 @@ proc eco_port_skew {} {
         }
       }
       if {$best eq "" || abs($best_offset) >= abs($before) || abs($best_offset) > $port_skew_limit} {
-        set line [format "port skew: %s/CLK left on %s at %+.1f ps: %s" $name [$old_net getName] $before \
+        note [format "port skew: %s/CLK left on %s at %+.1f ps: %s" $name [$old_net getName] $before \
           [expr {$best eq "" ? "no other leaf within the radius" : [format "the best leaf near it, %s, at %+.1f ps" $best $best_offset]}]]
-        puts "eco: $line"
-        lappend report_lines $line
         continue
       }
       $clock_pin disconnect
       $clock_pin connect [$block findNet $best]
       incr port_moves
-      set line [format "port skew: %s/CLK from %s (%+.1f ps) to %s, whose %d register pins within %.0f um arrive at %+.1f ps" \
+      note [format "port skew: %s/CLK from %s (%+.1f ps) to %s, whose %d register pins within %.0f um arrive at %+.1f ps" \
         $name [$old_net getName] $before $best [llength [dict get $near $best]] $port_skew_radius $best_offset]
-      puts "eco: $line"
-      lappend report_lines $line
       # a buffer that now drives nothing goes, with its net
       set driver [$old_net getFirstOutput]
       if {![llength [input_pins $old_net]] && ![llength [$old_net getBTerms]] && $driver ne "NULL"} {
         set buffer [$driver getInst]
-        set line "port skew: [$buffer getName] drives nothing now and goes"
-        puts "eco: $line"
-        lappend report_lines $line
+        note "port skew: [$buffer getName] drives nothing now and goes"
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $old_net
       }

@@ -3,8 +3,9 @@
 # that script's variables and procedures).
 #
 # Hold buffers that stand on the worst path into an endpoint under
-# ECO_SETUP_RECOVERY_PS of setup at SS (by default the setup margin) come out: the flow's own (hold<N>, from its repair after
-# the tree and at global route), earlier ECO cells and any other HB cell. The
+# ECO_SETUP_RECOVERY_PS of setup at SS (by default the setup margin) come
+# out: the flow's own (hold<N>, from its repair after the tree and at global
+# route), earlier ECO cells and any other HB cell. The
 # hold step after this then meets hold again where the path has setup to
 # spare, reading hold and setup afresh at each cell it puts in. In r21 the
 # store head's data pins carried such buffers for hold from the store ring,
@@ -48,15 +49,13 @@ proc eco_setup_recovery {} {
   if {$count - [llength [$block getInsts]] != $gone} {
     utl::error FLW 962 "setup recovery: [expr {$count - [llength [$block getInsts]]}] cells went, $gone of them named"
   }
-  set line [format "setup recovery: %d endpoints under %.0f ps, %d hold buffers on their worst paths, %d removed" \
+  note [format "setup recovery: %d endpoints under %.0f ps, %d hold buffers on their worst paths, %d removed" \
     [llength $ends] $margin [dict size $removed] $gone]
-  puts "eco: $line"
-  lappend report_lines $line
   # the nets that the removal joined lose their routed parasitics
   if {[dict size $routed_pins]} {
     set dropped [reannotate]
     lappend report_lines "setup recovery: $dropped changed nets timed on placement parasitics"
   }
-  lappend report_lines {*}[summary "after the setup recovery"]
+  summary "after the setup recovery"
 }
 eco_setup_recovery
