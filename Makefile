@@ -47,14 +47,15 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # partition's ECO runs without these steps, at 5 ps. Before the hold cells,
 # the top's own steps (TOP_ECO_STEPS) move each lockup latch with a slow
 # output beside its load, with its row of buffers before it, move port
-# registers' clock pins that
-# stand too far from the port registers' mean, take hold buffers off the
-# worst paths of endpoints under 60 ps of setup, and meet hold at the store
-# head's data pins on pins that st_ready does not reach; each hold cell reads
-# hold and setup again as it goes in. In r21 and r23 the hold cells on the
-# head's gates broke setup from st_ready by 110 and 113 ps. Output ports
-# that repair_design leaves get a row of buffers from their driver.
-TOP_ECO_STEPS = vfu/eco_lockup.tcl vfu/eco_port_skew.tcl vfu/eco_setup_recovery.tcl vfu/eco_head_hold.tcl
+# registers' clock pins that stand too far from the port registers' mean,
+# take hold buffers off the worst paths of endpoints under 60 ps of setup,
+# and meet hold at the store head's data pins on pins that st_ready does not
+# reach, and at register data pins more than 25 ps under the margin, in up to
+# eight rounds; each hold cell reads hold and setup again as it goes in. In
+# r21 and r23 the hold cells on the head's gates broke setup from st_ready by
+# 110 and 113 ps. Output ports that repair_design leaves get a row of buffers
+# from their driver.
+TOP_ECO_STEPS = vfu/eco_lockup.tcl vfu/eco_port_skew.tcl vfu/eco_setup_recovery.tcl vfu/eco_early_hold.tcl
 top_ECO_INPUTS = $(addprefix flow/,$(TOP_ECO_STEPS)) flow/clock_macros.tcl flow/vfu/cts_procs.tcl
 top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW_REPAIR=resizer ECO_SLEW_TARGET_PS=256 \
   ECO_HOLD_MARGIN_PS=15 ECO_HOLD_BLOCK_MARGIN_PS=25 ECO_STEPS='$(TOP_ECO_STEPS)' ECO_HOLD_LIVE=1 \

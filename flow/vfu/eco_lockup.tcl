@@ -14,9 +14,8 @@
 # through a row of buffers that drive one load each, moves to the load's
 # side of that row: the row then runs from the latch's old driver to the
 # latch's data pin, where the path has a whole period, and the latch stands
-# beside its load (beside the row's last buffer where the load is a block),
-# on the clock leaf net of the register clock pin nearest it. The chain's
-# order and logic stay as they are.
+# beside its load, on the clock leaf net of the register clock pin nearest
+# it. The chain's order and logic stay as they are.
 
 source $::env(FLOW_DIR)/clock_macros.tcl
 source $::env(FLOW_DIR)/vfu/cts_procs.tcl
@@ -74,9 +73,10 @@ proc eco_lockup {} {
     $load disconnect
     $load connect $q_net
 
-    # the latch beside its load, on the leaf net of the nearest register
-    set beside [expr {[[[$load getInst] getMaster] isBlock] ? [[lindex $row end] getFirstOutput] : $load}]
-    lassign [centre_of $beside] x y
+    # the latch beside its load, on the leaf net of the nearest register; a
+    # load on a block's edge too (in r25 the latch _25_, put beside the row's
+    # last buffer, drove that buffer's 115 um of wire to u_slice3 at 294 ps)
+    lassign [centre_of $load] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend eco_unlocked $name
