@@ -231,10 +231,10 @@ in parentheses.
        added buffer on the top's net alone, with the top's frozen check
        keeping ``logic`` instead of ``netlist`` and naming those cells.
      - Run in part. Sign-off of the top on revision B's partition views
-       (r24) times every ``op_sat`` pin and misses setup and hold only on
-       the paths that revision A's top misses too (signoff/pending); the
-       slack at the ``op_sat`` pins beside ``op_out_fmt[0]``'s was not read
-       out.
+       (r26) times every ``op_sat`` pin and passes setup and hold at every
+       corner in both modes (r24 missed only on the paths that revision
+       A's top missed too); the slack at the ``op_sat`` pins beside
+       ``op_out_fmt[0]``'s was not read out.
    * - R16
      - high
      - New cells take filler sites, so a frozen check that keeps placement
@@ -366,7 +366,7 @@ in parentheses.
      - Done. The partition's flush with revision B's chains passes (r22:
        8 of 8, chain 3 grown from 655 to 658 flops). The top's flush with
        revision B's slice netlist and chain report passes 9 of 9 chains
-       (r24), chain 3 grown from 3,245 to 3,257 flops and still read as
+       (r24, and r26 with 7,026 shift cycles), chain 3 grown from 3,245 to 3,257 flops and still read as
        inverted at the top's ports. The top's own chain report counts only
        the top's flops, which revision B leaves as they are, so it stays as
        written.

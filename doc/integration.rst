@@ -279,21 +279,30 @@ Known weaknesses
   setup slack to spend. The timing ECO meets hold at the head's data pins
   on pins that ``st_ready`` does not reach (r24), and every ``st_ready``
   path then meets setup.
-- The timing ECO times each net that it changes on the routed extraction of
-  the net's old pins, or on none, until its final extraction. On r23 it read
-  over 100 ps more setup on a store-head path than the routed result had,
-  and on r24 it read the hold of ``u_load_port/second_q[386]``, whose clock
-  pin it had moved to another leaf, as met, where sign-off reads -1.7 ps at
-  FF.
-- The scan chains pass from the last slice to the top's own flops through
-  lockup latches placed near the slices. In func mode sign-off times the
-  half-cycle paths from those latches to the top's first flops of chains 6
-  and 7, through about 250 ps of wire-repair buffers, and they miss setup
-  at SS by up to 19.8 ps (r24). Shift mode, at 10 ns, passes.
-- ``scan_out[7]`` is driven across 263 um of wire with no buffer and reads
-  712 ps of slew at SS (r21 and r24). The timing ECO's slew step reads
-  output ports, but ``repair_design`` leaves that net, and the ECO's own
-  buffer chains serve only cell loads.
+- The timing ECO times each net that it changes on placement parasitics
+  until its final extraction (r25 on). Up to r24 those nets had no
+  parasitics at all, since ``read_spef`` drops the placement estimate; on
+  r23 the ECO read over 100 ps more setup on a store-head path than the
+  routed result had. The nets of the hold cells that it puts in after its
+  last estimate are still timed without wires until that extraction.
+- The scan stitch places the top's lockup latches beside the last slice's
+  scan outputs, on the east side, while the top's first flops of chains 5 to
+  7 stand at the west edge, about 500 um away. The timing ECO moves each
+  latch with under 60 ps of setup beside its load, with the wire-repair
+  buffers before it (seven latches in r25 and r26); the chains keep their
+  order, and stitching the top's flops from the east would shorten them.
+- The ECO's hold step puts at most one delay cell a round on a pin, four
+  rounds; the pins more than 25 ps under its margin get up to eight rounds
+  before it (r26), since r25's hold step left ``u_load_port/second_q[386]``
+  at -11.6 ps at FF.
+- The timing ECO's setup recovery takes hold buffers off the worst paths of
+  endpoints under 60 ps of setup, and the hold steps then put delay cells
+  back along those paths where they keep that setup: 22 buffers in r25 and
+  r26.
+- The timing ECO's row of buffers to an output port that ``repair_design``
+  leaves runs straight from the driver to the port, one buffer each 60 um,
+  and is sized for one BUFx12f a segment, not by timing (``scan_out[7]``
+  and ``scan_out[1]`` in r25 and r26).
 - The timing ECO reads slew at SS only. A chain that it builds groups loads
   by their distance from the driver only, with no limit on the count of
   loads in a group.

@@ -39,6 +39,8 @@ r22   vfu_slice   rev. B ECO,   +23.9    0.0        +6.1           n/a       0  
 r23   vfu         ECO, timing   -112.8   -1616.9    -9.1           n/a       not run    n/a   n/a      792d280, e3025d9
 r24   vfu         ECO, sign-off -19.8    -30.7      -1.7           0         0          34702 4897     792d280, b0700b2
 r24   vfu, rev. B sign-off      -19.8    -29.6      -1.7           0         0          34702 4897     792d280 and eco/, b0700b2
+r25   vfu         ECO, sign-off +15.7    0.0        -2.5           0         0          n/a   4897     792d280, a119488
+r26   vfu         ECO, sign-off +24.7    0.0        +9.8           0         0          34673 4897     792d280, da39c53
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
@@ -48,7 +50,7 @@ Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r15 and r16 <r15_r16_rebuild.rst>`_, `r17 and r18 <r17_top_route.rst>`_,
 `r18's routing, ECO and sign-off <r18_top_signoff.rst>`_, `r19 <r19_slice_clock_gates.rst>`_,
 `r20 <r20_slice_rebuild.rst>`_, `r21 <r21_top_route.rst>`_, `r22 <r22_slice_saturation_eco.rst>`_,
-`r23 and r24 <r23_r24_top_eco.rst>`_.
+`r23 and r24 <r23_r24_top_eco.rst>`_, `r25 and r26 <r25_r26_top_eco.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its
@@ -59,7 +61,8 @@ of both from the flow's final report.
 r23's row gives the timing ECO's own reading after its final extraction
 and the flow's cell figures are not given; it was not signed off, since r24
 followed at once. The second r24 row is revision B's top: r24's layout with
-revision B's partition (r22's ECO, rebuilt). r18's row gives sign-off's timing on its routed database, before any
+revision B's partition (r22's ECO, rebuilt). r25's cells were not counted;
+its area is sign-off's. r18's row gives sign-off's timing on its routed database, before any
 timing ECO (both ECO attempts failed, runs/r18_top_signoff.rst), and the
 router's violation count. r19's row gives the timing ECO's own reading of its
 routed database on the extracted wires, before its repairs. r16's row gives the flow's figures at global route: setup after the
@@ -71,7 +74,7 @@ and the routed ones vfu_slice_route.png (r15), vfu_route.png (r17),
 vfu_route_r18.png (r18 before its ECO), vfu_slice_route_r19.png (r19
 before its ECO) and vfu_slice_route_r20.png (r20),
 vfu_route_r21.png (r21), vfu_slice_sat_route_r22.png (r22, revision B) and
-vfu_route_r24.png (r24), each
+vfu_route_r24.png (r24) and vfu_route_r26.png (r26), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.
 

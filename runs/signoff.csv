@@ -2,37 +2,37 @@ name,figure,value
 vfu,bench_accumulate_interval_cycles,2
 vfu,bench_fma_issues_per_cycle,0.9844
 vfu,bench_issue_to_write_cycles,12
-vfu,cell_area_um2,4897.42
+vfu,cell_area_um2,4897.19
 vfu,core_area_um2,157680
 vfu,die_area_um2,161337
 vfu,excepted_endpoints,300
 vfu,exceptions,11
-vfu,hold_slack_ns,-0.001666
+vfu,hold_slack_ns,0.009792
 vfu,max_delays_ns,1.176
 vfu,period_ns,1.176
-vfu,power_mw,187.812
-vfu,setup_slack_ns,-0.019755
+vfu,power_mw,22.0985
+vfu,setup_slack_ns,0.024734
 vfu,synth_cells,20756
 vfu,timed_endpoints,24458
 vfu,width_to_height,1.99975
-vfu,wire_length_um,639078
+vfu,wire_length_um,638963
 vfu_eco,bench_accumulate_interval_cycles,2
 vfu_eco,bench_fma_issues_per_cycle,0.9844
 vfu_eco,bench_issue_to_write_cycles,12
-vfu_eco,cell_area_um2,4897.42
+vfu_eco,cell_area_um2,4897.19
 vfu_eco,core_area_um2,157680
 vfu_eco,die_area_um2,161337
 vfu_eco,excepted_endpoints,300
 vfu_eco,exceptions,11
-vfu_eco,hold_slack_ns,-0.001666
+vfu_eco,hold_slack_ns,0.009792
 vfu_eco,max_delays_ns,1.176
 vfu_eco,period_ns,1.176
-vfu_eco,power_mw,187.861
-vfu_eco,setup_slack_ns,-0.019755
+vfu_eco,power_mw,22.121
+vfu_eco,setup_slack_ns,0.024734
 vfu_eco,synth_cells,20756
 vfu_eco,timed_endpoints,24466
 vfu_eco,width_to_height,1.99975
-vfu_eco,wire_length_um,639078
+vfu_eco,wire_length_um,638963
 vfu_slice,bench_accumulate_interval_cycles,2
 vfu_slice,bench_fma_issues_per_cycle,0.9844
 vfu_slice,bench_issue_to_write_cycles,12
