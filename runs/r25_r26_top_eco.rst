@@ -204,6 +204,14 @@ with 187.8 mW on each top (187.82 and 187.87 mW). runs/signoff.csv holds
 the figures of the whole runs with ``--record``, among them the tops'
 power of 22.1 mW from the runs without the partitions' reports.
 
+The top's whole sign-off was then run again after the partition's
+(``signoff run signoff/vfu.toml -j 12 --record``)::
+
+  SIGNOFF PASS vfu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+so revision A's top is signed off on r26. Revision B's top was not run
+whole again in this session.
+
 Project checks on r26
 ---------------------
 

@@ -10,7 +10,7 @@ vfu,exceptions,11
 vfu,hold_slack_ns,0.009792
 vfu,max_delays_ns,1.176
 vfu,period_ns,1.176
-vfu,power_mw,22.0985
+vfu,power_mw,187.816
 vfu,setup_slack_ns,0.024734
 vfu,synth_cells,20756
 vfu,timed_endpoints,24458

@@ -29,16 +29,12 @@ with the clock gates behind their wrapper (792d280).
   A's, is SIGNOFF PASS. It is proved equivalent to revision B's synthesis,
   keeps revision A's ports, pins, outline and clock tree, adds 53 cells
   and moves none, and its chains flush.
-- The top, revision A (r26), passes every timing and electrical check in
-  both modes: setup +24.7 ps at SS, hold +9.8 ps at FF, port-register skew
-  53.6 ps at SS, worst signal slew 308.7 ps. Its whole sign-off run was
-  SIGNOFF FAIL on one check only, levels, because this session's partition
-  sign-off had first been run into another folder than the one beside the
-  top's, where levels reads it (the top's power then counted the slices
-  from their Liberty views alone, 22.1 mW, and runs/signoff.csv took that
-  figure). With the partition's run in its place, levels and power pass
-  (187.8 mW), run alone with `--only`; a whole run of the top after it is
-  in the record.
+- The top, revision A (r26), is SIGNOFF PASS in a whole run after the
+  partition's (29 passed): setup +24.7 ps at SS, hold +9.8 ps at
+  FF, port-register skew 53.6 ps at SS, worst signal slew 308.7 ps, in both
+  modes at every corner. Its first whole run was SIGNOFF FAIL on levels
+  only, since this session's partition sign-off had first been run into
+  another folder than the one beside the top's, where levels reads it.
 - Revision B's top (r26's layout with revision B's partition) gives the
   same: its whole run is SIGNOFF FAIL on levels only, for the same reason,
   and levels and power pass when run alone after the partition's run.
@@ -102,12 +98,12 @@ changes stand in eco/ as patches that `make eco-tree` applies to a copy.
 | paths across the slice boundary, flat | not negative | setup +266.2 ps into and +93.3 ps out of the slices at SS; hold +35.5 ps into and +23.9 ps out of them at FF; whole unit setup +24.7 ps at SS and hold +2.1 ps at FF | `scripts/flat_timing.sh`, r26 with r20 |
 | static IR drop, top | at most 1.0% (its share of 3%) | 0.69% VDD, 0.79% VSS | r26 |
 | static IR drop, both levels added | at most 3% a rail | 1.24% VDD, 1.44% VSS | `scripts/targets.sh`, r20 and r26 |
-| top power, sustained workload | (reported) | 187.8 mW | r26 (`--only levels,power`) |
+| top power, sustained workload | (reported) | 187.8 mW | r26 |
 | revision B: partition sign-off | SIGNOFF PASS | pass, 29 checks; equivalence with revision B's synthesis | r22, rebuilt in r23 (e3025d9) |
 | revision B: cells added and moved | at most 3% (1,541), none moved | 53 added (58 with the 5 renamed spare flops), 0 moved | r22 |
 | revision B: slice setup and hold | not negative | +23.9 ps at SS, +6.1 ps at FF | r22 |
 | revision B: slice scan chains | 8 chains that flush | 8 of 8 (chain 3 at 658 flops) | `tests/scan/run.sh`, r22, rebuilt in r23 |
-| revision B: top sign-off | SIGNOFF PASS | slack, electrical and clocks pass (as revision A's r26); the whole run's verdict is in the record | r26 with r22, da39c53 |
+| revision B: top sign-off | SIGNOFF PASS | whole run SIGNOFF FAIL on levels only (the partition's run was in another folder); slack, electrical and clocks pass, and levels and power pass alone after the partition's run; not run whole again | r26 with r22, da39c53 |
 | revision B: top scan chains | 9 chains that flush | 9 of 9 (7,026 shift cycles) | `tests/scan/run.sh`, r26 with r22 |
 | revision B: flat timing | pass | pass: setup +23.9 ps at SS, hold +1.1 ps at FF inside a slice, every path across the slice boundary passing | `scripts/flat_timing.sh`, r26 with r22 |
 
