@@ -24,17 +24,21 @@ if {$mode eq "func"} {
   # functional use holds both scan controls low
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } elseif {$mode eq "shift"} {
-  # shifting holds both scan controls high
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  # Shifting holds scan_mode high. scan_en is left free, so that this mode
+  # times it as data, at the shift period, into every scan flop's select and
+  # every clock gate's test enable, in both clock domains and in the slices.
+  set_case_analysis 1 [get_ports scan_mode]
   # The tester holds both resets released while shifting. With scan_mode
   # high they would otherwise reach the apb outputs through the bypass.
   set_case_analysis 1 [get_ports {rst_n presetn}]
 } else {
   # the flow keeps the reset bypass off and leaves scan_en free for hold repair
   set_case_analysis 0 [get_ports scan_mode]
-  # scan_en only changes at the shift period, where sign-off times its setup
+  # scan_en only changes at the shift period, so its setup is left to shift
+  # mode. Its input delay is on the core clock, whose period here has no
+  # common edge with pclk's, so its paths into apb flops are also left to
+  # shift mode, where both clocks have the shift period.
   set_false_path -setup -from [get_ports scan_en]
-  # scan_en is timed on the core clock, so its hold into apb flops is left to shift mode
   set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
@@ -119,8 +123,8 @@ set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n presetn}]
 # no hold relation exists between an asynchronous reset and either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# The core half of the count handshake is reset from the apb half's reset
-# synchronizer, asserted at once and released through two core clock stages,
+# The core half of the count handshake is reset from the apb half's
+# synchronized reset, asserted at once and released through two core clock stages,
 # so only a bound on the wire is kept, and no hold relation exists.
 set handshake_reset [get_cells u_core_handshake_reset/stage*_q*]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks pclk] -to $handshake_reset

@@ -18,8 +18,10 @@ if {$mode eq "func"} {
   # functional use holds both scan controls low
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } elseif {$mode eq "shift"} {
-  # shifting holds both scan controls high
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  # Shifting holds scan_mode high. scan_en is left free, so that this mode
+  # times it as data, at the shift period, into every scan flop's select and
+  # every clock gate's test enable.
+  set_case_analysis 1 [get_ports scan_mode]
 }
 
 # variation

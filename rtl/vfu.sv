@@ -29,6 +29,8 @@ module vfu (
   logic         core_rst_n;
   logic         apb_rst_n;
   logic         handshake_rst_async_n;
+  logic         handshake_caught_q;
+  logic         handshake_presetn_q;
   logic         handshake_presetn;
   logic         handshake_rst_n;
   logic         hold;
@@ -101,18 +103,34 @@ module vfu (
     .rst_sync_n  (apb_rst_n)
   );
 
-  // the apb half of the count handshake is cleared by either reset
+  // the count handshake is cleared by either reset
   assign handshake_rst_async_n = rst_n & presetn;
 
-  vfu_reset_sync u_apb_handshake_reset (
-    .clk         (pclk),
-    .rst_async_n (handshake_rst_async_n),
-    .scan_mode   (scan_mode),
-    .rst_sync_n  (handshake_presetn)
+  // A pulse of any length clears this flop at once. The apb half reads it only
+  // through the synchronizer behind it, whose output register alone drives the
+  // request, the completion and the abort, so that a reset falling just before
+  // a pclk edge reaches them all at the same edge.
+  always_ff @(posedge pclk or negedge handshake_rst_async_n) begin
+    if (!handshake_rst_async_n) begin
+      handshake_caught_q <= 1'b0;
+    end else begin
+      handshake_caught_q <= 1'b1;
+    end
+  end
+
+  vfu_sync u_handshake_reset_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (handshake_caught_q),
+    .q     (handshake_presetn_q)
   );
 
-  // The core half is released only after the apb half, whose request is low by
-  // then, so that no answer to a request dropped by a reset is still on its way.
+  // test controls the handshake's reset directly, as through vfu_reset_sync
+  assign handshake_presetn = scan_mode ? handshake_rst_async_n : handshake_presetn_q;
+
+  // The core half is reset from that register and released only after it,
+  // when the request is low, so that no answer to a request dropped by a reset
+  // is still on its way.
   vfu_reset_sync u_core_handshake_reset (
     .clk         (clk),
     .rst_async_n (handshake_presetn),

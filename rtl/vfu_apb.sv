@@ -144,8 +144,9 @@ module vfu_apb (
   );
 
   // apb side of the count handshake
-  // handshake_presetn also falls with rst_n, at once, so that a core reset of any length ends the
-  // access and drops the request
+  // handshake_presetn comes from one synchronizer register, low for at least one pclk edge after
+  // any fall of rst_n or presetn, so that a core reset of any length ends the access and drops the
+  // request, and every register here sees it at the same edge
   always_ff @(posedge pclk) begin
     if (!handshake_presetn) begin
       request_q <= 1'b0;

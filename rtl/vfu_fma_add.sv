@@ -18,7 +18,8 @@ module vfu_fma_add (
   output logic        subtract,
   output logic        sign,
   output logic        infinity,
-  output logic        nan
+  output logic        nan,
+  output logic        cancelled
 );
 
   logic [27:0] product_vector;
@@ -87,6 +88,8 @@ module vfu_fma_add (
   assign near_sign = (negative ^ addend_ahead) ? addend_sign : product_sign;
   assign far_sign = product_big ? product_sign : addend_sign;
   assign zero = near ? equal : ~|{product_vector, addend_vector};
+  // an exact cancellation, whose zero takes exponent 1 like every other zero
+  assign cancelled = near & equal;
   assign nan = product_nan | addend_nan | (product_infinity & addend_infinity & subtract);
   assign infinity = product_infinity | addend_infinity;
 

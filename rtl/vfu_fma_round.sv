@@ -7,6 +7,7 @@ module vfu_fma_round (
   input  logic        sign,
   input  logic        infinity,
   input  logic        nan,
+  input  logic        cancelled,
   output logic        result_sign,
   output logic [7:0]  result_exponent,
   output logic        result_hidden,
@@ -24,6 +25,7 @@ module vfu_fma_round (
   logic        far_sticky;
   logic [8:0]  far_exponent;
   logic [27:0] shifted;
+  logic [8:0]  near_exponent;
   logic [8:0]  near_predicted;
   logic        near_correction;
   logic [27:0] normal;
@@ -63,8 +65,10 @@ module vfu_fma_round (
 
   // near path, anticipated count then one more place when it was short
   assign shifted = sum[27:0] << count;
-  assign near_predicted = exponent - {4'd0, count};
-  assign near_correction = ~shifted[27] & (near_predicted > 9'd1);
+  // an exact cancellation gives a zero of exponent 1, not the anticipated one
+  assign near_exponent = exponent - {4'd0, count};
+  assign near_predicted = cancelled ? 9'd1 : near_exponent;
+  assign near_correction = ~shifted[27] & ~cancelled & (near_exponent > 9'd1);
   assign normal = near_correction ? {shifted[26:0], 1'b0} : shifted;
 
   always_comb begin

@@ -189,7 +189,9 @@ module vfu_issue (
     end
   end
 
-  assign iss_ready = ready_q;
+  // rst_n is the core reset from its synchronizer, asserted at once, so no transfer
+  // is taken at the edge that resets the logic behind this port
+  assign iss_ready = ready_q & rst_n;
   assign queue_empty = occupancy_q == 8'd0;
 
 endmodule

@@ -83,6 +83,7 @@ module vfu_lane (
   logic        add_sign;
   logic        add_infinity;
   logic        add_nan;
+  logic        add_cancelled;
 
   logic [3:0]       accumulator_clk;
   logic [3:0]       accumulator_sign;
@@ -105,6 +106,7 @@ module vfu_lane (
   logic        normalize_sign;
   logic        normalize_infinity;
   logic        normalize_nan;
+  logic        normalize_cancelled;
   logic        round_sign;
   logic [7:0]  round_exponent;
   logic        round_hidden;
@@ -302,7 +304,8 @@ module vfu_lane (
     .subtract         (add_subtract),
     .sign             (add_sign),
     .infinity         (add_infinity),
-    .nan              (add_nan)
+    .nan              (add_nan),
+    .cancelled        (add_cancelled)
   );
 
   always_ff @(posedge clk) begin
@@ -332,6 +335,7 @@ module vfu_lane (
     normalize_sign <= add_sign;
     normalize_infinity <= add_infinity;
     normalize_nan <= add_nan;
+    normalize_cancelled <= add_cancelled;
   end
 
   // x+3: loop cycle two
@@ -344,6 +348,7 @@ module vfu_lane (
     .sign            (normalize_sign),
     .infinity        (normalize_infinity),
     .nan             (normalize_nan),
+    .cancelled       (normalize_cancelled),
     .result_sign     (round_sign),
     .result_exponent (round_exponent),
     .result_hidden   (round_hidden),

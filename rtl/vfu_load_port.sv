@@ -65,7 +65,9 @@ module vfu_load_port (
     stage_q <= stage_generator ? lane_states : first_q;
   end
 
-  assign ld_ready = ready_q;
+  // rst_n is the core reset from its synchronizer, asserted at once, so no transfer
+  // is taken at the edge that resets the logic behind this port
+  assign ld_ready = ready_q & rst_n;
   assign load_available = held_q[0];
   assign wr_data = stage_q;
 

@@ -117,7 +117,9 @@ module vfu_store_port (
 
   assign store_credit = credit_q != 3'd0;
   assign rd_staged = staged_q;
-  assign st_valid = head_valid_q;
+  // rst_n is the core reset from its synchronizer, asserted at once, so no transfer
+  // is taken at the edge that resets the logic behind this port
+  assign st_valid = head_valid_q & rst_n;
   assign st_data = head_q;
 
 endmodule

@@ -43,14 +43,14 @@ lib = { slow = "build/vfu_slice/views/vfu_slice_slow.lib", typical = "build/vfu_
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through their two-stage vfu_reset_sync"
+reason = "both resets are asserted asynchronously and released through their two-stage vfu_reset_sync; either also clears handshake_caught_q at once, which the apb half of the count handshake reads only through the two-stage vfu_sync u_handshake_reset_sync, so that its request, completion and abort see a core reset at the same pclk edge"
 
 # the count handshake's apb half resets its core half
 [[crossing]]
 scheme = "reset"
-from = ["u_apb_handshake_reset.stage2_q"]
+from = ["u_handshake_reset_sync.stage2_q"]
 modes = ["func"]
-reason = "the apb half's reset of the count handshake is asserted at once with rst_n or presetn and released into the core clock through the two-stage vfu_reset_sync u_core_handshake_reset"
+reason = "the apb half's synchronized reset of the count handshake resets its core half at once and is released into the core clock through the two-stage vfu_reset_sync u_core_handshake_reset"
 
 # apb domain into the core domain
 [[crossing]]
