@@ -52,7 +52,10 @@ Its lateness counts against the port-skew limit of 5% of the period
 
 ``rst_n`` and ``presetn`` may be asserted asynchronously and released at any
 time. Each is released through a two-stage synchronizer inside the block. No
-port accepts a transfer while the logic behind it is in reset.
+port accepts a transfer while the logic behind it is in reset. ``pclk`` must
+run during an APB reset and for two rising edges after it, also where APB is
+not used, because ``CTRL`` is cleared only at a ``pclk`` edge (interface
+manual, Resets).
 
 Port budgets and the slice boundary
 -----------------------------------
@@ -80,10 +83,13 @@ layouts of both levels.
 Test
 ----
 
-``scan_mode`` and ``scan_en`` are 1 in shift mode, in which both clocks run at
-10 ns. ``scan_mode`` passes both resets straight to the flops, so the tester
-controls them. Nine chains run from ``scan_in`` to ``scan_out``: chains 0 to 7
-on ``clk`` through the top and all four slices, with lockup latches between
+Sign-off's shift mode runs both clocks at 10 ns and holds ``scan_mode`` at 1.
+It times ``scan_en`` as data at that period, with 30% of it (3 ns) outside the
+block, into every scan flop's select and every clock gate's test enable, in
+both clock domains and in the slices. Func mode holds both scan controls at 0.
+``scan_mode`` passes both resets straight to the flops, so the tester controls
+them. Nine chains run from ``scan_in`` to ``scan_out``: chains 0 to 7 on
+``clk`` through the top and all four slices, with lockup latches between
 levels, and chain 8 on ``pclk``. The scan flops have only an inverted output,
 so a chain may invert. The layout writes each chain's order and inversion to
 ``scan_chains.txt`` beside the routed database. Every clock gate takes
@@ -331,8 +337,9 @@ Known weaknesses
   of the partition's register tree, which is the likely cause of its 1,103
   hold buffers at the tree (46 in r05).
 - ``apb_ready`` and ``apb_slverr`` are their flops ANDed with the synchronized
-  APB reset, so that no access completes in the first edge of an asynchronous
-  reset. They are not driven by a flop alone.
+  APB reset, and ``iss_ready``, ``ld_ready`` and ``st_valid`` theirs with the
+  synchronized core reset, so that no transfer is taken at the first edge of
+  an asynchronous reset. These five outputs are not driven by a flop alone.
 - The lockstep run compares ``st_data`` only while ``st_valid`` is high,
   because the data outside a transfer is not specified.
 - Verilator simulates two states, so the testbench's unknown-value checks act
@@ -371,5 +378,4 @@ Known weaknesses
   latch's falling edge.
 - Flat timing sets the scan flops' SI endpoints false in func mode, after
   checking that the constraints hold every scan flop's SE at 0, and times
-  shift mode at FF only, with scan_en left free, because OpenSTA passes no
-  clock edge through a gate whose SE is held at 1.
+  shift mode at FF only, with ``scan_en`` free as in sign-off's shift mode.

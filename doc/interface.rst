@@ -3,7 +3,7 @@ Sarzana-VFU interface manual
 
 This manual gives everything that is seen at the ports and the APB registers
 of ``vfu``, fully enough to verify the unit from outside. The arithmetic and
-the operation encoding are defined in the specification (doc/spec.rst).
+the operation encoding are defined in the Sarzana-VFU specification.
 
 Ports
 -----
@@ -38,9 +38,14 @@ port                    dir    width  edge   clock   meaning
 ``scan_out``            out    9      west   clk     as ``scan_in``
 ======================= ====== ====== ====== ======= ================================================
 
-Every output is driven from a flop. A transfer happens on a rising edge of its
-clock at which valid and ready are both high. Valid and the data it qualifies
-hold until the transfer.
+``clk`` may run at any rate from ``pclk``'s up to 850 MHz, and ``pclk`` at up
+to 100 MHz.
+
+Every output is driven from a flop. ``apb_ready``, ``apb_slverr``,
+``iss_ready``, ``ld_ready`` and ``st_valid`` are also forced low at once by
+their domain's reset. A transfer happens on a rising edge of its clock at which
+valid and ready are both high. Valid and the data it qualifies hold until the
+transfer.
 
 Issue
 -----
@@ -79,8 +84,9 @@ Store
 
 Each STORE gives one ``st_data`` transfer, in issue order, with the register
 as written by every operation issued before it. The unit buffers up to four
-transfers, so ``st_ready`` may stay low for any time without loss; while the
-buffer has no room for a further store, STOREs wait at dispatch.
+transfers, the one offered on ``st_data`` included, so ``st_ready`` may stay
+low for any time without loss; while the buffer has no room for a further
+store, STOREs wait at dispatch.
 
 ``st_valid`` is low while the core is in reset. A core reset discards buffered
 store transfers that have not been accepted.
@@ -101,7 +107,11 @@ FMA with write-back: register written         11, seen by a bank read in 12
 ============================================= ======================================
 
 A STORE that depends on an FMA's write-back is dispatched so that its bank read
-falls in the cycle after the write. The measured figures use these numbers:
+falls in the cycle after the write. An FMA whose a and b are different
+registers of one bank, neither of them held in the operand collector, waits
+one cycle more at dispatch, and so does every operation behind it (the
+specification, section "Operand collector"). The measured figures use these
+numbers:
 
 - ``FIGURE issue_to_write_cycles``: an FMA with write-back to register r is
   accepted in cycle T0 into an empty, idle unit, and a STORE of r right after
@@ -167,31 +177,35 @@ Resets
 The core domain (``clk``) and the APB domain (``pclk``) each have their own
 reset. Each is asserted asynchronously and released through a two-stage
 synchronizer on its own clock, so the logic leaves reset two rising edges after
-the reset input rises.
+the reset input rises. ``pclk`` must run during an APB reset and for two rising
+edges after it, at power-up too, also where APB is not used.
 
 Core reset alone (``rst_n`` low, ``presetn`` high):
 
 - Every operation not yet completed, every held load return and every buffered
   store transfer is discarded. ``iss_ready``, ``ld_ready`` and ``st_valid``
-  fall, at the latest one cycle after ``rst_n`` falls, and stay low while the
-  reset lasts and in the first cycle after it ends.
+  fall as ``rst_n`` falls, and stay low while the reset lasts and in the first
+  cycle after it ends.
 - The register file's contents become undefined. Accumulators are undefined.
   The lane generators are loaded with the state of seed 0, context 0 and
   stream 0 become active. The generator-state memories keep their contents.
 - ``CTRL`` keeps its value, so a hold set before or during the reset also
   holds every operation accepted after it. ``STATUS.CORE_RESET`` reads 1.
   Accesses to registers other than the counters work as usual.
-- The APB side takes the core to be in reset from ``rst_n`` falling until the
-  second rising edge of ``pclk`` after ``rst_n`` rises, that edge included,
-  however short the pulse. A read of ``FMA_COUNT`` or ``STALL_COUNT``
+- For counter reads, the APB side takes the core to be in reset at every rising
+  edge of ``pclk`` from the third after ``rst_n`` falls (or the fourth, where
+  ``rst_n`` falls within a flop's setup window before the first) up to the
+  third after ``rst_n`` rises, that edge included. A pulse of any length is
+  seen at one edge at least. A read of ``FMA_COUNT`` or ``STALL_COUNT``
   completes with ``apb_slverr`` high and ``apb_rdata`` 0 if the core is taken
-  to be in reset at any rising edge of ``pclk`` after its setup phase, up to
-  the one at which ``apb_ready`` rises. A counter read whose setup phase ends
-  at the first rising edge of ``pclk`` after ``rst_n`` rises therefore fails.
-  A read that does not fail returns the count at some point of its access,
-  which is 0 after the reset until an operation is dispatched. A failed read
-  has no later effect, and the next counter read completes with the usual
-  wait states.
+  to be in reset at any rising edge of ``pclk`` after the one that ends its
+  setup phase, up to the one at which ``apb_ready`` rises. A counter read whose
+  setup phase ends at the first or second rising edge of ``pclk`` after
+  ``rst_n`` rises therefore fails, and one whose setup phase ends at the third
+  succeeds. A read that does not fail returns the count at some point of its
+  access, which is 0 after the core reset has acted, until an operation is
+  dispatched. A failed read has no later effect, and the next counter read
+  completes with the usual wait states.
 - The first operation or load return offered in the first cycle in which
   ready is high is accepted.
 
@@ -217,27 +231,33 @@ APB accesses use the usual setup and access phases. An access completes in
 the first access-phase cycle in which ``apb_ready`` is high. Registers held in
 the ``pclk`` domain complete with no wait state. ``FMA_COUNT`` and
 ``STALL_COUNT`` are read from the core domain by a handshake and complete after
-a few wait states (at most 12 ``pclk`` cycles with ``clk`` running).
+a few wait states. With ``clk`` running, ``apb_ready`` rises at most 12
+``pclk`` cycles after the edge that ends the setup phase.
 
-======== =============== ====== ========== ============================================================
-address  name            access reset      meaning
-======== =============== ====== ========== ============================================================
-0x000    ``ID``          RO     0x56465531 identification
-0x004    ``CTRL``        RW     0          bit 0 ``HOLD``: no operation is dispatched while set;
-                                           issue continues until the queue is full
-0x008    ``STATUS``      RO                bit 0 ``CORE_RESET``: the core domain is in reset;
-                                           bit 1 ``HOLD_SEEN``: the core has taken ``HOLD`` = 1;
-                                           bit 2 ``QUEUE_EMPTY``: no operation is waiting in the queue
-0x00C    ``FMA_COUNT``   RO     0          FMAs dispatched since the core reset, modulo 2^32
-0x010    ``STALL_COUNT`` RO     0          cycles in which an operation waited at the head of the queue,
-                                           modulo 2^32
-======== =============== ====== ========== ============================================================
+======== =============== ====== ================ ============================================================
+address  name            access reset            meaning
+======== =============== ====== ================ ============================================================
+0x000    ``ID``          RO     0x56465531       identification
+0x004    ``CTRL``        RW     0                bit 0 ``HOLD``: no operation is dispatched while set;
+                                                 issue continues until the queue is full
+0x008    ``STATUS``      RO                      bit 0 ``CORE_RESET``: the core domain is in reset;
+                                                 bit 1 ``HOLD_SEEN``: the core has taken ``HOLD`` = 1;
+                                                 bit 2 ``QUEUE_EMPTY``: no operation is waiting in the queue.
+                                                 While the core is in reset only ``CORE_RESET`` is defined.
+0x00C    ``FMA_COUNT``   RO     0 at a core      FMAs dispatched since the core reset, modulo 2^32
+                                reset; an APB
+                                reset keeps them
+0x010    ``STALL_COUNT`` RO     0 at a core      cycles in which an operation waited at the head of the queue,
+                                reset; an APB    modulo 2^32
+                                reset keeps them
+======== =============== ====== ================ ============================================================
 
 Unused bits read 0. A write to a read-only register is ignored and completes
 with no error. An access to any other address completes with ``apb_slverr``
 high, and a read returns 0. ``STATUS`` bits are synchronized from the core and
-may lag it by three ``pclk`` cycles. A write to ``CTRL`` reaches the core
-within three ``clk`` cycles of the access completing.
+may lag it by three ``pclk`` cycles, counted to the edge that ends the read's
+setup phase. A write to ``CTRL`` takes effect from the end of its setup phase
+and reaches the core within three ``clk`` cycles of the access completing.
 
 Scan
 ----

@@ -17,7 +17,7 @@ the scoreboard, the generator-state memories, the load and store ports and the
 APB registers.
 
 What is visible at the ports and registers is specified in the interface
-manual (doc/interface.rst). This document covers the arithmetic, the operation
+manual. This document covers the arithmetic, the operation
 encoding, the pipeline and the implementation.
 
 Levels, clocks and modes
@@ -37,11 +37,13 @@ clock    port   ``func``     ``shift``   domain
 ``pclk`` pclk   10 ns        10 ns       APB registers, asynchronous to ``clk``
 ======== ====== ============ =========== ==========================================
 
-Two modes are signed off. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
-``shift``, both are 1 and both clocks run at 10 ns. Setup uncertainty is 35 ps
-and hold uncertainty 8 ps on every clock in every mode, with 5% on-chip
-variation, early and late, and 10% on the SRAM macros, whose views are typical
-only.
+Two modes are signed off. In ``func``, ``scan_en`` and ``scan_mode`` are held
+at 0. In ``shift``, ``scan_mode`` is held at 1 and both clocks run at 10 ns,
+and ``scan_en`` is timed as data at that period into every scan flop's select
+and every clock gate's test enable, in the top and in the slices. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps on every clock in every mode,
+with 5% on-chip variation, early and late, and 10% on the SRAM macros, whose
+views are typical only.
 
 Number formats
 --------------
@@ -342,7 +344,7 @@ whether it is valid. An FMA operand whose register is in a valid slot is taken
 from it and is not read from its bank. A missing operand is read into a slot
 chosen in round-robin order, never the slot of the same operation's other
 operand. A write dispatched to a register clears that register's slot, and a
-CTXSW clears every slot.
+CTXSW or a core reset clears every slot.
 
 When both operands of an FMA miss and lie in one bank, only a is read in the
 first cycle, and the operation stays at the head. In the next cycle a hits in
@@ -482,17 +484,22 @@ synchronizers uses it synchronously, so that every flop can become an ASAP7
 scan flop. The APB handshakes cross between ``pclk`` and ``clk`` through
 two-stage synchronizers (``vfu_sync``).
 
-Both halves of the count handshake have a reset of their own. ``rst_n`` and
-``presetn`` together go through a third ``vfu_reset_sync`` on ``pclk``, whose
-output resets the request and, through a fourth ``vfu_reset_sync`` on ``clk``,
-the request's synchronizer and the acknowledge. Both assert as soon as either
-input falls, so the APB side sees a core reset of any length, and a counter
-read in progress then ends with an error. The core half is released two
-``clk`` edges after the APB half, whose request has been low since the first
-``pclk`` edge of the reset, so the core never answers a request that a reset
-dropped. An acknowledge raised before the reset can still be on its way into
-``pclk``. The acknowledge's synchronizer has no reset, and a new request waits
-for it to read 0.
+Both halves of the count handshake have a reset of their own. Either ``rst_n``
+or ``presetn`` clears a capture flop on ``pclk`` at once, which the APB half
+reads only through a two-stage ``vfu_sync`` on ``pclk``. The output register of
+that synchronizer alone resets the request and drives the completion and the
+abort of a counter read, so all three see a reset at the same ``pclk`` edge,
+and a pulse of any length reaches them at one edge at least. A counter read in
+progress then ends with an error, as the interface manual, section "Resets",
+gives. The same register resets the core half (the request's synchronizer and
+the acknowledge) at once, through a third ``vfu_reset_sync`` on ``clk``. The
+core half is released two ``clk`` edges after the APB half, whose request has
+been low since the APB half entered reset, so the core never answers a request
+that a reset dropped. An acknowledge raised before the reset can still be on
+its way into ``pclk``. The acknowledge's synchronizer has no reset, and a new
+request waits for it to read 0. With ``scan_mode`` high, the two resets reach
+the handshake directly, as they reach the other registers through
+``vfu_reset_sync``.
 
 Clock gates are ASAP7 ``ICGx1`` cells behind the wrapper ``vfu_clock_gate``,
 which the RTL instantiates wherever one enable loads 16 flops or more. The
@@ -656,15 +663,29 @@ from a report, a review or a failing test. Changes since the freeze:
   slice. Reason: in sign-off run r08, the equivalence check and the RTL
   comparison found the 32 slice scan inputs driven by latches that only the
   layout had.
-- ``vfu.sv`` and ``vfu_apb.sv``: both halves of the APB count handshake have
-  reset synchronizers of their own, asserted by either reset and released
-  APB half first, and a counter read ends with an error on a core reset of
-  any length. Reason: the bench's core reset run, given short ``rst_n``
+- ``vfu.sv`` and ``vfu_apb.sv``: both halves of the APB count handshake are
+  reset by either reset and released APB half first, and a counter read ends
+  with an error on a core reset of any length. Reason: the bench's core reset run, given short ``rst_n``
   pulses against every register access, failed 22 trials, in which a counter
   read completed without an error and the core answered the old request
   again; with the request's reset alone, a probe of short ``presetn`` pulses
   with ``clk`` at 10 ns found 52 of 7,008 counter reads that took the other
   counter's value, the core's answer to the read that the reset had dropped.
+- ``vfu.sv``: the APB half of the count handshake reads the reset through a
+  capture flop and a two-stage ``pclk`` synchronizer, whose register alone
+  drives the request, the completion and the abort. Reason: each APB register
+  read the asynchronously asserted reset on a path of its own, so a core
+  reset falling just before a ``pclk`` edge could complete a read with a
+  value that the counter never held (found by reasoning, and shown by the
+  reset-domain check of the project's scripts).
+- ``vfu_issue.sv``, ``vfu_load_port.sv`` and ``vfu_store_port.sv``:
+  ``iss_ready``, ``ld_ready`` and ``st_valid`` are masked by the synchronized
+  core reset. Reason: a failing test, in which a transfer offered in the cycle
+  where ``rst_n`` fell was taken by logic in reset and lost.
+- ``vfu_fma_add.sv``, ``vfu_fma_round.sv`` and ``vfu_lane.sv``: an exact
+  near-path cancellation gives a zero of exponent 1. Reason: a failing test,
+  in which the accumulator kept the anticipated exponent of the cancelled
+  operands and lost a later product 30 or more binades below them.
 - ``vfu_scoreboard.sv``: an assertion, for simulation only, that no write
   reaches a full write buffer.
 - ``vfu_clock_gate.sv``, new, and the modules whose registers it gates

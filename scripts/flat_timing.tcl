@@ -143,15 +143,6 @@ set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through an ICG cell whose SE is held at 1, and
-# every clock gate's SE is on scan_en: in shift mode, with scan_en held high,
-# 22,216 registers behind gates had no clock (r09 with r11). Shift mode leaves
-# scan_en free here instead, which times the shift paths into SI and the
-# functional ones alike, at the shift period.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Scan-in pins in func mode
 # The constraints hold scan_en at 0 in func mode, and a scan flop (SDFHx*)
 # then takes D: its SI pin decides nothing, and a path that ends there is a
