@@ -276,7 +276,7 @@ $(eval $(call handoff,slice,B,$(SAT_RESULTS),build/vfu_slice/views_b,$(SAT_RESUL
 $(eval $(call handoff,top,B,$(top_RESULTS),build/vfu/views_b,$(SAT_TOP_GDS),build/signoff/vfu_eco,build/vfu_slice/views_b))
 
 # function checks
-.PHONY: model-test lane-test bench lockstep xcheck ci
+.PHONY: model-test lane-test bench lockstep xcheck reset-check ci
 
 model-test:
 	python3 model/test_vfu_model.py
@@ -292,6 +292,9 @@ lockstep:
 
 xcheck:
 	tests/xcheck/run.sh
+
+reset-check:
+	tests/reset_domains/run.sh
 
 # every CI check, the README's test command
 ci:

@@ -27,6 +27,7 @@ layout=$!
 check model python3 model/test_vfu_model.py
 check lane tests/lane/run.sh
 check xcheck tests/xcheck/run.sh
+check reset_domains tests/reset_domains/run.sh
 check lockstep tests/lockstep/run.sh
 check signoff_top_function run_signoff build/ci/so_top_function signoff/vfu.toml --only lock,design,bench,coverage -j 4
 check signoff_slice_function run_signoff build/ci/so_slice_function signoff/vfu_slice.toml --only lock,design,bench,coverage -j 4
