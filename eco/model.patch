@@ -1,5 +1,5 @@
 diff --git a/model/test_vfu_model.py b/model/test_vfu_model.py
-index ea19b4e..db179b7 100644
+index b30f0fd..99d8196 100644
 --- a/model/test_vfu_model.py
 +++ b/model/test_vfu_model.py
 @@ -102,7 +102,7 @@ def pattern_table(out_fmt):
@@ -20,7 +20,7 @@ index ea19b4e..db179b7 100644
          return sign | params["overflow"]
      return sign | table[result]
  
-@@ -281,17 +283,66 @@ def test_e5m2_inf():
+@@ -302,17 +304,66 @@ def test_e5m2_inf():
      assert vm.fma(0x7C, 0x00, 0, E5M2, 1)[0] == 0x7FC00000
      assert vm.fma(0x7C, 0x3C, 0xFF800000, E5M2, 0)[0] == 0x7FC00000
  
@@ -90,7 +90,7 @@ index ea19b4e..db179b7 100644
  def test_bf16_stochastic_range():
      assert vm.round_stochastic(Fraction(1) + Fraction(2) ** -9, OUT_BF16, 0xBFFF) == 0x3F80
      assert vm.round_stochastic(Fraction(1) + Fraction(2) ** -9, OUT_BF16, 0xC000) == 0x3F81
-@@ -401,8 +452,9 @@ def test_stochastic_matches_definition():
+@@ -422,8 +473,9 @@ def test_stochastic_matches_definition():
              exact = Fraction(rng.randrange(1, 1 << 20)) * Fraction(2) ** rng.randrange(scale, scale + 40)
              x = exact
          r = rng.getrandbits(16)
@@ -102,7 +102,7 @@ index ea19b4e..db179b7 100644
  
  
  def test_exact_sums_for_every_random_value():
-@@ -614,6 +666,40 @@ def test_vfu_back_to_back_accumulate():
+@@ -635,6 +687,40 @@ def test_vfu_back_to_back_accumulate():
      assert unit.lane_states() == vm.seed_states(0)
  
  

@@ -171,6 +171,27 @@ def test_cancellation():
     assert x.fraction() == Fraction(2) ** -7 - Fraction(2) ** -23
 
 
+def test_product_after_exact_cancellation():
+    # the accumulator holds +0 after the cancellation, whatever the cancelled value's exponent
+    rng = random.Random(3034)
+    for distance in list(range(1, 100)) * 3:
+        exponent = rng.randint(max(-60, distance - 120), 60)
+        a0 = (rng.getrandbits(1) << 15) | (exponent // 2 + 127) << 7 | rng.getrandbits(7)
+        b0 = (exponent - exponent // 2 + 127) << 7
+        a2 = (rng.getrandbits(1) << 15) | (exponent - distance + 60 + 127) << 7 | rng.getrandbits(7)
+        b2 = (-60 + 127) << 7
+        acc, _ = vm.fma(a0, b0, 0, BF16, 1)
+        acc, x = vm.fma(a0 ^ 0x8000, b0, acc, BF16, 0)
+        assert acc == 0x00000000 and x.is_zero() and x.sign == 0, (hex(a0), hex(b0), hex(acc))
+        product = bf16_fraction(a2) * bf16_fraction(b2)
+        acc, x = vm.fma(a2, b2, acc, BF16, 0)
+        assert acc == reference_rne32(product), (distance, hex(a2), hex(acc))
+        assert x.fraction() == product
+        r = rng.getrandbits(16)
+        for out_fmt in (OUT_BF16, OUT_E4M3, OUT_E5M2):
+            assert vm.round_stochastic(x, out_fmt, r) == reference_stochastic(product, out_fmt, r), (distance, out_fmt)
+
+
 def test_zero_signs():
     assert vm.fma(0x0000, 0x3F80, 0, BF16, 1)[0] == 0x00000000
     assert vm.fma(0x8000, 0x3F80, 0, BF16, 1)[0] == 0x80000000
@@ -750,6 +771,27 @@ def test_vfu_load_order():
     unit.issue(vm.encode_op(vm.LOAD, dst=33))
     assert unit.register(33) == [2] * 16
     assert unit.issue(vm.encode_op(vm.STORE, src_a=33)) == [pack_lanes([2] * 16)]
+
+
+def test_vfu_store_after_exact_cancellation():
+    unit = vm.Vfu()
+    for register, value in enumerate((3.0, -3.0, 1.0, 1.0, 2.0 ** -34)):
+        load(unit, register, [bf16_bits(value)] * 16)
+    unit.issue(fma_op(src_a=0, src_b=2, acc=0, start=1))
+    unit.issue(fma_op(src_a=1, src_b=2, acc=0, wb=1, dst=5))
+    unit.issue(fma_op(src_a=3, src_b=4, acc=0, wb=1, dst=6))
+    assert unit.issue(vm.encode_op(vm.STORE, src_a=5)) == [0]
+    assert unit.issue(vm.encode_op(vm.STORE, src_a=6)) == [pack_lanes([0x2E800000] * 16)]
+
+    # a stochastic result of the next step, 1.5 x 2^-4 from 3 x 2^40 - 3 x 2^40
+    load(unit, 7, [bf16_bits(3.0 * 2.0 ** 40)] * 16)
+    load(unit, 8, [bf16_bits(-3.0 * 2.0 ** 40)] * 16)
+    load(unit, 9, [bf16_bits(1.5 * 2.0 ** -4)] * 16)
+    for out_fmt, pattern in ((OUT_BF16, 0x3DC0), (OUT_E4M3, 0x1C), (OUT_E5M2, 0x2E)):
+        unit.issue(fma_op(src_a=7, src_b=2, acc=1, start=1))
+        unit.issue(fma_op(src_a=8, src_b=2, acc=1))
+        unit.issue(fma_op(src_a=9, src_b=2, acc=1, wb=1, dst=10, out_fmt=out_fmt))
+        assert unit.register(10) == [pattern] * 16, (out_fmt, unit.register(10))
 
 
 def test_vfu_apb_registers_across_resets():

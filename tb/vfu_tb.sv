@@ -35,6 +35,7 @@ module vfu_tb;
   localparam int TRAFFIC = 11;
   localparam int COUNTED = 12;
   localparam int BANK = 13;
+  localparam int CANCEL = 14;
 
   // apb map
   localparam logic [11:0] ID = 12'h000;
@@ -179,6 +180,9 @@ module vfu_tb;
   bit iss_ready_seen = 1'b0;
   bit ld_ready_seen = 1'b0;
 
+  // the port races drive the three ports themselves
+  bit ports_manual = 1'b0;
+
   // drivers and monitors act on falling edges, and a transfer is taken from the valid and ready
   // recorded at the previous falling edge; the design sampled those at the rising edge between
 
@@ -210,36 +214,40 @@ module vfu_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (issue_offered && issue_offered_ready) begin
-      accept(issue_next, cycle - 1);
-      issue_next++;
-      gap_loaded = 1'b0;
-    end
-    blocked = (issue_offered && !issue_offered_ready) ? blocked + 1 : 0;
-    if (blocked == PROGRESS_CYCLES) begin
-      fail($sformatf("op %0d (%016h) not accepted after %0d cycles of iss_valid", issue_next,
-                     ops[issue_next][63:0], blocked));
-      finish_run();
-    end
-    if (issue_next < issue_end) begin
-      if (!gap_loaded) begin
-        issue_gap = int'(ops[issue_next][79:64]);
-        if (random_gaps && $urandom_range(3) == 0)
-          issue_gap += $urandom_range(6, 1);
-        gap_loaded = 1'b1;
-      end
-      if (issue_gap > 0) begin
-        issue_gap--;
-        iss_valid = 1'b0;
-      end else begin
-        iss_valid = 1'b1;
-        iss_op = ops[issue_next][63:0];
-      end
+    if (ports_manual) begin
+      issue_offered = 1'b0;
     end else begin
-      iss_valid = 1'b0;
+      if (issue_offered && issue_offered_ready) begin
+        accept(issue_next, cycle - 1);
+        issue_next++;
+        gap_loaded = 1'b0;
+      end
+      blocked = (issue_offered && !issue_offered_ready) ? blocked + 1 : 0;
+      if (blocked == PROGRESS_CYCLES) begin
+        fail($sformatf("op %0d (%016h) not accepted after %0d cycles of iss_valid", issue_next,
+                       ops[issue_next][63:0], blocked));
+        finish_run();
+      end
+      if (issue_next < issue_end) begin
+        if (!gap_loaded) begin
+          issue_gap = int'(ops[issue_next][79:64]);
+          if (random_gaps && $urandom_range(3) == 0)
+            issue_gap += $urandom_range(6, 1);
+          gap_loaded = 1'b1;
+        end
+        if (issue_gap > 0) begin
+          issue_gap--;
+          iss_valid = 1'b0;
+        end else begin
+          iss_valid = 1'b1;
+          iss_op = ops[issue_next][63:0];
+        end
+      end else begin
+        iss_valid = 1'b0;
+      end
+      issue_offered = iss_valid;
+      issue_offered_ready = iss_ready === 1'b1;
     end
-    issue_offered = iss_valid;
-    issue_offered_ready = iss_ready === 1'b1;
   end
 
   task automatic start_issue(int first, int count);
@@ -274,19 +282,23 @@ module vfu_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (load_offered && load_offered_ready) begin
-      load_cycle[load_next] = cycle - 1;
-      load_next++;
-      if (load_mode == LOAD_RANDOM)
-        load_wait = ($urandom_range(2) == 0) ? $urandom_range(24, 1) : 0;
+    if (ports_manual) begin
+      load_offered = 1'b0;
+    end else begin
+      if (load_offered && load_offered_ready) begin
+        load_cycle[load_next] = cycle - 1;
+        load_next++;
+        if (load_mode == LOAD_RANDOM)
+          load_wait = ($urandom_range(2) == 0) ? $urandom_range(24, 1) : 0;
+      end
+      if (load_wait > 0)
+        load_wait--;
+      ld_valid = reset_seen && load_enable && load_next < load_end && load_wait == 0
+                 && (load_mode != LOAD_GATED || load_released(load_next));
+      ld_data = load_next < load_end ? loads[load_next] : '0;
+      load_offered = ld_valid;
+      load_offered_ready = ld_ready === 1'b1;
     end
-    if (load_wait > 0)
-      load_wait--;
-    ld_valid = reset_seen && load_enable && load_next < load_end && load_wait == 0
-               && (load_mode != LOAD_GATED || load_released(load_next));
-    ld_data = load_next < load_end ? loads[load_next] : '0;
-    load_offered = ld_valid;
-    load_offered_ready = ld_ready === 1'b1;
   end
 
   // store receiver
@@ -325,33 +337,37 @@ module vfu_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (store_offered && store_offered_ready) begin
-      check_store(store_offered_data);
-      store_next++;
-      store_marked = 1'b0;
-    end else if (store_offered && rst_n && (st_valid !== 1'b1 || st_data !== store_offered_data)) begin
-      fail($sformatf("store %0d: st_valid or st_data changed before the transfer", store_next));
-    end
-    if (st_valid === 1'b1 && !store_marked) begin
-      store_marked = 1'b1;
-      if (store_next < MAX_STORES)
-        store_cycle[store_next] = cycle;
-    end
-    case (store_mode)
-      STORE_READY: st_ready = reset_seen;
-      STORE_BLOCKED: st_ready = 1'b0;
-      default: begin
-        if (store_hold > 0) begin
-          store_hold--;
-        end else begin
-          store_hold = st_ready ? $urandom_range(30, 1) : $urandom_range(12, 0);
-          st_ready = !st_ready;
-        end
+    if (ports_manual) begin
+      store_offered = 1'b0;
+    end else begin
+      if (store_offered && store_offered_ready) begin
+        check_store(store_offered_data);
+        store_next++;
+        store_marked = 1'b0;
+      end else if (store_offered && rst_n && (st_valid !== 1'b1 || st_data !== store_offered_data)) begin
+        fail($sformatf("store %0d: st_valid or st_data changed before the transfer", store_next));
       end
-    endcase
-    store_offered = st_valid === 1'b1;
-    store_offered_ready = st_ready;
-    store_offered_data = st_data;
+      if (st_valid === 1'b1 && !store_marked) begin
+        store_marked = 1'b1;
+        if (store_next < MAX_STORES)
+          store_cycle[store_next] = cycle;
+      end
+      case (store_mode)
+        STORE_READY: st_ready = reset_seen;
+        STORE_BLOCKED: st_ready = 1'b0;
+        default: begin
+          if (store_hold > 0) begin
+            store_hold--;
+          end else begin
+            store_hold = st_ready ? $urandom_range(30, 1) : $urandom_range(12, 0);
+            st_ready = !st_ready;
+          end
+        end
+      endcase
+      store_offered = st_valid === 1'b1;
+      store_offered_ready = st_ready;
+      store_offered_data = st_data;
+    end
   end
 
   // reset and port checks
@@ -424,21 +440,24 @@ module vfu_tb;
     presetn = level;
   endtask
 
-  // the apb side's view of a core reset: from rst_n falling until the second rising edge of pclk
-  // after rst_n rises, that edge included; kept for the last 256 edges
+  // the apb side's view of a core reset: from the third rising edge of pclk after rst_n falls up to
+  // the third after rst_n rises, that edge included; kept for the last 256 edges
   int pclk_edges = 0;
+  bit core_view_caught = 1'b0;
   bit core_view_stage1 = 1'b0;
   bit core_view_stage2 = 1'b0;
   bit core_reset_at_edge [256];
 
   always @(posedge pclk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_view_stage1 <= 1'b0;
-      core_view_stage2 <= 1'b0;
-    end else begin
-      core_view_stage1 <= 1'b1;
-      core_view_stage2 <= core_view_stage1;
-    end
+    if (!rst_n)
+      core_view_caught <= 1'b0;
+    else
+      core_view_caught <= 1'b1;
+  end
+
+  always @(posedge pclk) begin
+    core_view_stage1 <= core_view_caught;
+    core_view_stage2 <= core_view_stage1;
   end
 
   always @(posedge pclk) begin
@@ -523,12 +542,17 @@ module vfu_tb;
       fail($sformatf("apb write of %03h: slverr %b, expected %b", address, slverr, expect_error));
   endtask
 
+  // a counter read fails exactly when the apb side takes the core to be in reset after its setup phase
   task automatic read_counter(logic [11:0] address, output int value);
     logic [31:0] data;
     logic slverr;
+    bit in_reset;
     apb_read(address, data, slverr);
-    if (slverr !== 1'b0)
-      fail($sformatf("counter read at %03h failed", address));
+    in_reset = core_reset_between(access_setup_edge + 1, access_done_edge);
+    if (slverr !== in_reset)
+      fail($sformatf("counter read at %03h: slverr %b, expected %b", address, slverr, in_reset));
+    else if (in_reset && data !== 0)
+      fail($sformatf("counter read at %03h: read %08h on an error", address, data));
     value = int'(data);
   endtask
 
@@ -611,7 +635,21 @@ module vfu_tb;
   endtask
 
   task automatic run_all();
-    for (int k = 0; k < section_count(); k++) begin
+    int sections = section_count();
+
+    // the load returns of a section left out must never be offered, so the ends move first
+    if ($test$plusargs("no_cancellation"))
+      for (int k = 0; k < sections; k++)
+        if (sec(k, KIND) == CANCEL) begin
+          $display("accumulators after an exact cancellation left out (+no_cancellation)");
+          if (k != sections - 1)
+            fail($sformatf("section %0d of %s is not the last, so it cannot be left out", k, case_name));
+          sections = k;
+          load_end = sec(k, LOADS_FIRST);
+          store_end = sec(k, STORES_FIRST);
+        end
+
+    for (int k = 0; k < sections; k++) begin
       issue_ops(sec(k, OPS_FIRST), sec(k, OPS_COUNT));
       wait_stores(sec(k, STORES_FIRST) + sec(k, STORES_COUNT));
       if (sec(k, KIND) == MEAN)
@@ -720,6 +758,10 @@ module vfu_tb;
   task automatic poll_counters();
     int previous = 0;
     int count;
+
+    // the first poll falls in the power-on reset's counter-read window, a race that +no_core_races leaves out
+    if ($test$plusargs("no_core_races"))
+      repeat (4) @(posedge pclk);
     while (!traffic_done) begin
       read_counter(FMA_COUNT, count);
       if (count < previous || count > fmas_since_reset)
@@ -900,9 +942,14 @@ module vfu_tb;
           @(posedge clk);
       end
       begin
-        read_counter(FMA_COUNT, count);
-        if (count != 0)
-          fail($sformatf("FMA_COUNT %0d right after the core reset", count));
+        // this read falls in the reset's counter-read window, a race that +no_core_races leaves out
+        if (!$test$plusargs("no_core_races")) begin
+          read_counter(FMA_COUNT, count);
+          if (count != 0)
+            fail($sformatf("FMA_COUNT %0d right after the core reset", count));
+        end else begin
+          repeat (4) @(posedge pclk);
+        end
         expect_read(STATUS, 0, CORE_RESET);
       end
     join
@@ -923,6 +970,99 @@ module vfu_tb;
       core_races();
       set_clock_period(functional_period);
     end
+
+    if ($test$plusargs("no_port_races")) begin
+      $display("core resets against port transfers left out (+no_port_races)");
+    end else begin
+      ports_manual = 1'b1;
+      for (int k = 0; k < 24; k++)
+        port_race(period_ns * (0.03 + 0.04 * k), 40 + k % 8);
+      $display("core resets against port transfers: 24 offsets from %0.3f to %0.3f ns", period_ns * 0.03,
+               period_ns * 0.95);
+      ports_manual = 1'b0;
+      fmas_since_reset = 0;
+    end
+  endtask
+
+  // core resets against transfers at all three ports
+  localparam logic [63:0] NOP_OP = 64'h0;
+
+  // one operation from a falling edge until the rising edge that takes it
+  task automatic manual_issue(logic [63:0] op);
+    @(negedge clk);
+    iss_valid = 1'b1;
+    iss_op = op;
+    while (iss_ready !== 1'b1)
+      @(negedge clk);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    iss_valid = 1'b0;
+  endtask
+
+  task automatic manual_load();
+    @(negedge clk);
+    ld_valid = 1'b1;
+    while (ld_ready !== 1'b1)
+      @(negedge clk);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    ld_valid = 1'b0;
+  endtask
+
+  // with a store waiting at st_valid, iss_valid, ld_valid and st_ready rise just after a rising edge
+  // and rst_n falls offset into the same cycle; iss_ready, ld_ready and st_valid must fall with it,
+  // so that no transfer is taken at the next edge
+  task automatic port_race(real offset, int register);
+    logic [2:0] offered;
+    logic [2:0] at_fall;
+    logic [2:0] at_edge;
+    string what = $sformatf("core reset %0.3f ns into a cycle with every port offering a transfer", offset);
+
+    iss_valid = 1'b0;
+    ld_valid = 1'b0;
+    st_ready = 1'b0;
+    ld_data = {16{32'h3F803F80}};
+    manual_issue(64'(2) | 64'(register) << 14);
+    manual_load();
+    manual_issue(64'(3) | 64'(register) << 20);
+    for (int waited = 0; st_valid !== 1'b1; waited++) begin
+      @(negedge clk);
+      if (waited == 64) begin
+        fail($sformatf("%s: no store at st_valid", what));
+        break;
+      end
+    end
+    repeat (2) @(negedge clk);
+
+    @(posedge clk);
+    #0.010;
+    iss_valid = 1'b1;
+    iss_op = NOP_OP;
+    ld_valid = 1'b1;
+    st_ready = 1'b1;
+    #(offset - 0.011);
+    offered = {iss_ready, ld_ready, st_valid};
+    #0.001;
+    rst_n = 1'b0;
+    #0.001;
+    at_fall = {iss_ready, ld_ready, st_valid};
+    #(period_ns - offset - 0.002);
+    at_edge = {iss_ready, ld_ready, st_valid};
+    if (offered !== 3'b111)
+      fail($sformatf("%s: iss_ready %b ld_ready %b st_valid %b before rst_n fell", what, offered[2], offered[1],
+                     offered[0]));
+    if (at_fall !== 3'b000 || at_edge !== 3'b000)
+      fail($sformatf("%s: iss_ready %b ld_ready %b st_valid %b as rst_n fell, %b %b %b at the next edge", what,
+                     at_fall[2], at_fall[1], at_fall[0], at_edge[2], at_edge[1], at_edge[0]));
+
+    @(posedge clk);
+    #(period_ns / 4.0);
+    iss_valid = 1'b0;
+    ld_valid = 1'b0;
+    st_ready = 1'b0;
+    repeat (2) @(posedge clk);
+    core_reset_edge(1'b1);
+    repeat (12) @(posedge clk);
   endtask
 
   // apb reset alone in mid-traffic

@@ -36,6 +36,7 @@ HOLD = 10
 TRAFFIC = 11
 COUNTED = 12
 BANK = 13
+CANCEL = 14
 
 NO_WRITER = 0xFFFFFFFF
 REGISTERS = 64
@@ -668,6 +669,53 @@ def accumulate_group(cs, group, cases, out_formats, in_fmt=vm.BF16, tally=None):
         cs.store(r + 7)
 
 
+# accumulators cleared by an exact cancellation, then a product far below the cancelled value
+
+def cancelled_case(rng, exponent, distance, product_exponent=None):
+    sign = rng.getrandbits(1)
+    a0, b0 = split_product(rng, sign, exponent, rng.getrandbits(7))
+    if product_exponent is None:
+        product_exponent = exponent - distance
+    a2, b2 = split_product(rng, rng.getrandbits(1), product_exponent, rng.getrandbits(7))
+    return PathCase(a0, b0, a0 ^ 0x8000, b0, a2, b2)
+
+
+def cancelled_accumulators(cs, group):
+    rng = cs.rng
+    cs.begin(CANCEL)
+
+    # 3 - 3, then 1 x 2^-34, written to r5 and r6
+    for register, value in enumerate((bf16(0, 1, 0x40), bf16(1, 1, 0x40), bf16(0, 0), bf16(0, 0), bf16(0, -34))):
+        cs.load(register, splat(rng, value))
+    cs.issue(fma(0, 2, 0, start=1))
+    cs.issue(fma(1, 2, 0, dst=5, wb=1))
+    cs.issue(fma(3, 4, 0, dst=6, wb=1))
+    cs.store(5)
+    cs.store(6)
+
+    # cancelled values of other exponents, products from 1 to 90 binades below them
+    distances = list(range(1, 30)) + list(range(30, 91)) + list(range(30, 68))
+    cases = []
+    for distance in distances:
+        exponent = rng.randint(max(-60, distance - 120), 60)
+        cases.append(cancelled_case(rng, exponent, distance))
+    for first in range(0, len(cases), 64):
+        chunk = cases[first:first + 64]
+        accumulate_group(cs, group, [chunk[16 * acc:16 * acc + 16] for acc in range(4)], [vm.OUT_FP32] * 4)
+        group += 1
+
+    # the same with every output format, products within the narrow formats' range
+    for rounds in range(3):
+        cases = []
+        for _ in range(64):
+            distance = rng.randint(30, 100)
+            product_exponent = rng.randint(-6, 7)
+            cases.append(cancelled_case(rng, product_exponent + distance, distance, product_exponent))
+        formats = [(rounds + acc) % 4 for acc in range(4)]
+        accumulate_group(cs, group, [cases[16 * acc:16 * acc + 16] for acc in range(4)], formats)
+        group += 1
+
+
 def build_accumulate():
     cs = CaseSet("accumulate", 202)
     rng = cs.rng
@@ -706,6 +754,7 @@ def build_accumulate():
             lanes = [chunk[16 * acc:16 * acc + 16] for acc in range(4)]
             accumulate_group(cs, group, lanes, [formats[(group + acc) % len(formats)] for acc in range(4)])
             group += 1
+    cancelled_accumulators(cs, group)
     cs.write()
     print("             %s" % summary)
 

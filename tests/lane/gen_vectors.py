@@ -686,6 +686,37 @@ def product_normalization(s, rng):
             s.fma(a ^ sign, a, fmt, acc, 0, 1, rng.choice((0, 0, 1, 2, 3)), tag="wide product chain")
 
 
+def cancelled_accumulator(s):
+    # an exact cancellation leaves +0, so the next product is rounded alone, however far below the
+    # cancelled value it lies; 3 - 3 and then 2^-34 first
+    # the cases draw from a generator of their own, so that the records after them stay as they were
+    rng = random.Random(3034)
+    one = encode(BF16, 0, 0, 1)
+    s.fma(encode(BF16, 0, 0, 3), one, BF16, 0, 1, 0, 0, tag="after cancellation")
+    s.fma(encode(BF16, 1, 0, 3), one, BF16, 0, 0, 1, 0, tag="after cancellation")
+    assert s.records[-1][10] == 0
+    s.fma(one, encode(BF16, 0, -34, 1), BF16, 0, 0, 1, 0, tag="after cancellation")
+    assert s.records[-1][10] == 0x2E800000
+
+    # cancelled bf16 products 1 to 99 binades above a product of every input format, every output format
+    for distance in range(1, 100):
+        for fmt in (BF16, E4M3, E5M2):
+            while True:
+                a = finite_normal(rng, fmt)
+                b = finite_normal(rng, fmt)
+                top = leading_exponent(product_of(a, b, fmt)) + distance
+                if -100 <= top <= 127:
+                    break
+            mantissa = 0x80 | rng.getrandbits(7)
+            cancelled_a = encode(BF16, rng.getrandbits(1), top // 2 - 7, mantissa)
+            cancelled_b = encode(BF16, 0, top - top // 2, 1)
+            acc = rng.randrange(4)
+            s.fma(cancelled_a, cancelled_b, BF16, acc, 1, 0, 0, tag="after cancellation")
+            s.fma(cancelled_a ^ 0x8000, cancelled_b, BF16, acc, 0, rng.getrandbits(1), 0, tag="after cancellation")
+            assert s.acc[acc] == 0
+            s.fma(a, b, fmt, acc, 0, 1, (distance + fmt) % 4, tag="after cancellation")
+
+
 def main():
     rng = random.Random(20240611)
     s = Stream(rng)
@@ -704,6 +735,7 @@ def main():
     far_normalization(s, rng)
     rounding_thresholds(s, rng)
     product_normalization(s, rng)
+    cancelled_accumulator(s)
     s.check_state()
     path = os.path.join(HERE, "vectors.hex")
     s.write(path, "tests/lane/gen_vectors.py")
