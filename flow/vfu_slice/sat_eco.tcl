@@ -183,7 +183,7 @@ global_route -start_incremental
 
 # scan: NEW goes into AFTER's chain right after it. NEW's SI takes AFTER's
 # QN, and the pin on AFTER's QN that leads to the next SI, directly or through
-# buffers and delay cells, takes NEW's QN.
+# buffers and delay cells that drive nothing else, takes NEW's QN.
 proc scan_successor {net depth} {
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
@@ -191,9 +191,15 @@ proc scan_successor {net depth} {
       return [list $iterm [pin_name $iterm]]
     }
     if {$depth < 4 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set found [scan_successor [pin_net $inst Y] [expr {$depth + 1}]]
-      if {[llength $found]} {
+      set output [pin_net $inst Y]
+      set found [scan_successor $output [expr {$depth + 1}]]
+      # a buffer that also drives logic stays on AFTER's output, and the
+      # chain is taken up behind it
+      if {[llength $found] && [llength [loads $output]] == 1} {
         return [list $iterm [lindex $found 1]]
+      }
+      if {[llength $found]} {
+        return $found
       }
     }
   }
