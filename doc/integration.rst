@@ -317,10 +317,20 @@ Known weaknesses
 - The ECO's report counts the cells that it inserts itself under "cells
   added". The buffers that ``repair_design`` inserts are given on their own
   line, not in that count.
-- The lockstep run leaves out the bench's reset races (``+no_core_races``,
-  ``+no_apb_races``), because the trial RTL predates the fix of either reset
-  in mid-access. The bench judges those races against the specification on
-  its own.
+- The lockstep run leaves out the bench's reset races and the counter reads
+  that fall in a reset's window (``+no_core_races``, ``+no_apb_races``), the
+  FMAs after an exact cancellation (``+no_cancellation``) and the transfers
+  offered as ``rst_n`` falls (``+no_port_races``), and it compares
+  ``iss_ready``, ``ld_ready`` and ``st_valid`` only while ``rst_n`` is high,
+  because the trial RTL predates the fixes of these. The bench judges them
+  against the specification on its own. The lockstep run compares the ports
+  at the falling clock edge only.
+- The reset-domain check (``make reset-check``) judges registers, clock gates
+  and memories, not output ports, so the five outputs masked by a reset are
+  not judged by it. It reads the RTL, not the final netlist.
+- The partition's timing ECO has no clock-slew step, and the tree builder
+  can leave a leaf buffer far from its registers: in r27 six ``rd_data``
+  registers, 75 um from their leaf buffer, reached 63.0 ps at TT.
 - The bench's back-to-back counter reads after each reset race catch the
   handshake fault of 6ba70eb in one APB reset race only, at the 10 ns core
   clock, where a probe of 7,008 reset placements found 52. Which race hits

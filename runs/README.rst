@@ -41,6 +41,8 @@ r24   vfu         ECO, sign-off -19.8    -30.7      -1.7           0         0  
 r24   vfu, rev. B sign-off      -19.8    -29.6      -1.7           0         0          34702 4897     792d280 and eco/, b0700b2
 r25   vfu         ECO, sign-off +15.7    0.0        -2.5           0         0          n/a   4897     792d280, a119488
 r26   vfu         ECO, sign-off +24.7    0.0        +9.8           0         0          34673 4897     792d280, da39c53
+r27   vfu_slice   ECO, sign-off +22.9    0.0        +3.1           0         0          50528 6577     684cda6, 684cda6
+r28   vfu         ECO, sign-off +0.5     0.0        -7.5           0         0          37097 5021     684cda6, 684cda6
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
@@ -50,7 +52,8 @@ Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r15 and r16 <r15_r16_rebuild.rst>`_, `r17 and r18 <r17_top_route.rst>`_,
 `r18's routing, ECO and sign-off <r18_top_signoff.rst>`_, `r19 <r19_slice_clock_gates.rst>`_,
 `r20 <r20_slice_rebuild.rst>`_, `r21 <r21_top_route.rst>`_, `r22 <r22_slice_saturation_eco.rst>`_,
-`r23 and r24 <r23_r24_top_eco.rst>`_, `r25 and r26 <r25_r26_top_eco.rst>`_.
+`r23 and r24 <r23_r24_top_eco.rst>`_, `r25 and r26 <r25_r26_top_eco.rst>`_,
+`r27 to r29 <r27_r28_r29_mend.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its

@@ -48,7 +48,7 @@ reason = "both resets are asserted asynchronously and released through their two
 # the count handshake's apb half resets its core half
 [[crossing]]
 scheme = "reset"
-from = ["u_handshake_reset_sync.stage2_q"]
+from = ["u_handshake_reset_sync.q"]
 modes = ["func"]
 reason = "the apb half's synchronized reset of the count handshake resets its core half at once and is released into the core clock through the two-stage vfu_reset_sync u_core_handshake_reset"
 
