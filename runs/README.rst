@@ -43,6 +43,8 @@ r25   vfu         ECO, sign-off +15.7    0.0        -2.5           0         0  
 r26   vfu         ECO, sign-off +24.7    0.0        +9.8           0         0          34673 4897     792d280, da39c53
 r27   vfu_slice   ECO, sign-off +22.9    0.0        +3.1           0         0          50528 6577     684cda6, 684cda6
 r28   vfu         ECO, sign-off +0.5     0.0        -7.5           0         0          37097 5021     684cda6, 684cda6
+r29   vfu_slice   rev. B ECO,   +22.4    0.0        +3.4           n/a       0          50583 6582     684cda6 and eco/, 5ad1b63
+                  sign-off
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,

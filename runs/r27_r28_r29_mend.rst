@@ -121,6 +121,28 @@ no path from the old one. A buffer or delay cell that also drives logic now
 stays on the old flop's output, and the chain is taken up behind it
 (5ad1b63).
 
+The third run added 55 cells, renamed the 5 spare flops and moved none, and
+changed 122 nets. Sign-off (``signoff run signoff/vfu_slice_eco.toml -j 4
+--record``) gives SIGNOFF OPEN, 28 passed, clocks open: the six ``rd_data``
+clock pins of r27 at 64.0 ps at TT, since the ECO keeps the clock tree.
+Equivalence with revision B's synthesis passes (5,239 registers, 128
+outputs), frozen passes (no port, pin, outline, tree or placement change),
+60 cells added of 1,541, setup +22.4 ps at SS, hold +3.4 ps at FF. Its 8
+chains flush.
+
+Revision B's top (r28 with r29)
+-------------------------------
+
+Sign-off (``signoff run signoff/vfu_eco.toml -j 8 --record``), after the
+crossing entry's mend::
+
+    SIGNOFF OPEN vfu_eco (not signed off): 27 passed; open: slack, levels
+
+The hold misses are those of r28 (-7.5 ps at FF, 43 endpoints), setup is
++0.8 ps at SS, and crossings passes. Flat timing reads setup -42.6 ps from
+``st_ready`` and hold -9.1 ps into ``u_slice2``, as on revision A. The target
+script passes, and the 9 chains flush (7,026 shift cycles).
+
 Function
 --------
 

@@ -2,66 +2,66 @@ name,figure,value
 vfu,bench_accumulate_interval_cycles,2
 vfu,bench_fma_issues_per_cycle,0.9844
 vfu,bench_issue_to_write_cycles,12
-vfu,cell_area_um2,4897.19
+vfu,cell_area_um2,5020.97
 vfu,core_area_um2,157680
 vfu,die_area_um2,161337
 vfu,excepted_endpoints,300
 vfu,exceptions,11
-vfu,hold_slack_ns,0.009792
+vfu,hold_slack_ns,-0.007532
 vfu,max_delays_ns,1.176
 vfu,period_ns,1.176
-vfu,power_mw,187.816
-vfu,setup_slack_ns,0.024734
-vfu,synth_cells,20756
-vfu,timed_endpoints,24458
+vfu,power_mw,22.1255
+vfu,setup_slack_ns,0.000495
+vfu,synth_cells,20743
+vfu,timed_endpoints,29523
 vfu,width_to_height,1.99975
-vfu,wire_length_um,638963
+vfu,wire_length_um,649328
 vfu_eco,bench_accumulate_interval_cycles,2
 vfu_eco,bench_fma_issues_per_cycle,0.9844
 vfu_eco,bench_issue_to_write_cycles,12
-vfu_eco,cell_area_um2,4897.19
+vfu_eco,cell_area_um2,5020.97
 vfu_eco,core_area_um2,157680
 vfu_eco,die_area_um2,161337
 vfu_eco,excepted_endpoints,300
 vfu_eco,exceptions,11
-vfu_eco,hold_slack_ns,0.009792
+vfu_eco,hold_slack_ns,-0.007532
 vfu_eco,max_delays_ns,1.176
 vfu_eco,period_ns,1.176
-vfu_eco,power_mw,22.121
-vfu_eco,setup_slack_ns,0.024734
-vfu_eco,synth_cells,20756
-vfu_eco,timed_endpoints,24466
+vfu_eco,power_mw,22.1419
+vfu_eco,setup_slack_ns,0.000763
+vfu_eco,synth_cells,20743
+vfu_eco,timed_endpoints,29531
 vfu_eco,width_to_height,1.99975
-vfu_eco,wire_length_um,638963
+vfu_eco,wire_length_um,649328
 vfu_slice,bench_accumulate_interval_cycles,2
 vfu_slice,bench_fma_issues_per_cycle,0.9844
 vfu_slice,bench_issue_to_write_cycles,12
-vfu_slice,cell_area_um2,6667.48
+vfu_slice,cell_area_um2,6576.8
 vfu_slice,core_area_um2,21326.1
 vfu_slice,die_area_um2,22618
 vfu_slice,excepted_endpoints,0
 vfu_slice,exceptions,2
 vfu_slice,height_to_width,1.29963
-vfu_slice,hold_slack_ns,0.006138
+vfu_slice,hold_slack_ns,0.003126
 vfu_slice,period_ns,1.176
-vfu_slice,power_mw,41.4294
-vfu_slice,setup_slack_ns,0.02624
-vfu_slice,synth_cells,44734
-vfu_slice,timed_endpoints,22492
-vfu_slice,wire_length_um,267323
+vfu_slice,power_mw,41.3028
+vfu_slice,setup_slack_ns,0.022919
+vfu_slice,synth_cells,44598
+vfu_slice,timed_endpoints,27844
+vfu_slice,wire_length_um,262753
 vfu_slice_eco,bench_accumulate_interval_cycles,2
 vfu_slice_eco,bench_fma_issues_per_cycle,0.9844
 vfu_slice_eco,bench_issue_to_write_cycles,12
-vfu_slice_eco,cell_area_um2,6672.77
+vfu_slice_eco,cell_area_um2,6582.21
 vfu_slice_eco,core_area_um2,21326.1
 vfu_slice_eco,die_area_um2,22618
 vfu_slice_eco,excepted_endpoints,0
 vfu_slice_eco,exceptions,2
 vfu_slice_eco,height_to_width,1.29963
-vfu_slice_eco,hold_slack_ns,0.006146
+vfu_slice_eco,hold_slack_ns,0.003435
 vfu_slice_eco,period_ns,1.176
-vfu_slice_eco,power_mw,41.4361
-vfu_slice_eco,setup_slack_ns,0.023882
-vfu_slice_eco,synth_cells,44896
-vfu_slice_eco,timed_endpoints,22514
-vfu_slice_eco,wire_length_um,268088
+vfu_slice_eco,power_mw,41.3125
+vfu_slice_eco,setup_slack_ns,0.022368
+vfu_slice_eco,synth_cells,44760
+vfu_slice_eco,timed_endpoints,27869
+vfu_slice_eco,wire_length_um,263549

@@ -7,7 +7,7 @@ lane, and writes results as FP32 (nearest even) or as BF16, E4M3 or E5M2 with
 stochastic rounding. It is built for ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as a
 top level, `vfu`, that places one hardened partition, `vfu_slice`, four times.
 
-![routed vfu, r26](runs/vfu_route_r26.png)
+![routed vfu, r28](runs/vfu_route_r28.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour is [doc/interface.rst](doc/interface.rst), the design review is
@@ -17,95 +17,91 @@ weaknesses.
 
 ## Status
 
-The figures below come from the runs of 23 December 2026 (r25 and r26,
-flow commits a119488 and da39c53, recorded in
-runs/r25_r26_top_eco.rst), in which both levels and both revisions were
-rebuilt from the checkout with an empty build folder, on the frozen RTL
-with the clock gates behind their wrapper (792d280).
+The figures below come from the runs of 23 December 2026 (r27, r28 and
+r29, recorded in runs/r27_r28_r29_mend.rst), in which both levels and both
+revisions were laid out again from the checkout with an empty build folder,
+on the RTL and flow of commit 684cda6: an exact cancellation in the
+accumulator gives a zero of exponent 1, `iss_ready`, `ld_ready` and
+`st_valid` fall as `rst_n` falls, the APB side reads a core reset through a
+synchronizer, and shift mode times `scan_en`. Revision B's layout ECO ran on
+flow 5ad1b63. **The design is not signed off.**
 
-- The partition, revision A, is SIGNOFF PASS. The rebuild gave r20's
-  layout figures again.
-- Revision B's partition, the E5M2 saturation as a layout ECO on revision
-  A's, is SIGNOFF PASS. It is proved equivalent to revision B's synthesis,
-  keeps revision A's ports, pins, outline and clock tree, adds 53 cells
-  and moves none, and its chains flush.
-- The top, revision A (r26), is SIGNOFF PASS in a whole run after the
-  partition's (29 passed): setup +24.7 ps at SS, hold +9.8 ps at
-  FF, port-register skew 53.6 ps at SS, worst signal slew 308.7 ps, in both
-  modes at every corner. Its first whole run was SIGNOFF FAIL on levels
-  only, since this session's partition sign-off had first been run into
-  another folder than the one beside the top's, where levels reads it.
-- Revision B's top (r26's layout with revision B's partition) gives the
-  same: its whole run is SIGNOFF FAIL on levels only, for the same reason,
-  and levels and power pass when run alone after the partition's run.
-- Flat timing passes on both revisions (setup +24.7 ps at SS, hold +2.1 ps
-  at FF inside a slice, every path across the slice boundary passing), and
-  the scan shift simulation flushes every chain of both levels of both
-  revisions.
-- signoff/pending has no rows: nothing is known to fail.
-- `make signoff` has not been run as one command on these databases, and
-  release 1.0 is not made: its stages, the sign-off runs and the project's
-  scripts ran one by one on the same databases.
+- The partition, revision A (r27), is SIGNOFF OPEN: every check passes but
+  clocks, where six `rd_data` clock pins reach 63.0 ps at TT against 60 ps
+  (their leaf buffer stands 75 um from them). The fix, the timing ECO's
+  clock-slew step at the partition, is named in signoff/pending and was not
+  laid out, since the partition's views change with it and the top would be
+  laid out again from synthesis.
+- The top, revision A (r28), passes every check but crossings, slack and
+  levels in its whole run. Crossings failed on a register's name in the
+  configuration, which is mended, and passes alone. Hold misses at FF by
+  7.5 ps on 43 input paths into port registers (`st_ready` into the store
+  buffer, `ld_data[491]`). Levels cannot pass while the partition is open.
+  Setup passes (+0.5 ps at SS).
+- Flat timing misses setup by 42.1 ps from `st_ready` and hold by 9.1 ps into
+  `u_slice2`; the target scripts pass; every scan chain of both levels
+  flushes.
+- Revision B's partition (r29) is SIGNOFF OPEN on the same clock pins, and
+  its top (r28 with r29) SIGNOFF OPEN on the same hold misses and levels;
+  its equivalence, frozen layout and cell goals pass.
+- signoff/pending lists each miss with its figure and cause.
 
-The RTL is frozen at commit c09a09e, with three later changes that a report,
-a failing test or the requirements called for, listed in the specification's
-Freeze section: the scan lockup latches between slices (b6d2302), the APB
-count handshake, whose halves now both reset on either reset (6ba70eb,
-d1b386d), after a second review of the plan (doc/design_review.rst, R10 to
-R14), and the clock gates, which now stand in the RTL behind a wrapper
-(`vfu_clock_gate`, 792d280) where synthesis used to insert them. The
-outlines are those of the specification's Freeze section and pass the
-locked goals: the slice is 131.922 x 171.450 um (22,618 um2, height over
-width 1.2996) and the top 568.008 x 284.040 um (161,337 um2, width over
-height 1.9997).
+Scripts and patches of earlier ECOs stay in the tree and in the flow; none
+was dropped by this layout.
+
+The RTL is frozen at commit c09a09e, with the later changes that a report,
+a failing test or the requirements called for listed in the specification's
+Freeze section, the last of them 684cda6. The outlines are those of the
+specification's Freeze section: the slice is 131.922 x 171.450 um and the top
+568.008 x 284.040 um.
 
 Revision B adds the E5M2 saturation behind the operation's `sat` bit as a
 functional ECO (doc/eco_e5m2_saturation.rst). Its RTL, model and test
 changes stand in eco/ as patches that `make eco-tree` applies to a copy.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | sign-off bench, r20 and r26 (both levels, RTL 792d280) |
-| issue to register write | at most 12 cycles | 12 | sign-off bench, r20 and r26 |
-| dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r20 and r26 |
-| port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases, the reset races left out | `make lockstep`, 792d280 |
-| slice setup at SS, routed, 5% OCV | not negative | +26.2 ps | r20, rebuilt in r23 (e3025d9) |
-| slice hold at FF, TT and SS, routed | not negative | +6.1, +9.7 and +13.2 ps | r20 |
-| slice clock-pin slew at TT | at most 60 ps | 41.0 ps | r20 |
-| slice signal slew | at most 320 ps | 279.6 ps (worst pin, SS) | r20 |
-| slice skew at port registers | within 58.8 ps of the mean | 31.4 ps | r20 |
-| slice static IR drop | at most 2.0% (its share of 3%) | 0.55% VDD, 0.65% VSS | r20 |
-| slice power, sustained workload | (reported) | 41.4 mW | r20 |
-| slice DRC, LVS, routing | clean but stock-block classes | pass, pass, pass (51 of 252 windows) | r20 |
-| slice scan chains | 8 chains that flush | 8 of 8 flush (654 and 655 flops) | `tests/scan/run.sh`, r20 |
-| slice cells, placed | ceiling 54,000 | 51,368 | r20 |
-| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 20,756 | r26, 792d280 |
-| slice starting utilization | 52% | 51.94% | `scripts/targets.sh`, r20 |
-| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r20 and r26 |
-| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r26 |
-| no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r20 and r26 |
-| SLVT share | at most 25% of cells | 2.52% (slice), 1.11% (top), 2.31% (whole unit) | `scripts/targets.sh`, r20 and r26 |
-| mutants caught, both levels | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | r20 and r26 |
-| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | r20 and r26 |
-| top setup at SS, routed | not negative | +24.7 ps (r24: -19.8 ps on 3 scan inputs fed from lockup latches); +136.5 and +185.7 ps at TT and FF | r26, da39c53 |
-| top hold at SS, TT and FF, routed | not negative | +36.3, +23.7 and +9.8 ps (r24: -1.7 ps at FF into `u_load_port/second_q[386]`) | r26 |
-| top skew at port registers | within 58.8 ps of the mean | 53.6 ps at SS, 47.0 ps at TT, 44.4 ps at FF (the store head) | r26 |
-| top clock-pin slew at TT | at most 60 ps | 48.2 ps | r26 |
-| top signal slew | at most 320 ps | 308.7 ps at SS (r24: 712.1 ps at `scan_out[7]`) | r26 |
-| top RTL comparison, equivalence | pass | pass, pass | r26 |
-| top LVS, routing, DRC | clean but stock-block classes | pass, pass, pass | r26 |
-| top scan chains | 9 chains that flush | 9 of 9 (3,240 and 3,245 flops through four slices, and 46) | `tests/scan/run.sh`, r26 with r20 |
-| paths across the slice boundary, flat | not negative | setup +266.2 ps into and +93.3 ps out of the slices at SS; hold +35.5 ps into and +23.9 ps out of them at FF; whole unit setup +24.7 ps at SS and hold +2.1 ps at FF | `scripts/flat_timing.sh`, r26 with r20 |
-| static IR drop, top | at most 1.0% (its share of 3%) | 0.69% VDD, 0.79% VSS | r26 |
-| static IR drop, both levels added | at most 3% a rail | 1.24% VDD, 1.44% VSS | `scripts/targets.sh`, r20 and r26 |
-| top power, sustained workload | (reported) | 187.8 mW | r26 |
-| revision B: partition sign-off | SIGNOFF PASS | pass, 29 checks; equivalence with revision B's synthesis | r22, rebuilt in r23 (e3025d9) |
-| revision B: cells added and moved | at most 3% (1,541), none moved | 53 added (58 with the 5 renamed spare flops), 0 moved | r22 |
-| revision B: slice setup and hold | not negative | +23.9 ps at SS, +6.1 ps at FF | r22 |
-| revision B: slice scan chains | 8 chains that flush | 8 of 8 (chain 3 at 658 flops) | `tests/scan/run.sh`, r22, rebuilt in r23 |
-| revision B: top sign-off | SIGNOFF PASS | whole run SIGNOFF FAIL on levels only (the partition's run was in another folder); slack, electrical and clocks pass, and levels and power pass alone after the partition's run; not run whole again | r26 with r22, da39c53 |
-| revision B: top scan chains | 9 chains that flush | 9 of 9 (7,026 shift cycles) | `tests/scan/run.sh`, r26 with r22 |
-| revision B: flat timing | pass | pass: setup +23.9 ps at SS, hold +1.1 ps at FF inside a slice, every path across the slice boundary passing | `scripts/flat_timing.sh`, r26 with r22 |
+| FMA issues a cycle, sustained workload | at least 0.98 | 0.9844 | sign-off bench, r27 and r28 |
+| issue to register write | at most 12 cycles | 12 | sign-off bench, r27 and r28 |
+| dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r27 and r28 |
+| port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases, the trial RTL's known faults and the reset races left out | `make lockstep` |
+| slice setup at SS, routed, 5% OCV | not negative | +22.9 ps | r27 |
+| slice hold at FF, TT and SS, routed | not negative | +3.1, +10.4 and +13.1 ps | r27 |
+| slice clock-pin slew at TT | at most 60 ps | **63.0 ps on 6 pins (open)** | r27 |
+| slice signal slew | at most 320 ps | 290.2 ps (worst pin, SS) | r27 |
+| slice skew at port registers | within 58.8 ps of the mean | 50.8 ps | r27 |
+| slice static IR drop | at most 2.0% (its share of 3%) | 0.49% VDD, 0.76% VSS | r27 |
+| slice power, sustained workload | (reported) | 41.3 mW | r27 |
+| slice DRC, LVS, routing | clean but stock-block classes | pass, pass, pass | r27 |
+| slice scan chains | 8 chains that flush | 8 of 8 flush | `tests/scan/run.sh`, r27 |
+| slice cells, placed | ceiling 54,000 | 50,528 | r27 |
+| top's own cells, synthesized | planned 19,000, ceiling 24,000 | 19,065 logic (20,743 with buffers) | r28 |
+| slice starting utilization | 52% | 51.84% | `scripts/targets.sh`, r27 |
+| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r27 and r28 |
+| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r28 |
+| no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r27 and r28 |
+| SLVT share | at most 25% of cells | 2.30% (slice), 1.62% (top), 2.20% (whole unit) | `scripts/targets.sh`, r27 and r28 |
+| mutants caught, both levels | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | r27 and r28 |
+| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | r27 and r28 |
+| top setup at SS, routed | not negative | +0.5 ps; +80.0 and +129.5 ps at TT and FF | r28 |
+| top hold at SS, TT and FF, routed | not negative | +15.4, +1.9 and **-7.5 ps (open, 43 input paths into port registers)** | r28 |
+| top skew at port registers | within 58.8 ps of the mean | 55.3 ps at SS, 50.9 ps at TT, 49.2 ps at FF | r28 |
+| top clock-pin slew at TT | at most 60 ps | 45.9 ps | r28 |
+| top signal slew | at most 320 ps | 313.2 ps at SS | r28 |
+| top RTL comparison, equivalence, crossings | pass | pass, pass, pass (crossings alone after the configuration's mend) | r28 |
+| top LVS, routing, DRC | clean but stock-block classes | pass, pass, pass | r28 |
+| top scan chains | 9 chains that flush | 9 of 9 (7,002 shift cycles) | `tests/scan/run.sh`, r28 with r27 |
+| paths across the slice boundary, flat | not negative | **hold -9.1 ps at FF into `u_slice2` (open)**; setup +454.2 ps into and +0.0 ps out of the slices at SS; whole unit setup **-42.1 ps from `st_ready` (open)** | `scripts/flat_timing.sh`, r28 with r27 |
+| static IR drop, top | at most 1.0% (its share of 3%) | 0.69% VDD, 0.62% VSS | r28 |
+| static IR drop, both levels added | at most 3% a rail | 1.18% VDD, 1.38% VSS | `scripts/targets.sh`, r27 and r28 |
+| top power, sustained workload | (reported) | 22.1 mW without the slices (the slices count only once levels passes) | r28 |
+| revision B: partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (clocks: 64.0 ps at TT on the six `rd_data` pins of revision A); equivalence with revision B's synthesis passes | r29 |
+| revision B: cells added and moved | at most 3% (1,541), none moved | 60 added (55 and the 5 renamed spare flops), 0 moved | r29 |
+| revision B: slice setup and hold | not negative | +22.4 ps at SS, +3.4 ps at FF | r29 |
+| revision B: slice scan chains | 8 chains that flush | 8 of 8 (1,828 shift cycles) | `tests/scan/run.sh`, r29 |
+| revision B: top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (slack: the hold misses of revision A's top, -7.5 ps at FF; levels: the partition is open); every other check passes, crossings included; setup +0.8 ps at SS | r28 with r29 |
+| revision B: top scan chains | 9 chains that flush | 9 of 9 (7,026 shift cycles) | `tests/scan/run.sh`, r28 with r29 |
+| revision B: flat timing | pass | **setup -42.6 ps from `st_ready`, hold -9.1 ps at FF into `u_slice2` (open)**, as revision A | `scripts/flat_timing.sh`, r28 with r29 |
 
 ## Tools
 
