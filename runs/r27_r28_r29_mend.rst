@@ -99,9 +99,11 @@ flat hold, FF            +2.1 ps                      -9.1 ps (into u_slice2)
 
 Flat timing (``scripts/flat_timing.sh``) reads setup -42.1 ps at SS from
 ``st_ready`` into ``u_store_port/st_data[369]``, where the top's own
-sign-off reads +0.5 ps: flat timing takes the mean clock arrival over every
-level's registers (426.5 ps) where the top's takes its own (377.4 ps), so
-``st_ready`` arrives 49 ps later. It reads hold -9.1 ps at FF from
+sign-off reads +0.5 ps. The likely cause, not checked further, is the
+constraints' reference at the mean clock arrival: flat timing takes it over
+every level's registers (426.5 ps in its latency table) where the top's
+registers alone average 377.4 ps, a 49 ps difference near the 42.6 ps
+between the two readings. It reads hold -9.1 ps at FF from
 ``u_load_port/wr_data[354]`` into ``u_slice2/wr_data_q[98]``, a path into a
 slice that the top's sign-off times on the partition's view. The target
 script passes.
