@@ -7,7 +7,9 @@
 #      under ECO_SETUP_MARGIN_PS (5 ps) at SS go from LVT to SLVT, at most
 #      three rounds;
 #   3. clock slew (ECO_CLOCK_SLEW_PS, 0 = off): register clock pins over the
-#      limit at SS get a buffer among them on their leaf net;
+#      limit at SS get a buffer among them on their leaf net, or with
+#      ECO_CLOCK_SLEW_FIX=move the leaf net's buffer moves to the centre of
+#      its clock pins and its balancing loads go;
 #   4. signal slew against ECO_SLEW_TARGET_PS (288 ps, nine tenths of the
 #      specification's 320 ps): ECO_SLEW_REPAIR=split (the default) puts a
 #      buffer on each group of loads of a slow net; =resizer hands the slow
@@ -18,8 +20,10 @@
 #      order; the top's are TOP_ECO_STEPS in the Makefile, each described
 #      in its own file);
 #   6. hold: data pins of registers, memories and blocks under
-#      ECO_HOLD_MARGIN_PS (5 ps; ECO_HOLD_BLOCK_MARGIN_PS at blocks) get a
-#      delay cell while they keep 60 ps of setup, at most four rounds;
+#      ECO_HOLD_MARGIN_PS (5 ps; ECO_HOLD_BLOCK_MARGIN_PS at blocks, and
+#      ECO_HOLD_INPUT_MARGIN_PS where the input ports ECO_HOLD_INPUT_PORTS
+#      reach) get a delay cell while they keep 60 ps of setup, at most
+#      ECO_HOLD_ROUNDS (4) rounds;
 #      ECO_HOLD_WALK=1 moves the cell back along the hold path to the first
 #      pin with that setup to spare, and with ECO_HOLD_LIVE=1 each cell reads
 #      hold and setup again as it goes in;
@@ -58,10 +62,16 @@ proc knob {name default} {
 set setup_vt_swap [knob ECO_SETUP_VT_SWAP 0]
 set setup_margin [knob ECO_SETUP_MARGIN_PS 5.0]
 set clock_slew_limit [knob ECO_CLOCK_SLEW_PS 0]
+set clock_slew_fix [knob ECO_CLOCK_SLEW_FIX buffer]
 set hold_walk [knob ECO_HOLD_WALK 0]
 set slew_repair [knob ECO_SLEW_REPAIR split]
 set hold_margin [knob ECO_HOLD_MARGIN_PS 5.0]
 set hold_block_margin [knob ECO_HOLD_BLOCK_MARGIN_PS $hold_margin]
+# register data pins that the input ports ECO_HOLD_INPUT_PORTS (patterns)
+# reach get ECO_HOLD_INPUT_MARGIN_PS, if larger
+set hold_input_ports [knob ECO_HOLD_INPUT_PORTS ""]
+set hold_input_margin [knob ECO_HOLD_INPUT_MARGIN_PS $hold_margin]
+set hold_rounds [knob ECO_HOLD_ROUNDS 4]
 set level_steps [knob ECO_STEPS ""]
 set hold_live [knob ECO_HOLD_LIVE 0]
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -351,9 +361,14 @@ if {$setup_vt_swap} {
   summary "after the threshold swap"
 }
 
+# cells that a step moves, which detailed placement below legalizes
+set eco_unlocked {}
+set dbu [$block getDbUnitsPerMicron]
+
 # clock
 # Register clock pins over clock_slew_limit at SS, far out on their leaf's
-# wire, get a buffer among them on each leaf net.
+# wire, get a buffer among them on each leaf net, or with
+# ECO_CLOCK_SLEW_FIX=move the leaf's own buffer moves among them.
 if {$clock_slew_limit > 0} {
   set far {}
   foreach inst [$block getInsts] {
@@ -368,13 +383,59 @@ if {$clock_slew_limit > 0} {
     }
   }
   set clock_buffers 0
+  set clock_moves 0
   foreach {name iterms} $far {
+    set net [[lindex $iterms 0] getNet]
+    set driver [$net getFirstOutput]
+    if {$clock_slew_fix eq "move" && $driver ne "NULL"
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      # The leaf's own buffer moves to the centre of its clock pins, and
+      # its balancing loads (cells whose output drives nothing) go: a
+      # buffer put in among the pins would add its delay to their arrival.
+      set buffer [$driver getInst]
+      set sinks {}
+      set dummies {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+        set load [$iterm getInst]
+        set output [$load getFirstOutput]
+        set loads 0
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          foreach other [[$output getNet] getITerms] {
+            if {[$other isInputSignal]} {
+              incr loads
+            }
+          }
+        }
+        if {![[$load getMaster] isSequential] && !$loads} {
+          lappend dummies $load
+        } else {
+          lappend sinks $iterm
+        }
+      }
+      set from [$buffer getLocation]
+      $buffer setLocation {*}[centre $sinks]
+      lappend eco_unlocked [$buffer getName]
+      foreach load $dummies {
+        set output [$load getFirstOutput]
+        set dangling [expr {$output ne "NULL" ? [$output getNet] : "NULL"}]
+        odb::dbInst_destroy $load
+        if {$dangling ne "NULL" && ![llength [$dangling getITerms]] && ![llength [$dangling getBTerms]]} {
+          odb::dbNet_destroy $dangling
+        }
+      }
+      incr clock_moves
+      note [format "clock: %s, %d register clock pins over %.0f ps: its buffer %s moved from (%.1f, %.1f) to the centre of its %d clock pins, %d balancing loads removed" \
+        $name [llength $iterms] $clock_slew_limit [$buffer getName] \
+        [expr {[lindex $from 0] / double($dbu)}] [expr {[lindex $from 1] / double($dbu)}] [llength $sinks] [llength $dummies]]
+      continue
+    }
     set cell [insert_cell $clock_buffer eco_clock_buffer $iterms]
     [[$cell findITerm Y] getNet] setSigType CLOCK
     incr clock_buffers
     note [format "clock: %s, %d register clock pins over %.0f ps, 1 buffer" $name [llength $iterms] $clock_slew_limit]
   }
-  lappend report_lines "clock: $clock_buffers buffers"
+  lappend report_lines "clock: $clock_buffers buffers, $clock_moves leaf buffers moved"
 }
 
 # slew
@@ -530,21 +591,38 @@ if {$slew_repair eq "resizer"} {
 }
 
 # a level's own steps, each a script that uses the variables and procedures
-# above; a step that moves a cell puts its name in eco_unlocked, so that
-# detailed placement below legalizes it
-set eco_unlocked {}
+# above; a step that moves a cell puts its name in eco_unlocked (set above),
+# so that detailed placement below legalizes it
 foreach script $level_steps {
   source $::env(FLOW_DIR)/$script
 }
 
 # hold
 # Register, memory and block data pins under the margin get delay cells at
-# the pin, one a round until the margin is met, at most four, and only while
+# the pin, one a round until the margin is met, at most hold_rounds, and only while
 # the pin keeps hold_setup_floor of setup slack. Timing is read again after
 # each round; the new nets have no wires yet.
 set hold_cells 0
 set short {}
-for {set round 1} {$round <= 4} {incr round} {
+set input_reached {}
+foreach pattern $hold_input_ports {
+  foreach pin [get_fanout -from [get_ports $pattern] -flat -endpoints_only] {
+    dict set input_reached [get_full_name $pin] 1
+  }
+}
+proc hold_margin_at {iterm} {
+  upvar #0 hold_margin hold_margin hold_block_margin hold_block_margin \
+    hold_input_margin hold_input_margin input_reached input_reached
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return $hold_block_margin
+  }
+  if {[dict size $input_reached]
+      && [dict exists $input_reached [get_full_name [sta::find_pin [pin_name $iterm]]]]} {
+    return [expr {max($hold_margin, $hold_input_margin)}]
+  }
+  return $hold_margin
+}
+for {set round 1} {$round <= $hold_rounds} {incr round} {
   set misses {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -555,7 +633,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set pin [sta::find_pin [pin_name $iterm]]
       if {[get_property $pin is_clock]} continue
       set slack [get_property $pin slack_min]
-      set margin [expr {[$master isBlock] ? $hold_block_margin : $hold_margin}]
+      set margin [hold_margin_at $iterm]
       if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
       lappend misses [list $iterm $slack [get_property $pin slack_max]]
     }
@@ -569,7 +647,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set pin [sta::find_pin [pin_name $iterm]]
       set slack [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
-      set margin [expr {[[[$iterm getInst] getMaster] isBlock] ? $hold_block_margin : $hold_margin}]
+      set margin [hold_margin_at $iterm]
       if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
     }
     if {$setup ne "INF" && $setup < $hold_setup_floor} {
@@ -600,6 +678,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set under [format "%.0f ps" $hold_margin]
   if {$hold_block_margin != $hold_margin} {
     append under [format " (%.0f ps at blocks)" $hold_block_margin]
+  }
+  if {[dict size $input_reached] && $hold_input_margin > $hold_margin} {
+    append under [format " (%.0f ps at %d pins from %s)" $hold_input_margin [dict size $input_reached] $hold_input_ports]
   }
   note [format "hold round %d: %d pins under %s, %d delay cells" $round [llength $misses] $under $added]
   if {!$added} break
