@@ -38,8 +38,10 @@ Clocks and resets
 -----------------
 
 ``clk`` (850 MHz) and ``pclk`` (100 MHz) are asynchronous. The block's own
-tree balances ``clk`` to the top's registers and to the slices' registers
-together, so that the die's tree delivers one ``clk`` pin. Each slice has a
+tree drives the top's registers and the slices' pins from one ``clk`` pin,
+aiming the slices' pins ahead of the top's registers by the slices' insertion
+delay; the slices' registers still end up about 45 to 58 ps after the top's
+on average (known weaknesses). Each slice has a
 tree of its own below its ``clk`` pin, and the top's tree reaches the slice
 pins about 235 ps at SS ahead of its own registers, which is the slices'
 insertion delay. The mean clock latency at the top's registers was 559 ps at
@@ -78,7 +80,10 @@ slice, since each slice input is captured in a flop near its pin and each
 output leaves from a flop. Of the 1,096 ps left after uncertainty and
 variation, the top's half is 700 ps and the slice's 396 ps in both
 directions. The project's flat timing script checks the sum on the routed
-layouts of both levels.
+layouts of both levels. It times the ports against the top's constraints as
+handed off, whose port delays name the top register nearest the mean clock
+arrival, as the top's sign-off takes it; read afresh on the flat netlist,
+the constraints would take the mean over the slices' registers as well.
 
 Test
 ----
@@ -297,10 +302,18 @@ Known weaknesses
   latch with under 60 ps of setup beside its load, with the wire-repair
   buffers before it (seven latches in r25 and r26); the chains keep their
   order, and stitching the top's flops from the east would shorten them.
-- The ECO's hold step puts at most one delay cell a round on a pin, four
-  rounds; the pins more than 25 ps under its margin get up to eight rounds
-  before it (r26), since r25's hold step left ``u_load_port/second_q[386]``
-  at -11.6 ps at FF.
+- The ECO's hold step puts at most one delay cell a round on a pin, in up
+  to eight rounds at the top (four in the partition); the pins more than
+  25 ps under its margin get up to eight rounds before it (r26), since r25's
+  hold step left ``u_load_port/second_q[386]`` at -11.6 ps at FF. In r28
+  four rounds left 210 pins under the top's 15 ps margin, and sign-off read
+  hold -7.5 ps at FF; r31 and r33 ended in four and five rounds. The store
+  head's own pass still stops after four rounds.
+- The slices' registers stand after the top's on average: on r31 with r30,
+  flat timing read a mean clock latency of 372.5 ps at the top's registers
+  and 416.9 to 430.6 ps at each slice's (FF). Port budgets count from a
+  register of the top, as the hand-off constraints name it, so this does not
+  move them, but paths out of the slices start that much later.
 - The timing ECO's setup recovery takes hold buffers off the worst paths of
   endpoints under 60 ps of setup, and the hold steps then put delay cells
   back along those paths where they keep that setup: 22 buffers in r25 and

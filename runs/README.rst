@@ -55,7 +55,7 @@ Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r18's routing, ECO and sign-off <r18_top_signoff.rst>`_, `r19 <r19_slice_clock_gates.rst>`_,
 `r20 <r20_slice_rebuild.rst>`_, `r21 <r21_top_route.rst>`_, `r22 <r22_slice_saturation_eco.rst>`_,
 `r23 and r24 <r23_r24_top_eco.rst>`_, `r25 and r26 <r25_r26_top_eco.rst>`_,
-`r27 to r29 <r27_r28_r29_mend.rst>`_.
+`r27 to r29 <r27_r28_r29_mend.rst>`_, `r30 to r34 <r30_r34_closure.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its
@@ -101,7 +101,9 @@ scripts/check_floorplan.tcl              the placed slice before stitching: scan
                                          on chains; a top whose chain 5 ended on two first stages: FAIL
 tests/scan/run.sh                        unstitched slice: 8 of 8 chains stuck at 0; ``--self-test`` ties one
                                          SI low in a copy: exactly that chain fails (slice and top)
-scripts/flat_timing.sh                   the top's SPEF missing: inputs FAIL, exit 1
+scripts/flat_timing.sh                   the top's SPEF missing: inputs FAIL, exit 1; slice views that do not
+                                         exist, so that the hand-off constraints are not written: flat timing
+                                         FAIL, exit 1
 scripts/flat_timing.tcl                  a copy of the constraints without scan_en's case analysis in func
                                          mode (r09 with r11, SS): scan_in_held FAIL, 25,986 of 25,986 SI
                                          pins on a flop whose SE is not held at 0

@@ -26,8 +26,9 @@ set top_netlist [setting FLAT_TOP_NETLIST $top_out/layout/final.v]
 set slice_netlist [setting FLAT_SLICE_NETLIST $slice_out/layout/final.v]
 set top_spef [setting FLAT_TOP_SPEF $top_out/parasitics/$kit_corner.spef]
 set slice_spef [setting FLAT_SLICE_SPEF $slice_out/parasitics/$kit_corner.spef]
-set sdc [setting FLAT_SDC constraints/vfu.sdc]
 set out [setting FLAT_OUT build/targets/flat]
+# the top's constraints as handed off, which flat_timing.sh writes first
+set sdc [setting FLAT_SDC $out/vfu_$mode.sdc]
 set unannotated_limit [setting FLAT_UNANNOTATED_MAX 10]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 file mkdir $out
@@ -137,6 +138,8 @@ read_spef $top_spef
 read_spef $boundary_spef
 
 # constraints
+# The hand-off constraints name each port delay's reference register, so the
+# slices' registers, read here flat, don't move it.
 set ::env(SIGNOFF_MODE) $mode
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1

@@ -31,7 +31,7 @@ check signoff_vfu_eco run_signoff build/signoff/vfu_eco signoff/vfu_eco.toml -j 
 check scan_shift_vfu_slice_eco tests/scan/run.sh vfu_slice $sat/6_final.odb $sat/scan_chains.txt
 check scan_shift_vfu_eco tests/scan/run.sh vfu $top/6_final.odb $top/scan_chains.txt $sat/6_final.odb $sat/scan_chains.txt
 check flat_timing_eco env FLAT_SLICE_OUT=build/signoff/vfu_slice_eco FLAT_TOP_OUT=build/signoff/vfu_eco \
-  FLAT_OUT=build/targets/flat_eco scripts/flat_timing.sh
+  FLAT_SLICE_VIEWS=build/vfu_slice/views_b FLAT_OUT=build/targets/flat_eco scripts/flat_timing.sh
 check targets_eco env TARGETS_SLICE_ODB=$sat/6_final.odb TARGETS_SLICE_RESULTS=$slice TARGETS_OUT=build/targets_eco \
   TARGETS_SLICE_REPORT=build/signoff/vfu_slice_eco/report.json TARGETS_TOP_REPORT=build/signoff/vfu_eco/report.json \
   scripts/targets.sh

@@ -120,7 +120,7 @@ library only).
 | `make lockstep` | the testbench on the current and trial RTL side by side |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-route`, `make top-route` | clock tree and routing |
-| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires (at the top also a threshold swap on setup paths, clock buffers for far registers, slew repair by `repair_design` with rows of buffers to the output ports that it leaves, lockup latches moved beside their loads, clock pins of port registers moved nearer the mean, hold buffers taken off paths short of setup, the store head's hold met off `st_ready`'s paths and deep hold misses met in up to eight rounds; changed nets are timed on placement parasitics), every net routed again along its guides (`ECO_INCREMENTAL_ROUTE=1`: only the changed nets) |
+| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires (in the partition also its leaf buffer moved among register clock pins over 58 ps of slew at SS, and 15 ps of hold at registers that its input ports reach; at the top also a threshold swap on setup paths, clock buffers for far registers, slew repair by `repair_design` with rows of buffers to the output ports that it leaves, lockup latches moved beside their loads, clock pins of port registers moved nearer the mean, hold buffers taken off paths short of setup, the store head's hold met off `st_ready`'s paths, deep hold misses met in up to eight rounds, and up to eight rounds of hold cells; changed nets are timed on placement parasitics), every net routed again along its guides (`ECO_INCREMENTAL_ROUTE=1`: only the changed nets) |
 | `make slice-final`, `make top-final` | final report, GDS and the routed picture, from the ECO's database |
 | `make slice-views`, `make top-views` | LEF and Liberty of a routed level, one corner a session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of both revisions in build/handoff/A and build/handoff/B |
@@ -134,6 +134,8 @@ library only).
 | `make eco-faults` | each deliberate fault of revision B's tests/faults/list, planted in a copy, fails the test named beside it |
 
 Each flow stage runs again only when the content of its inputs or of the
-stage before it changes (scripts/stage.sh), so a fresh checkout over an old
-build/ folder redoes nothing that is current. Build results go to `build/`,
+stage before it changes, or its command line (scripts/stage.sh), so a fresh
+checkout over an old build/ folder redoes nothing that is current. The
+command line holds the checkout's path and `NUM_CORES` (12): a checkout at
+another path, or another thread count, redoes every stage. Build results go to `build/`,
 which may be a link to a scratch disk.
