@@ -7,7 +7,7 @@ lane, and writes results as FP32 (nearest even) or as BF16, E4M3 or E5M2 with
 stochastic rounding. It is built for ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as a
 top level, `vfu`, that places one hardened partition, `vfu_slice`, four times.
 
-![routed vfu, r28](runs/vfu_route_r28.png)
+![routed vfu, r33](runs/vfu_route_r33.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour is [doc/interface.rst](doc/interface.rst), the design review is
@@ -17,33 +17,32 @@ weaknesses.
 
 ## Status
 
-The figures below come from the runs of 23 December 2026 (r27, r28 and
-r29, recorded in runs/r27_r28_r29_mend.rst), in which both levels and both
-revisions were laid out again from the checkout with an empty build folder,
-on the RTL and flow of commit 684cda6: an exact cancellation in the
-accumulator gives a zero of exponent 1, `iss_ready`, `ld_ready` and
-`st_valid` fall as `rst_n` falls, the APB side reads a core reset through a
-synchronizer, and shift mode times `scan_en`. Revision B's layout ECO ran on
-flow 5ad1b63. **The design is not signed off.**
+The figures below come from the runs of 23 and 24 December 2026 (r30 to
+r34, recorded in runs/r30_r34_closure.rst), laid out from an empty build
+folder on the RTL of 684cda6 and the flow of commit 84669ba: the partition's
+timing ECO moves a far leaf buffer among its clock pins and gives the
+registers behind its input ports 15 ps of hold, the top's hold step may take
+eight rounds, and flat timing times the ports against the top's hand-off
+constraints. **The design is not signed off as a whole.**
 
-- The partition, revision A (r27), is SIGNOFF OPEN: every check passes but
-  clocks, where six `rd_data` clock pins reach 63.0 ps at TT against 60 ps
-  (their leaf buffer stands 75 um from them). The fix, the timing ECO's
-  clock-slew step at the partition, is named in signoff/pending and was not
-  laid out, since the partition's views change with it and the top would be
-  laid out again from synthesis.
-- The top, revision A (r28), passes every check but crossings, slack and
-  levels in its whole run. Crossings failed on a register's name in the
-  configuration, which is mended, and passes alone. Hold misses at FF by
-  7.5 ps on 43 input paths into port registers (`st_ready` into the store
-  buffer, `ld_data[491]`). Levels cannot pass while the partition is open.
-  Setup passes (+0.5 ps at SS).
-- Flat timing misses setup by 42.1 ps from `st_ready` and hold by 9.1 ps into
-  `u_slice2`; the target scripts pass; every scan chain of both levels
-  flushes.
-- Revision B's partition (r29) is SIGNOFF OPEN on the same clock pins, and
-  its top (r28 with r29) SIGNOFF OPEN on the same hold misses and levels;
-  its equivalence, frozen layout and cell goals pass.
+- The partition, revision A (r32), is **SIGNOFF PASS**, 28 checks passed.
+- The top, revision A (r33 on r32), is SIGNOFF FAIL on one check,
+  electrical: two nets at 355.5 and 328.2 ps of slew at SS (320 ps the
+  limit), lengthened by the timing ECO's full reroute after its slew step,
+  and `scan_en`'s port net driving six scan-enable pins beside its port
+  buffer. Slack passes (setup +0.2 ps at SS, hold +11.6 ps at FF), and
+  levels passes. The run's verdict lists slack and levels as failed only
+  because signoff/pending still held their rows, which nothing failed
+  under; they are removed. The fix, a clean-up stage on the ECO's routed
+  database (flow/vfu/eco_cleanup.tcl), was being laid out as r35 when this
+  was written; its result is not in these figures.
+- Flat timing on r33 with r32 misses hold into `u_slice1` by 3.4 ps at FF
+  (on r31 with r30 it passed); the target scripts pass; every scan chain of
+  both levels flushes.
+- Revision B's partition (r34, the saturation ECO on r32) is **SIGNOFF
+  PASS**, equivalence, frozen layout and goals included. Revision B's top
+  was not signed off on r33 with r34; its layout is r33's, with r33's
+  electrical misses.
 - signoff/pending lists each miss with its figure and cause.
 
 Scripts and patches of earlier ECOs stay in the tree and in the flow; none
@@ -65,43 +64,41 @@ changes stand in eco/ as patches that `make eco-tree` applies to a copy.
 | issue to register write | at most 12 cycles | 12 | sign-off bench, r27 and r28 |
 | dependent accumulate interval | exactly 2 cycles | 2 | sign-off bench, r27 and r28 |
 | port traces against the trial RTL (6c33f6d) | identical, every cycle | 10 of 10 cases, the trial RTL's known faults and the reset races left out | `make lockstep` |
-| slice setup at SS, routed, 5% OCV | not negative | +22.9 ps | r27 |
-| slice hold at FF, TT and SS, routed | not negative | +3.1, +10.4 and +13.1 ps | r27 |
-| slice clock-pin slew at TT | at most 60 ps | **63.0 ps on 6 pins (open)** | r27 |
-| slice signal slew | at most 320 ps | 290.2 ps (worst pin, SS) | r27 |
-| slice skew at port registers | within 58.8 ps of the mean | 50.8 ps | r27 |
-| slice static IR drop | at most 2.0% (its share of 3%) | 0.49% VDD, 0.76% VSS | r27 |
-| slice power, sustained workload | (reported) | 41.3 mW | r27 |
-| slice DRC, LVS, routing | clean but stock-block classes | pass, pass, pass | r27 |
-| slice scan chains | 8 chains that flush | 8 of 8 flush | `tests/scan/run.sh`, r27 |
-| slice cells, placed | ceiling 54,000 | 50,528 | r27 |
+| slice setup at SS, routed, 5% OCV | not negative | +17.9 ps | r32 |
+| slice hold at FF, TT and SS, routed | not negative | +5.6, +9.7 and +12.7 ps | r32 |
+| slice clock-pin slew at TT | at most 60 ps | 40.1 ps | r32 |
+| slice signal slew | at most 320 ps | pass (electrical) | r32 |
+| slice skew at port registers | within 58.8 ps of the mean | 50.9 ps | r32 |
+| slice static IR drop | at most 2.0% (its share of 3%) | 0.49% VDD, 0.76% VSS | r32 |
+| slice power, sustained workload | (reported) | 41.3 mW | r32 |
+| slice DRC, LVS, routing | clean but stock-block classes | pass, pass, pass | r32 |
+| slice scan chains | 8 chains that flush | 8 of 8 flush (1,822 shift cycles) | `tests/scan/run.sh`, r32 |
+| slice cells, placed | ceiling 54,000 | 50,616 | r32 |
 | top's own cells, synthesized | planned 19,000, ceiling 24,000 | 19,065 logic (20,743 with buffers) | r28 |
-| slice starting utilization | 52% | 51.84% | `scripts/targets.sh`, r27 |
-| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r27 and r28 |
-| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r28 |
-| no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r27 and r28 |
-| SLVT share | at most 25% of cells | 2.30% (slice), 1.62% (top), 2.20% (whole unit) | `scripts/targets.sh`, r27 and r28 |
-| mutants caught, both levels | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | r27 and r28 |
-| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | r27 and r28 |
-| top setup at SS, routed | not negative | +0.5 ps; +80.0 and +129.5 ps at TT and FF | r28 |
-| top hold at SS, TT and FF, routed | not negative | +15.4, +1.9 and **-7.5 ps (open, 43 input paths into port registers)** | r28 |
-| top skew at port registers | within 58.8 ps of the mean | 55.3 ps at SS, 50.9 ps at TT, 49.2 ps at FF | r28 |
-| top clock-pin slew at TT | at most 60 ps | 45.9 ps | r28 |
-| top signal slew | at most 320 ps | 313.2 ps at SS | r28 |
-| top RTL comparison, equivalence, crossings | pass | pass, pass, pass (crossings alone after the configuration's mend) | r28 |
-| top LVS, routing, DRC | clean but stock-block classes | pass, pass, pass | r28 |
-| top scan chains | 9 chains that flush | 9 of 9 (7,002 shift cycles) | `tests/scan/run.sh`, r28 with r27 |
-| paths across the slice boundary, flat | not negative | **hold -9.1 ps at FF into `u_slice2` (open)**; setup +454.2 ps into and +0.0 ps out of the slices at SS; whole unit setup **-42.1 ps from `st_ready` (open)** | `scripts/flat_timing.sh`, r28 with r27 |
-| static IR drop, top | at most 1.0% (its share of 3%) | 0.69% VDD, 0.62% VSS | r28 |
-| static IR drop, both levels added | at most 3% a rail | 1.18% VDD, 1.38% VSS | `scripts/targets.sh`, r27 and r28 |
-| top power, sustained workload | (reported) | 22.1 mW without the slices (the slices count only once levels passes) | r28 |
-| revision B: partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (clocks: 64.0 ps at TT on the six `rd_data` pins of revision A); equivalence with revision B's synthesis passes | r29 |
-| revision B: cells added and moved | at most 3% (1,541), none moved | 60 added (55 and the 5 renamed spare flops), 0 moved | r29 |
-| revision B: slice setup and hold | not negative | +22.4 ps at SS, +3.4 ps at FF | r29 |
-| revision B: slice scan chains | 8 chains that flush | 8 of 8 (1,828 shift cycles) | `tests/scan/run.sh`, r29 |
-| revision B: top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (slack: the hold misses of revision A's top, -7.5 ps at FF; levels: the partition is open); every other check passes, crossings included; setup +0.8 ps at SS | r28 with r29 |
-| revision B: top scan chains | 9 chains that flush | 9 of 9 (7,026 shift cycles) | `tests/scan/run.sh`, r28 with r29 |
-| revision B: flat timing | pass | **setup -42.6 ps from `st_ready`, hold -9.1 ps at FF into `u_slice2` (open)**, as revision A | `scripts/flat_timing.sh`, r28 with r29 |
+| slice starting utilization | 52% | 51.84% | `scripts/targets.sh`, r32 |
+| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r32 and r33 |
+| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r33 |
+| no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r32 and r33 |
+| SLVT share | at most 25% of cells | 2.30% (slice), 1.58% (top), 2.19% (whole unit) | `scripts/targets.sh`, r32 and r33 |
+| mutants caught, both levels | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | r32 and r33 |
+| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | r32 and r33 |
+| top setup at SS, routed | not negative | +0.2 ps; +78.4 and +126.6 ps at TT and FF | r33 |
+| top hold at SS, TT and FF, routed | not negative | +30.7, +24.5 and +11.6 ps | r33 |
+| top skew at port registers | within 58.8 ps of the mean | 55.3 ps | r33 |
+| top clock-pin slew at TT | at most 60 ps | 49.1 ps | r33 |
+| top signal slew | at most 320 ps | **355.5 and 328.2 ps at SS on two pins (open)** | r33 |
+| top RTL comparison, equivalence, crossings | pass | pass, pass, pass | r33 |
+| top LVS, routing, DRC | clean but stock-block classes | pass, pass, pass; port buffers **fail on `scan_en` (open)** | r33 |
+| top scan chains | 9 chains that flush | 9 of 9 (7,002 shift cycles) | `tests/scan/run.sh`, r33 with r32 |
+| paths across the slice boundary, flat | not negative | **hold -3.4 ps at FF into `u_slice1` (open)**; setup +394.1 ps into and +0.0 ps out of the slices at SS; whole unit setup +0.0 ps (a lockup latch that borrows) | `scripts/flat_timing.sh`, r33 with r32 |
+| static IR drop, top | at most 1.0% (its share of 3%) | 0.69% VDD, 0.64% VSS | r33 |
+| static IR drop, both levels added | at most 3% a rail | 1.18% VDD, 1.39% VSS | `scripts/targets.sh`, r32 and r33 |
+| top power, sustained workload | (reported) | 187.2 mW with the four slices | r33 |
+| revision B: partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (equivalence with revision B's synthesis, frozen layout and goals among them) | r34 |
+| revision B: cells added and moved | at most 3% (1,541), none moved | 60 added (55 and the 5 renamed spare flops), 0 moved | r34 |
+| revision B: slice setup and hold | not negative | +19.3 ps at SS, +5.7 ps at FF | r34 |
+| revision B: slice scan chains | 8 chains that flush | 8 of 8 (1,828 shift cycles) | `tests/scan/run.sh`, r34 |
+| revision B: top sign-off, scan chains, flat timing | SIGNOFF PASS, 9 chains that flush, pass | **not run on r33 with r34**; its layout is r33, so it has r33's electrical misses | r33 with r34 |
 
 ## Tools
 
