@@ -1,4 +1,4 @@
-r30 to r34: the partition's clock pins, the top's hold and flat timing
+r30 to r35: the partition's clock pins, the top's hold and flat timing
 ======================================================================
 
 The RTL is that of commit 684cda6, unchanged. These runs change the flow:
@@ -31,6 +31,8 @@ r33, top on r32   about 90    SIGNOFF FAIL on electrical only (below);
                   min         flat timing misses hold by 3.4 ps
 r34, revision B   about 20    the saturation ECO on r32; its 8 chains
                   min         flush; sign-off below
+r35, top clean-up stopped     after 45 minutes, its routing of six changed
+                  (45 min)    nets at 31 markers (below)
 ================= =========== ===============================================
 
 Partition, r30: a buffer among the clock pins
@@ -117,17 +119,31 @@ in 5_route.odb, as the flow's hold repair at global route left it. Port skew
 with the slices. Its 9 chains flush (7,002 shift cycles); the target script
 passes.
 
-r35, the clean-up stage
------------------------
+r35, the clean-up stage (stopped)
+---------------------------------
 
-``flow/vfu/eco_cleanup.tcl`` is a stage after the top's ECO: an input port's
+``flow/vfu/eco_cleanup.tcl`` is written as a stage after the top's ECO: an input port's
 other loads go behind its port buffer, and the driver of a net over 300 ps
 at SS becomes the next stronger inverter or buffer until its loads are
 within that on the same wires; the changed nets alone are routed again. On
 r33 it moved the seven loads of ``scan_en`` behind ``input702`` and took
 ``_06945_`` to INVx3 (279.5 ps) and ``place12756`` to BUFx3 (273.1 ps);
-``lane_states[434]`` (301.9 ps, from an AO21x1) it left. Its routing and the
-sign-off after it are recorded below when they end.
+``lane_states[434]`` (301.9 ps, from an AO21x1) it left. Timing on the same
+wires was unchanged (setup +0.2 ps at SS, hold +10.6 ps at FF).
+
+Its routing of the six changed nets did not converge: after the router's
+passes 31 markers were left, and two rounds of taking the wires from the 19
+nets named at them left 31 again. Most are shorts on M3 at the die's west
+edge (x = 0.04 um, y = 235 to 251 um) between ``scan_en``'s port net, whose
+wires were taken away to route it to ``input702`` alone, and the port net
+of ``apb_addr[2]``, whose wires were kept; the rest lie beside ``input702``
+(``net701`` against u_apb nets). The run was stopped at 02:53 after 45
+minutes, before its fall-back to a full reroute, since a full reroute, the
+final stage and sign-off could not end within the session. The stage is
+not in the Makefile, and the figures above are r33's. For the next run: keep
+``scan_en``'s port-side wire and take off only the branches to the moved
+pins, or take the wires of the neighbouring port nets as well, and judge
+the slew fix on the routed result.
 
 Revision B, r34
 ---------------

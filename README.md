@@ -33,9 +33,10 @@ constraints. **The design is not signed off as a whole.**
   buffer. Slack passes (setup +0.2 ps at SS, hold +11.6 ps at FF), and
   levels passes. The run's verdict lists slack and levels as failed only
   because signoff/pending still held their rows, which nothing failed
-  under; they are removed. The fix, a clean-up stage on the ECO's routed
-  database (flow/vfu/eco_cleanup.tcl), was being laid out as r35 when this
-  was written; its result is not in these figures.
+  under; they are removed. A clean-up stage on the ECO's routed database
+  (flow/vfu/eco_cleanup.tcl, not in the flow) fixed both on the same wires
+  in r35, but its routing of the changed nets did not converge (31 shorts at
+  the west edge's port pins) and the run was stopped.
 - Flat timing on r33 with r32 misses hold into `u_slice1` by 3.4 ps at FF
   (on r31 with r30 it passed); the target scripts pass; every scan chain of
   both levels flushes.
