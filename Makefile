@@ -46,8 +46,8 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # -12.7 ps on r14, where the top's own sign-off found no miss. They go in
 # over up to eight rounds: in r28, four rounds left 210 pins under the
 # margin, and sign-off read 43 of them under 0 (hold -7.5 ps at FF, the ECO
-# +1.7 ps). The partition's ECO has its own arguments, below. Before the hold cells,
-# the top's own steps (TOP_ECO_STEPS) move each lockup latch with a slow
+# +1.7 ps). The partition's ECO has its own arguments, below. Before the
+# hold cells, the top's own steps (TOP_ECO_STEPS) move each lockup latch with a slow
 # output beside its load, with its row of buffers before it, move port
 # registers' clock pins that stand too far from the port registers' mean,
 # take hold buffers off the worst paths of endpoints under 60 ps of setup,
@@ -67,10 +67,11 @@ top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW
 # over 58 ps at SS among them, and removes its balancing loads (r27 left six
 # rd_data clock pins at 63.0 ps at TT, 60 ps the limit, behind a leaf buffer
 # 75 um away; r30's buffer among them met the slew limit, but put them 63.9
-# ps after the port registers' mean, against 58.8 ps), and gives register data pins that the slice's
-# input ports reach 15 ps of hold (10 ps over the rest), since flat timing
-# read hold into u_slice2/wr_data_q[98] at -9.1 ps on r28 with r27, where
-# the top's own sign-off, on the partition's view, found no miss.
+# ps after the port registers' mean, against 58.8 ps). It gives register
+# data pins that the slice's input ports reach 15 ps of hold (10 ps over the
+# rest), since flat timing read hold into u_slice2/wr_data_q[98] at -9.1 ps
+# on r28 with r27, where the top's own sign-off, on the partition's view,
+# found no miss.
 slice_ECO_ARGS = ECO_CLOCK_SLEW_PS=58 ECO_CLOCK_SLEW_FIX=move ECO_HOLD_INPUT_PORTS='op_* wr_data*' ECO_HOLD_INPUT_MARGIN_PS=15
 
 # stages

@@ -156,7 +156,8 @@ Sign-off (``signoff run signoff/vfu_slice_eco.toml -j 3 --record``)::
 
 Setup +19.3 ps at SS, hold +5.7 ps at FF; equivalence with revision B's
 synthesis, frozen layout (60 added, 5 removed, 0 moved) and goals pass. Its 8
-chains flush (1,828 shift cycles). Revision B's top (r33 with r34) was not
+chains flush (1,828 shift cycles); its routed picture is
+vfu_slice_sat_route_r34.png. Revision B's top (r33 with r34) was not
 signed off, nor flat timing run on it, in these runs.
 
 Flat timing

@@ -46,15 +46,8 @@ proc summary {label} {
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
 }
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+# input_pins
+source $::env(FLOW_DIR)/vfu/cts_procs.tcl
 summary "after the ECO"
 
 remove_fillers
@@ -71,7 +64,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
   set net [$bterm getNet]
   if {[$net getSigType] ne "SIGNAL"} continue
-  set loads [input_loads $net]
+  set loads [input_pins $net]
   if {[llength $loads] < 2} continue
   set buffer ""
   foreach iterm $loads {
@@ -103,7 +96,7 @@ lappend report_lines "port buffers: $moved_pins loads moved"
 # slew
 proc worst_load_slew {net} {
   set worst 0.0
-  foreach iterm [input_loads $net] {
+  foreach iterm [input_pins $net] {
     set slew [get_property [sta::find_pin [pin_name $iterm]] slew_max]
     if {$slew ne "" && $slew > $worst} {
       set worst $slew
