@@ -42,12 +42,17 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # repair_design and buffer chains. Its hold cells aim at 15 ps, since
 # sign-off read r14's hold 11 ps worse at FF than the ECO had (-6.0 ps,
 # behind a clock buffer that the ECO timed on placement parasitics), and at
-# 25 ps at the slices' pins, since flat timing read hold into u_slice2 at
-# -12.7 ps on r14, where the top's own sign-off found no miss. They go in
+# 40 ps at block pins (the slices' and the memories'), since flat timing
+# reads hold into the slices
+# about 20 ps worse than the top's sign-off on the partition's view (r33:
+# u_slice1/wr_data[12] at +16.1 ps in the top's sign-off, -3.4 ps in flat
+# timing, with 25 ps aimed at), and sign-off read those pins up to 9 ps
+# worse than the ECO. They go in
 # over up to eight rounds: in r28, four rounds left 210 pins under the
 # margin, and sign-off read 43 of them under 0 (hold -7.5 ps at FF, the ECO
 # +1.7 ps). The partition's ECO has its own arguments, below. Before the
-# hold cells, the top's own steps (TOP_ECO_STEPS) move each lockup latch with a slow
+# hold cells, the top's own steps (TOP_ECO_STEPS) move the loads that share
+# an input port's net with its port buffer behind that buffer, move each lockup latch with a slow
 # output beside its load, with its row of buffers before it, move port
 # registers' clock pins that stand too far from the port registers' mean,
 # take hold buffers off the worst paths of endpoints under 60 ps of setup,
@@ -57,10 +62,10 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # r21 and r23 the hold cells on the head's gates broke setup from st_ready by
 # 110 and 113 ps. Output ports that repair_design leaves get a row of buffers
 # from their driver.
-TOP_ECO_STEPS = vfu/eco_lockup.tcl vfu/eco_port_skew.tcl vfu/eco_setup_recovery.tcl vfu/eco_early_hold.tcl
+TOP_ECO_STEPS = vfu/eco_port_buffers.tcl vfu/eco_lockup.tcl vfu/eco_port_skew.tcl vfu/eco_setup_recovery.tcl vfu/eco_early_hold.tcl
 top_ECO_INPUTS = $(addprefix flow/,$(TOP_ECO_STEPS)) flow/clock_macros.tcl flow/vfu/cts_procs.tcl
 top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW_REPAIR=resizer ECO_SLEW_TARGET_PS=256 \
-  ECO_HOLD_MARGIN_PS=15 ECO_HOLD_BLOCK_MARGIN_PS=25 ECO_STEPS='$(TOP_ECO_STEPS)' ECO_HOLD_LIVE=1 \
+  ECO_HOLD_MARGIN_PS=15 ECO_HOLD_BLOCK_MARGIN_PS=40 ECO_STEPS='$(TOP_ECO_STEPS)' ECO_HOLD_LIVE=1 \
   ECO_SETUP_RECOVERY_PS=60 ECO_HOLD_ROUNDS=8
 
 # The partition's timing ECO moves the leaf buffer of register clock pins
@@ -73,6 +78,18 @@ top_ECO_ARGS = ECO_SETUP_VT_SWAP=1 ECO_CLOCK_SLEW_PS=58 ECO_HOLD_WALK=1 ECO_SLEW
 # on r28 with r27, where the top's own sign-off, on the partition's view,
 # found no miss.
 slice_ECO_ARGS = ECO_CLOCK_SLEW_PS=58 ECO_CLOCK_SLEW_FIX=move ECO_HOLD_INPUT_PORTS='op_* wr_data*' ECO_HOLD_INPUT_MARGIN_PS=15
+slice_LAST_STAGE = eco
+slice_LAST_ODB = 5_5_eco.odb
+slice_CLEANUP_STAGE =
+
+# The top's clean-up after its ECO (flow/vfu/eco_cleanup.tcl): drivers of
+# nets that the ECO's routing left over 300 ps of slew at SS are made
+# stronger on the same wires (r33: two nets at 356 and 328 ps).
+top_LAST_STAGE = cleanup
+top_LAST_ODB = 5_6_cleanup.odb
+top_CLEANUP_STAGE = $(STAGE) $(STAMPS)/top-cleanup $(top_RESULTS)/5_6_cleanup.odb \
+  "$(STAMPS)/top-eco flow/vfu/eco_cleanup.tcl flow/eco_route.tcl flow/vfu/cts_procs.tcl" \
+  $(top_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vfu/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_6_cleanup
 
 # stages
 # Each stage runs again when the content of its inputs or of the stage before
@@ -136,15 +153,17 @@ $(1)-eco: $(1)-route
 	$$($(1)_ECO_STAGE)
 
 # The platform has no metal fill, so the flow's fill step only copies the
-# routed database: the ECO's database takes its place.
-$(1)-final: $(1)-eco
+# routed database: the last ECO stage's database takes its place (the
+# partition's ECO, the top's clean-up after its ECO).
+$(1)-final: $(1)-$$($(1)_LAST_STAGE)
 	$$(STAGE) $$(STAMPS)/$(1)-final $$($(1)_RESULTS)/6_final.gds \
-	  "$$(STAMPS)/$(1)-eco flow/report_route.tcl" \
+	  "$$(STAMPS)/$(1)-$$($(1)_LAST_STAGE) flow/report_route.tcl" \
 	  $$(MAKE) --no-print-directory $(1)-final-run
 
 $(1)-final-run:
 	$$($(1)_ECO_STAGE)
-	cp $$($(1)_RESULTS)/5_5_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
+	$$($(1)_CLEANUP_STAGE)
+	cp $$($(1)_RESULTS)/$$($(1)_LAST_ODB) $$($(1)_RESULTS)/6_1_fill.odb
 	$$($(1)_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report
 	IMAGE_ODB=$$($(1)_RESULTS)/6_final.odb IMAGE_PNG=build/$$($(1)_DESIGN)/$$($(1)_DESIGN)_route.png \
@@ -167,6 +186,10 @@ endef
 
 $(eval $(call level,slice))
 $(eval $(call level,top))
+
+.PHONY: top-cleanup
+top-cleanup: top-eco
+	$(top_CLEANUP_STAGE)
 
 # views of the placed partition, for a top that starts early
 .PHONY: slice-early-views

@@ -1,28 +1,29 @@
-# Not yet a stage of the flow (the Makefile does not run it): its one run,
-# r35 on r33, was stopped in its routing (runs/r30_r34_closure.rst).
+# Clean-up of the top's timing ECO (make top-cleanup), a stage of its own on
+# the ECO's routed database (5_5_eco.odb), timed on the ECO's own extraction
+# after routing (5_5_eco_after.spef), which is sign-off's extraction too. It
+# writes 5_6_cleanup.odb, which the final stage takes in place of the ECO's
+# database.
 #
-# Clean-up of the top's timing ECO, a stage of its own on the ECO's routed
-# database (5_5_eco.odb), timed on the ECO's own extraction after routing
-# (5_5_eco_after.spef). It writes 5_6_cleanup.odb, which the final stage
-# takes in place of the ECO's database.
+# Slew: the ECO repairs slew before its routing, which then routes every net
+# again, so a net can come out longer than the ECO timed it. In r33 and r36
+# the same two nets read 356 and 328 ps, then 339 and 332 ps at SS after the
+# ECO (rd_staged[287] from an INVx2 and u_store_port/net12755 from a BUFx2,
+# each about 135 um long), against the specification's 320 ps; before the
+# ECO's routing, r33 read them at 238 and 221 ps. A net whose loads see more
+# than ECO_CLEANUP_SLEW_PS (300 ps) at SS has its driver made stronger:
+# first the SLVT cell of the same size, which keeps the footprint, the pins
+# and so the wires, and stands if it brings the loads within
+# ECO_CLEANUP_SAME_WIRES_PS (310 ps: the extraction on unchanged wires is
+# sign-off's, r33's 355.5 ps read alike in both); then, for an inverter or a
+# buffer, larger sizes until the loads are within ECO_CLEANUP_SLEW_PS.
 #
-# - Port buffers: an input port's net keeps one load, its port buffer
-#   (input<N>), and every other load moves to that buffer's output. In r33
-#   the flow's hold repair at global route had left six scan-enable pins of
-#   u_apb and a hold buffer on scan_en's port net beside input702, and
-#   sign-off's port_buffers item failed on scan_en.
-# - Slew: a net whose loads see more than ECO_CLEANUP_SLEW_PS (300 ps, the
-#   specification's 320 ps less a margin) at SS has its driver, an inverter
-#   or a buffer, made stronger: first the SLVT cell of the same size (the
-#   same footprint), then larger sizes, until the loads are within the
-#   target on the same wires. In r33 the ECO's full reroute took two nets
-#   that read 238 and 221 ps as routed to 356 and 328 ps (rd_staged[287]
-#   from an INVx2 and u_store_port/net12755 from a BUFx2, each about 135 um
-#   long), after the ECO's slew step.
-# Then the resized cells are legalized with every other cell locked, the
-# changed nets lose their wires and are routed again (flow/eco_route.tcl; if
-# that fails, every net is routed again along its guides), and the stage
-# reports setup, hold and slew on its own extraction.
+# A driver that changes width is legalized with every other cell locked,
+# and then every net is routed again along its guides (flow/eco_route.tcl):
+# a route of only the changed nets does not converge on this layout, since
+# the router finds markers among the kept wires (r35: 31 markers, r36's
+# first try 45 at 40% of the first pass, for four changed nets). With no
+# width changed nothing is routed. The stage then extracts the layout and
+# reports setup, hold and every net still over 320 ps at SS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco.odb 5_route.sdc
@@ -31,6 +32,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_5_eco_after.spef
 
 set slew_target [expr {[info exists ::env(ECO_CLEANUP_SLEW_PS)] ? $::env(ECO_CLEANUP_SLEW_PS) : 300.0}]
+set same_wires_target [expr {[info exists ::env(ECO_CLEANUP_SAME_WIRES_PS)] ? $::env(ECO_CLEANUP_SAME_WIRES_PS) : 310.0}]
 set report_lines {}
 proc note {line} {
   puts "cleanup: $line"
@@ -48,52 +50,19 @@ proc summary {label} {
 }
 # input_pins
 source $::env(FLOW_DIR)/vfu/cts_procs.tcl
+# eco_signal_nets, eco_destroy_wires, eco_route
+source $::env(FLOW_DIR)/eco_route.tcl
 summary "after the ECO"
 
-remove_fillers
-global_route -start_incremental
-set changed {}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# port buffers
-set moved_pins 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-  set net [$bterm getNet]
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set loads [input_pins $net]
-  if {[llength $loads] < 2} continue
-  set buffer ""
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    if {[regexp {^input[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-      set buffer $inst
-    }
-  }
-  if {$buffer eq ""} {
-    note "port buffers: [$bterm getName] drives [llength $loads] loads and no port buffer"
-    continue
-  }
-  set output [[$buffer getFirstOutput] getNet]
-  set others {}
-  foreach iterm $loads {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $output
-      lappend others [pin_name $iterm]
-    }
-  }
-  incr moved_pins [llength $others]
-  dict set changed [$net getName] $net
-  dict set changed [$output getName] $output
-  note "port buffers: [$bterm getName]: [llength $others] loads moved behind [$buffer getName] ([join $others {, }])"
-}
-lappend report_lines "port buffers: $moved_pins loads moved"
-
 # slew
+proc width_of {master} {
+  return [[[ord::get_db] findMaster $master] getWidth]
+}
 proc worst_load_slew {net} {
   set worst 0.0
   foreach iterm [input_pins $net] {
@@ -104,26 +73,29 @@ proc worst_load_slew {net} {
   }
   return $worst
 }
-# stronger cells of the driver's function, weakest first: its own size in
-# SLVT, then the larger sizes in its own threshold, then in SLVT
+# stronger cells of the driver's function, weakest first: the same cell in
+# SLVT (same footprint), then, for an inverter or a buffer, the larger sizes
+# in its own threshold and in SLVT
 proc stronger_masters {master} {
-  if {![regexp {^(INV|BUF)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast vt]} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> cell vt]} {
     return {}
   }
-  set sizes [dict get {INV {2 3 4 5 6 8 11 13} BUF {2 3 4 5 6f 8 10 12f 16f}} $kind]
   set names {}
   if {$vt ne "SL"} {
-    lappend names ${kind}x${size}${fast}_ASAP7_75t_SL
+    lappend names ${cell}_ASAP7_75t_SL
   }
-  foreach next $sizes {
-    if {[scan $next %d] <= $size} continue
-    foreach flavor [expr {$vt eq "SL" ? {SL} : [list $vt SL]}] {
-      lappend names ${kind}x${next}_ASAP7_75t_$flavor
+  if {[regexp {^(INV|BUF)x([0-9]+)f?$} $cell -> kind size]} {
+    foreach next [dict get {INV {2 3 4 5 6 8 11 13} BUF {2 3 4 5 6f 8 10 12f 16f}} $kind] {
+      if {[scan $next %d] <= $size} continue
+      foreach flavor [expr {$vt eq "SL" ? {SL} : [list $vt SL]}] {
+        lappend names ${kind}x${next}_ASAP7_75t_$flavor
+      }
     }
   }
   return [lmap name $names {expr {[[ord::get_db] findMaster $name] ne "NULL" ? $name : [continue]}}]
 }
 set resized 0
+set swaps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set worst [worst_load_slew $net]
@@ -139,77 +111,89 @@ foreach net [$block getNets] {
   foreach name [stronger_masters $from] {
     $inst swapMaster [[ord::get_db] findMaster $name]
     set now [worst_load_slew $net]
-    if {$now <= $slew_target} break
+    set same_width [expr {[[$inst getMaster] getWidth] == [width_of $from]}]
+    if {$now <= ($same_width ? $same_wires_target : $slew_target)} break
   }
   if {[[$inst getMaster] getName] eq $from} {
-    note [format "slew: %s, %.1f ps, its driver %s (%s) has no stronger cell here: left" [$net getName] $worst [$inst getName] $from]
+    note [format "slew: %s, %.1f ps, its driver %s (%s) has no stronger cell: left" [$net getName] $worst [$inst getName] $from]
     continue
   }
   incr resized
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set changed [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-  note [format "slew: %s, %.1f ps: driver %s from %s to %s, %.1f ps on the same wires" \
+  dict set swaps [$inst getName] [list $from [[$inst getMaster] getName]]
+  note [format "slew: %s, %.1f ps: driver %s from %s to %s, %.1f ps on the ECO's wires" \
     [$net getName] $worst [$inst getName] $from [[$inst getMaster] getName] $now]
 }
 lappend report_lines "slew: $resized drivers resized"
 summary "after the changes, on the ECO's wires"
 
-# legalization, every cell but the resized ones locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# A cell of the same width keeps its pins, and so its wires, where they
+# were: with no width changed, nothing is placed or routed. Under the
+# incremental global route, a resized cell's nets would lose their wires
+# at its end (on r36 four nets were left without wires that way, and
+# sign-off's parasitics check failed on them), so the swaps are undone,
+# the incremental global route starts, and they are made again under it.
+set widened {}
+dict for {name swap} $swaps {
+  lassign $swap from to
+  if {[width_of $from] != [width_of $to]} {
+    lappend widened $name
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 1 2] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set changed [[$iterm getNet] getName] [$iterm getNet]
+if {[llength $widened]} {
+  dict for {name swap} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $swap 0]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  dict for {name swap} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $swap 1]]
+  }
+  # legalization, every cell but those that changed width locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [width_of [lindex [dict get $before $name] 0]] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-global_route -end_incremental
-
-# routing: the changed nets, or every net if that fails
-source $::env(FLOW_DIR)/eco_route.tcl
-set routed 0
-if {[dict size $changed]} {
-  set rerouted [eco_destroy_wires [dict values $changed]]
-  note "route: [dict size $changed] nets changed, [llength $rerouted] lost their wires here"
-  if {[catch {eco_route $::env(REPORTS_DIR)/5_6_cleanup_drc.rpt 16} result]} {
-    note "route: the incremental route failed ($result); every net is routed again"
-  } else {
-    lappend report_lines {*}$result
-    set routed 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  if {!$routed} {
-    set rerouted [eco_destroy_wires [$block getNets]]
-    note "route: full reroute, [llength $rerouted] nets lost their wires"
-    lappend report_lines {*}[eco_route $::env(REPORTS_DIR)/5_6_cleanup_drc.rpt]
+  check_placement -verbose
+  global_route -end_incremental
+  # every net again along its guides
+  set rerouted [eco_destroy_wires [$block getNets]]
+  note "route: full reroute, [llength $widened] cells wider, [llength $rerouted] nets lost their wires here"
+  lappend report_lines {*}[eco_route $::env(REPORTS_DIR)/5_6_cleanup_drc.rpt]
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+} else {
+  note "route: no cell changed width, no net placed or routed again"
+}
+# every net that the router routes has wires
+set open {}
+foreach net [eco_signal_nets] {
+  if {[$net getWire] eq "NULL"} {
+    lappend open [$net getName]
   }
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+if {[llength $open]} {
+  utl::error FLW 945 "[llength $open] nets without wires after the clean-up: [join [lrange $open 0 9] {, }]"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_6_cleanup.odb
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_6_cleanup.spef
 read_spef $::env(RESULTS_DIR)/5_6_cleanup.spef
 summary "after the clean-up"
+dict for {name swap} $swaps {
+  set net [[[$block findInst $name] getFirstOutput] getNet]
+  note [format "slew: %s, %.1f ps at SS after the clean-up" [$net getName] [worst_load_slew $net]]
+}
 set over 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
