@@ -307,8 +307,27 @@ Known weaknesses
   25 ps under its margin get up to eight rounds before it (r26), since r25's
   hold step left ``u_load_port/second_q[386]`` at -11.6 ps at FF. In r28
   four rounds left 210 pins under the top's 15 ps margin, and sign-off read
-  hold -7.5 ps at FF; r31 and r33 ended in four and five rounds. The store
-  head's own pass still stops after four rounds.
+  hold -7.5 ps at FF; r31 and r33 ended in four and five rounds, and r36,
+  with 40 ps at block pins, in six. The store head's own pass still stops
+  after four rounds.
+- Flat timing reads hold into the slices about 20 ps worse than the top's
+  sign-off on the partition's view (``u_slice1/wr_data[12]``: +16.1 ps in
+  the top's sign-off and -3.4 ps flat on r33, +43.0 and +22.5 ps on r36);
+  the cause was not found. The
+  top's timing ECO therefore aims at 40 ps of hold at block pins, which
+  takes in the memories' pins as well as the slices', against 15 ps
+  elsewhere.
+- The timing ECO repairs slew before it routes every net again (below), and
+  that routing lengthens some nets past the repair: the same two nets of
+  ``u_store_port`` read 238 and 221 ps before it in r33 and 356 and 328 ps
+  at SS after it, and 339 and 332 ps after it in r36. The clean-up
+  stage after the ECO (``make top-cleanup``) takes their drivers to the
+  SLVT cell of the same size on the same wires, which leaves them at 305.3
+  and 306.5 ps, 14 ps under the limit. A net that needs a wider cell is
+  routed again in full there, which has not yet been run.
+- The flow's hold repair at global route can put loads on an input port's
+  net beside its port buffer (``scan_en`` in r33); the timing ECO moves
+  them behind the buffer before its hold step (seven loads in r36).
 - The slices' registers stand after the top's on average: on r31 with r30,
   flat timing read a mean clock latency of 372.5 ps at the top's registers
   and 416.9 to 430.6 ps at each slice's (FF). Port budgets count from a
@@ -341,9 +360,11 @@ Known weaknesses
 - The reset-domain check (``make reset-check``) judges registers, clock gates
   and memories, not output ports, so the five outputs masked by a reset are
   not judged by it. It reads the RTL, not the final netlist.
-- The partition's timing ECO has no clock-slew step, and the tree builder
-  can leave a leaf buffer far from its registers: in r27 six ``rd_data``
-  registers, 75 um from their leaf buffer, reached 63.0 ps at TT.
+- The tree builder can leave a leaf buffer far from its registers: in r27
+  six ``rd_data`` registers of the partition, 75 um from their leaf buffer,
+  reached 63.0 ps at TT. The partition's timing ECO moves such a leaf's
+  buffer to the centre of its clock pins and removes its balancing loads
+  (r32: 40.1 ps).
 - The bench's back-to-back counter reads after each reset race catch the
   handshake fault of 6ba70eb in one APB reset race only, at the 10 ns core
   clock, where a probe of 7,008 reset placements found 52. Which race hits
@@ -387,7 +408,9 @@ Known weaknesses
   layout ECO routes every net again for the same reason. The route of only
   the changed nets, with rip-up rounds for the kept nets named at markers,
   stays behind ``ECO_INCREMENTAL_ROUTE=1`` and ``SAT_ECO_INCREMENTAL_ROUTE=1``
-  and has not been run on either level.
+  and has not been run on either level; the same route of four to six
+  changed nets in the top's clean-up (r35, and r36's first attempt) did not
+  converge, so the clean-up routes every net again when it must route.
 - Revision B's layout ECO creates its cells and nets in the partition's top
   module under names that carry the lanes' paths, in a hierarchical
   database. The SPEF reader takes those names as hierarchy, so 741 names of

@@ -45,6 +45,14 @@ r27   vfu_slice   ECO, sign-off +22.9    0.0        +3.1           0         0  
 r28   vfu         ECO, sign-off +0.5     0.0        -7.5           0         0          37097 5021     684cda6, 684cda6
 r29   vfu_slice   rev. B ECO,   +22.4    0.0        +3.4           n/a       0          50583 6582     684cda6 and eco/, 5ad1b63
                   sign-off
+r30   vfu_slice   ECO, sign-off +21.6    0.0        +1.3           0         0          n/a   n/a      684cda6, before 89a8f80
+r31   vfu         ECO, slack    +15.8    0.0        +3.0           0         not run    n/a   n/a      684cda6, before 89a8f80
+r32   vfu_slice   ECO, sign-off +17.9    0.0        +5.6           0         0          50616 6582     684cda6, 84669ba
+r33   vfu         ECO, sign-off +0.2     0.0        +11.6          0         0          n/a   4886     684cda6, 84669ba
+r34   vfu_slice   rev. B ECO,   +19.3    0.0        +5.7           n/a       0          n/a   6587     684cda6 and eco/, 84669ba
+                  sign-off
+r36   vfu         ECO, clean-up +7.0     0.0        +10.5          0         0          35986 4938     684cda6, 39277ef
+                  sign-off
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
@@ -55,7 +63,7 @@ Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r18's routing, ECO and sign-off <r18_top_signoff.rst>`_, `r19 <r19_slice_clock_gates.rst>`_,
 `r20 <r20_slice_rebuild.rst>`_, `r21 <r21_top_route.rst>`_, `r22 <r22_slice_saturation_eco.rst>`_,
 `r23 and r24 <r23_r24_top_eco.rst>`_, `r25 and r26 <r25_r26_top_eco.rst>`_,
-`r27 to r29 <r27_r28_r29_mend.rst>`_, `r30 to r34 <r30_r34_closure.rst>`_.
+`r27 to r29 <r27_r28_r29_mend.rst>`_, `r30 to r35 <r30_r34_closure.rst>`_, `r36 <r36_top_eco.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its
@@ -69,7 +77,12 @@ followed at once. The second r24 row is revision B's top: r24's layout with
 revision B's partition (r22's ECO, rebuilt). r25's cells were not counted;
 its area is sign-off's. r18's row gives sign-off's timing on its routed database, before any
 timing ECO (both ECO attempts failed, runs/r18_top_signoff.rst), and the
-router's violation count. r19's row gives the timing ECO's own reading of its
+router's violation count. r30 to r36's cells are the logic cells that scripts/targets.sh counts
+(n/a where it did not run on that layout), and their area is sign-off's cell
+area; r30 and r31 ran with the flow as it stood before 89a8f80, r31's row
+is sign-off's slack check alone, r35 (the top's clean-up on r33, stopped)
+has no row, and r36 is r33's routed database with the timing ECO and the
+clean-up stage run again. r19's row gives the timing ECO's own reading of its
 routed database on the extracted wires, before its repairs. r16's row gives the flow's figures at global route: setup after the
 repair's setup pass, hold after its hold pass. The flow times func mode with
 ``scan_en`` free, and at r18's global route its four failing endpoints were
@@ -79,7 +92,10 @@ and the routed ones vfu_slice_route.png (r15), vfu_route.png (r17),
 vfu_route_r18.png (r18 before its ECO), vfu_slice_route_r19.png (r19
 before its ECO) and vfu_slice_route_r20.png (r20),
 vfu_route_r21.png (r21), vfu_slice_sat_route_r22.png (r22, revision B) and
-vfu_route_r24.png (r24) and vfu_route_r26.png (r26), each
+vfu_route_r24.png (r24), vfu_route_r26.png (r26),
+vfu_slice_route_r27.png (r27), vfu_route_r28.png (r28),
+vfu_slice_route_r32.png (r32), vfu_route_r33.png (r33),
+vfu_slice_sat_route_r34.png (r34, revision B) and vfu_route_r36.png (r36), each
 made by flow/save_image.tcl and scaled down to 600 pixels and 64 colours with
 ImageMagick.
 
@@ -118,6 +134,9 @@ scripts/ir_split.py                      reports with 1.95% in the slice and 1.3
                                          and rail sum FAIL; a report without the ir check: FAIL
 flow/timing_eco.tcl                      a copy of the r07 partition with one net's guides removed: FLW-0941
                                          (1 net without global route), the stage stops
+flow/vfu/eco_cleanup.tcl                 a copy of r36's ECO database (in a scratch folder) without the wires of
+                                         ``u_store_port/net12755``: FLW-0945 (1 net without wires
+                                         after the clean-up), the stage stops
 tests/lane exact sums, far normalization scratch copies of the RTL that place r without the one-bit correction,
 and thresholds                           treat a far-path drop as a correction, place r one place low, leave
                                          the product below 2 or leave subnormal inputs unnormalized: 7 to

@@ -2,37 +2,37 @@ name,figure,value
 vfu,bench_accumulate_interval_cycles,2
 vfu,bench_fma_issues_per_cycle,0.9844
 vfu,bench_issue_to_write_cycles,12
-vfu,cell_area_um2,4886.01
+vfu,cell_area_um2,4937.5
 vfu,core_area_um2,157680
 vfu,die_area_um2,161337
 vfu,excepted_endpoints,300
 vfu,exceptions,11
-vfu,hold_slack_ns,0.011558
+vfu,hold_slack_ns,0.010481
 vfu,max_delays_ns,1.176
 vfu,period_ns,1.176
-vfu,power_mw,187.196
-vfu,setup_slack_ns,0.000218
+vfu,power_mw,187.209
+vfu,setup_slack_ns,0.007049
 vfu,synth_cells,20743
 vfu,timed_endpoints,29523
 vfu,width_to_height,1.99975
-vfu,wire_length_um,641157
+vfu,wire_length_um,642818
 vfu_eco,bench_accumulate_interval_cycles,2
 vfu_eco,bench_fma_issues_per_cycle,0.9844
 vfu_eco,bench_issue_to_write_cycles,12
-vfu_eco,cell_area_um2,5020.97
+vfu_eco,cell_area_um2,4937.5
 vfu_eco,core_area_um2,157680
 vfu_eco,die_area_um2,161337
 vfu_eco,excepted_endpoints,300
 vfu_eco,exceptions,11
-vfu_eco,hold_slack_ns,-0.007532
+vfu_eco,hold_slack_ns,0.010481
 vfu_eco,max_delays_ns,1.176
 vfu_eco,period_ns,1.176
-vfu_eco,power_mw,22.1419
-vfu_eco,setup_slack_ns,0.000763
+vfu_eco,power_mw,187.258
+vfu_eco,setup_slack_ns,0.00626
 vfu_eco,synth_cells,20743
 vfu_eco,timed_endpoints,29531
 vfu_eco,width_to_height,1.99975
-vfu_eco,wire_length_um,649328
+vfu_eco,wire_length_um,642818
 vfu_slice,bench_accumulate_interval_cycles,2
 vfu_slice,bench_fma_issues_per_cycle,0.9844
 vfu_slice,bench_issue_to_write_cycles,12

@@ -7,7 +7,7 @@ lane, and writes results as FP32 (nearest even) or as BF16, E4M3 or E5M2 with
 stochastic rounding. It is built for ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as a
 top level, `vfu`, that places one hardened partition, `vfu_slice`, four times.
 
-![routed vfu, r33](runs/vfu_route_r33.png)
+![routed vfu, r36](runs/vfu_route_r36.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour is [doc/interface.rst](doc/interface.rst), the design review is
@@ -17,34 +17,34 @@ weaknesses.
 
 ## Status
 
-The figures below come from the runs of 23 and 24 December 2026 (r30 to
-r34, recorded in runs/r30_r34_closure.rst), laid out from an empty build
-folder on the RTL of 684cda6 and the flow of commit 84669ba: the partition's
-timing ECO moves a far leaf buffer among its clock pins and gives the
-registers behind its input ports 15 ps of hold, the top's hold step may take
-eight rounds, and flat timing times the ports against the top's hand-off
-constraints. **The design is not signed off as a whole.**
+The figures below come from the runs of 23 and 24 December 2026 on the RTL
+of 684cda6: the partitions r32 and r34 (runs/r30_r34_closure.rst, flow of
+84669ba) and the top r36 (runs/r36_top_eco.rst), whose timing ECO and
+clean-up stage ran again on r33's routed database with the flow of commit
+39277ef: the ECO moves the loads beside an input port's buffer behind it and
+aims at 40 ps of hold at block pins, and the clean-up stage strengthens the
+drivers of nets that the ECO's routing left over 300 ps of slew.
 
 - The partition, revision A (r32), is **SIGNOFF PASS**, 28 checks passed.
-- The top, revision A (r33 on r32), is SIGNOFF FAIL on one check,
-  electrical: two nets at 355.5 and 328.2 ps of slew at SS (320 ps the
-  limit), lengthened by the timing ECO's full reroute after its slew step,
-  and `scan_en`'s port net driving six scan-enable pins beside its port
-  buffer. Slack passes (setup +0.2 ps at SS, hold +11.6 ps at FF), and
-  levels passes. The run's verdict lists slack and levels as failed only
-  because signoff/pending still held their rows, which nothing failed
-  under; they are removed. A clean-up stage on the ECO's routed database
-  (flow/vfu/eco_cleanup.tcl, not in the flow) fixed both on the same wires
-  in r35, but its routing of the changed nets did not converge (31 shorts at
-  the west edge's port pins) and the run was stopped.
-- Flat timing on r33 with r32 misses hold into `u_slice1` by 3.4 ps at FF
-  (on r31 with r30 it passed); the target scripts pass; every scan chain of
-  both levels flushes.
+- The top, revision A (r36 on r32), is **SIGNOFF PASS**, 29 checks passed:
+  setup +7.0 ps at SS, hold +10.5 ps at FF, slew 306.5 ps at SS, port skew
+  55.9 ps.
 - Revision B's partition (r34, the saturation ECO on r32) is **SIGNOFF
-  PASS**, equivalence, frozen layout and goals included. Revision B's top
-  was not signed off on r33 with r34; its layout is r33's, with r33's
-  electrical misses.
-- signoff/pending lists each miss with its figure and cause.
+  PASS**, equivalence, frozen layout and goals included.
+- Revision B's top (r36 with r34) is **SIGNOFF PASS**, 29 checks passed:
+  setup +6.3 ps at SS, hold +10.5 ps at FF, equivalence with the top's
+  synthesis.
+- Flat timing passes on both revisions (hold +22.5 and +21.4 ps into the
+  slices at FF). The target scripts pass on both; every scan chain of both
+  levels of both revisions flushes.
+- Every level of both revisions is therefore signed off, with the project's
+  own checks passing on the same layouts.
+- signoff/pending is empty: no sign-off item is open.
+- Each sign-off ran on its own (`signoff run signoff/NAME.toml --record`,
+  the partitions' early on 24 December, before r36, and the tops' after it,
+  side by side), not as one `make signoff` from an empty build folder, and
+  none with `--release`. The scan flushes, flat timing and target scripts
+  were run one by one with the commands of scripts/signoff_all.sh.
 
 Scripts and patches of earlier ECOs stay in the tree and in the flow; none
 was dropped by this layout.
@@ -77,29 +77,29 @@ changes stand in eco/ as patches that `make eco-tree` applies to a copy.
 | slice cells, placed | ceiling 54,000 | 50,616 | r32 |
 | top's own cells, synthesized | planned 19,000, ceiling 24,000 | 19,065 logic (20,743 with buffers) | r28 |
 | slice starting utilization | 52% | 51.84% | `scripts/targets.sh`, r32 |
-| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r32 and r33 |
-| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r33 |
-| no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r32 and r33 |
-| SLVT share | at most 25% of cells | 2.30% (slice), 1.58% (top), 2.19% (whole unit) | `scripts/targets.sh`, r32 and r33 |
-| mutants caught, both levels | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | r32 and r33 |
-| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | r32 and r33 |
-| top setup at SS, routed | not negative | +0.2 ps; +78.4 and +126.6 ps at TT and FF | r33 |
-| top hold at SS, TT and FF, routed | not negative | +30.7, +24.5 and +11.6 ps | r33 |
-| top skew at port registers | within 58.8 ps of the mean | 55.3 ps | r33 |
-| top clock-pin slew at TT | at most 60 ps | 49.1 ps | r33 |
-| top signal slew | at most 320 ps | **355.5 and 328.2 ps at SS on two pins (open)** | r33 |
-| top RTL comparison, equivalence, crossings | pass | pass, pass, pass | r33 |
-| top LVS, routing, DRC | clean but stock-block classes | pass, pass, pass; port buffers **fail on `scan_en` (open)** | r33 |
-| top scan chains | 9 chains that flush | 9 of 9 (7,002 shift cycles) | `tests/scan/run.sh`, r33 with r32 |
-| paths across the slice boundary, flat | not negative | **hold -3.4 ps at FF into `u_slice1` (open)**; setup +394.1 ps into and +0.0 ps out of the slices at SS; whole unit setup +0.0 ps (a lockup latch that borrows) | `scripts/flat_timing.sh`, r33 with r32 |
-| static IR drop, top | at most 1.0% (its share of 3%) | 0.69% VDD, 0.64% VSS | r33 |
-| static IR drop, both levels added | at most 3% a rail | 1.18% VDD, 1.39% VSS | `scripts/targets.sh`, r32 and r33 |
-| top power, sustained workload | (reported) | 187.2 mW with the four slices | r33 |
+| slice and top aspect | 1.3:1 and 2:1 | 1.30 and 2.00 | `scripts/targets.sh`, r32 and r36 |
+| channels between slices | at most 12 um | 11.982 um | `scripts/targets.sh`, r36 |
+| no wire on M1 to M4 in the monitor keep-out | none | none at either level | `scripts/targets.sh`, r32 and r36 |
+| SLVT share | at most 25% of cells | 2.30% (slice), 1.55% (top), 2.19% (whole unit) | `scripts/targets.sh`, r32 and r36 |
+| mutants caught, both levels | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | r32 and r36 |
+| coverage, both levels | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | r32 and r36 |
+| top setup at SS, routed | not negative | +7.0 ps; +84.8 and +132.7 ps at TT and FF | r36 |
+| top hold at SS, TT and FF, routed | not negative | +38.6, +23.9 and +10.5 ps | r36 |
+| top skew at port registers | within 58.8 ps of the mean | 55.9 ps | r36 |
+| top clock-pin slew at TT | at most 60 ps | 52.6 ps | r36 |
+| top signal slew | at most 320 ps | 306.5 ps at SS (`u_store_port/_10290_/A1`, behind the clean-up stage's SLVT driver) | r36 |
+| top RTL comparison, equivalence, crossings | pass | pass, pass, pass | r36 |
+| top LVS, routing, DRC, port buffers | clean but stock-block classes | pass, pass, pass, pass | r36 |
+| top scan chains | 9 chains that flush | 9 of 9 (7,002 shift cycles) | `tests/scan/run.sh`, r36 with r32 |
+| paths across the slice boundary, flat | not negative | hold +22.5 ps at FF and +71.7 ps at SS into the slices, +63.3 ps at FF out of them; setup +389.9 ps into and +0.0 ps out of the slices at SS; whole unit setup +0.0 ps (a lockup latch that borrows) and hold +1.2 ps at FF (inside `u_slice1`; +0.3 ps in shift mode) | `scripts/flat_timing.sh`, r36 with r32 |
+| static IR drop, top | at most 1.0% (its share of 3%) | 0.69% VDD, 0.64% VSS | r36 |
+| static IR drop, both levels added | at most 3% a rail | 1.18% VDD, 1.39% VSS | `scripts/targets.sh`, r32 and r36 |
+| top power, sustained workload | (reported) | 187.2 mW with the four slices | r36 |
 | revision B: partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (equivalence with revision B's synthesis, frozen layout and goals among them) | r34 |
 | revision B: cells added and moved | at most 3% (1,541), none moved | 60 added (55 and the 5 renamed spare flops), 0 moved | r34 |
 | revision B: slice setup and hold | not negative | +19.3 ps at SS, +5.7 ps at FF | r34 |
 | revision B: slice scan chains | 8 chains that flush | 8 of 8 (1,828 shift cycles) | `tests/scan/run.sh`, r34 |
-| revision B: top sign-off, scan chains, flat timing | SIGNOFF PASS, 9 chains that flush, pass | **not run on r33 with r34**; its layout is r33, so it has r33's electrical misses | r33 with r34 |
+| revision B: top sign-off, scan chains, flat timing | SIGNOFF PASS, 9 chains that flush, pass | SIGNOFF PASS, 29 passed (setup +6.3 ps at SS, hold +10.5 ps at FF); 9 of 9 (7,026 shift cycles); flat timing pass (hold +21.4 ps into the slices at FF) | r36 with r34 |
 
 ## Tools
 
@@ -118,8 +118,9 @@ library only).
 | `make lockstep` | the testbench on the current and trial RTL side by side |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-route`, `make top-route` | clock tree and routing |
-| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires (in the partition also its leaf buffer moved among register clock pins over 58 ps of slew at SS, and 15 ps of hold at registers that its input ports reach; at the top also a threshold swap on setup paths, clock buffers for far registers, slew repair by `repair_design` with rows of buffers to the output ports that it leaves, lockup latches moved beside their loads, clock pins of port registers moved nearer the mean, hold buffers taken off paths short of setup, the store head's hold met off `st_ready`'s paths, deep hold misses met in up to eight rounds, and up to eight rounds of hold cells; changed nets are timed on placement parasitics), every net routed again along its guides (`ECO_INCREMENTAL_ROUTE=1`: only the changed nets) |
-| `make slice-final`, `make top-final` | final report, GDS and the routed picture, from the ECO's database |
+| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: slew and hold on extracted wires (in the partition also its leaf buffer moved among register clock pins over 58 ps of slew at SS, and 15 ps of hold at registers that its input ports reach; at the top also the loads beside an input port's buffer moved behind it, a threshold swap on setup paths, clock buffers for far registers, slew repair by `repair_design` with rows of buffers to the output ports that it leaves, lockup latches moved beside their loads, clock pins of port registers moved nearer the mean, hold buffers taken off paths short of setup, the store head's hold met off `st_ready`'s paths, deep hold misses met in up to eight rounds, and up to eight rounds of hold cells, 40 ps at block pins; changed nets are timed on placement parasitics), every net routed again along its guides (`ECO_INCREMENTAL_ROUTE=1`: only the changed nets) |
+| `make top-cleanup` | the top's clean-up after its ECO: the driver of a net over 300 ps of slew at SS made stronger, the SLVT cell of the same size on the same wires if that meets 310 ps, else a wider cell and every net routed again |
+| `make slice-final`, `make top-final` | final report, GDS and the routed picture, from the ECO's database (the top's from the clean-up's) |
 | `make slice-views`, `make top-views` | LEF and Liberty of a routed level, one corner a session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of both revisions in build/handoff/A and build/handoff/B |
 | `make signoff` | both levels of both revisions from a clean checkout to GDS, `signoff` on each, the scan shift simulation, flat timing and the target scripts |
