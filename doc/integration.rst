@@ -324,7 +324,9 @@ Known weaknesses
   stage after the ECO (``make top-cleanup``) takes their drivers to the
   SLVT cell of the same size on the same wires, which leaves them at 305.3
   and 306.5 ps, 14 ps under the limit. A net that needs a wider cell is
-  routed again in full there, which has not yet been run.
+  routed again in full there. That path was run only on a scratch copy of
+  r36 (INVx3 and BUFx3: 266.0 and 276.2 ps, 0 markers), which was not
+  signed off.
 - The flow's hold repair at global route can put loads on an input port's
   net beside its port buffer (``scan_en`` in r33); the timing ECO moves
   them behind the buffer before its hold step (seven loads in r36).

@@ -164,4 +164,28 @@ pass on both revisions: SLVT 1.55% of the top's 35,986 cells, 2.19% and
 2.18% of the whole unit; IR drop of both levels added 1.18% VDD and 1.39%
 VSS (1.18% and 1.40% with r34).
 
+``make signoff``
+----------------
+
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` then ran
+at commit c03a33b over the same build folder, in which every flow stage was
+up to date, so it ran only scripts/signoff_all.sh: 12 passed, 0 failed, in
+6,023 s (signoff_vfu_slice 521 s, signoff_vfu 2,048 s, signoff_vfu_slice_eco
+471 s, signoff_vfu_eco 1,928 s, the scan flushes 64 to 198 s, flat timing
+233 and 240 s, targets 28 and 29 s). All four sign-offs gave SIGNOFF PASS,
+and runs/signoff.csv came out unchanged.
+
+The clean-up's wider-cell path
+------------------------------
+
+The path that takes a wider cell and routes every net again was run once on
+a scratch copy of r36's ECO database at 4 threads, made to take it with
+``ECO_CLEANUP_SAME_WIRES_PS=250`` (so that the SLVT cells of the same size,
+at 305 and 307 ps, were refused). It took INVx3 and BUFx3 (266.0 and 276.2
+ps on the ECO's wires), legalized them and routed all 37,311 nets again in
+about 90 minutes. The router's passes went from 12,394 markers to 0. After
+the extraction the two nets read 266.0 and 276.2 ps, no net was over 320
+ps, and setup and hold were as after the ECO (+7.0 ps at SS, +10.6 ps at
+FF). That copy was not signed off.
+
 The routed picture is vfu_route_r36.png.

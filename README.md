@@ -40,11 +40,15 @@ drivers of nets that the ECO's routing left over 300 ps of slew.
 - Every level of both revisions is therefore signed off, with the project's
   own checks passing on the same layouts.
 - signoff/pending is empty: no sign-off item is open.
-- Each sign-off ran on its own (`signoff run signoff/NAME.toml --record`,
-  the partitions' early on 24 December, before r36, and the tops' after it,
-  side by side), not as one `make signoff` from an empty build folder, and
-  none with `--release`. The scan flushes, flat timing and target scripts
-  were run one by one with the commands of scripts/signoff_all.sh.
+- Each sign-off first ran on its own (`signoff run signoff/NAME.toml
+  --record`: the partitions' early on 24 December, before r36, the tops'
+  after it). Then `make signoff NUM_CORES=12 SIGNOFF_JOBS=10
+  SIGNOFF_ARGS=--record` ran as one command at commit c03a33b over the
+  build folder, where every flow stage was up to date. It took 100 minutes,
+  gave SIGNOFF PASS on all four levels and passed all twelve of its checks
+  (four sign-offs, four scan flushes, flat timing and targets on both
+  revisions), with the same figures. It was not run from an empty build
+  folder, and no sign-off ran with `--release`.
 
 Scripts and patches of earlier ECOs stay in the tree and in the flow; none
 was dropped by this layout.
