@@ -43,17 +43,16 @@ top_CHECK = CHECK_SLICE_ODB=$(slice_RESULTS)/3_place.odb
 # sign-off read r14's hold 11 ps worse at FF than the ECO had (-6.0 ps,
 # behind a clock buffer that the ECO timed on placement parasitics), and at
 # 40 ps at block pins (the slices' and the memories'), since flat timing
-# reads hold into the slices
-# about 20 ps worse than the top's sign-off on the partition's view (r33:
-# u_slice1/wr_data[12] at +16.1 ps in the top's sign-off, -3.4 ps in flat
-# timing, with 25 ps aimed at), and sign-off read those pins up to 9 ps
-# worse than the ECO. They go in
-# over up to eight rounds: in r28, four rounds left 210 pins under the
-# margin, and sign-off read 43 of them under 0 (hold -7.5 ps at FF, the ECO
-# +1.7 ps). The partition's ECO has its own arguments, below. Before the
-# hold cells, the top's own steps (TOP_ECO_STEPS) move the loads that share
-# an input port's net with its port buffer behind that buffer, move each lockup latch with a slow
-# output beside its load, with its row of buffers before it, move port
+# reads hold into the slices about 20 ps worse than the top's sign-off on
+# the partition's view (r33: u_slice1/wr_data[12] at +16.1 ps in the top's
+# sign-off, -3.4 ps in flat timing, with 25 ps aimed at), and sign-off read
+# those pins up to 9 ps worse than the ECO. They go in over up to eight
+# rounds: in r28, four rounds left 210 pins under the margin, and sign-off
+# read 43 of them under 0 (hold -7.5 ps at FF, the ECO +1.7 ps). The
+# partition's ECO has its own arguments, below. Before the hold cells, the
+# top's own steps (TOP_ECO_STEPS) move the loads that share an input port's
+# net with its port buffer behind that buffer, move each lockup latch with a
+# slow output beside its load, with its row of buffers before it, move port
 # registers' clock pins that stand too far from the port registers' mean,
 # take hold buffers off the worst paths of endpoints under 60 ps of setup,
 # and meet hold at the store head's data pins on pins that st_ready does not
