@@ -12,10 +12,12 @@ check() {
   fi
 }
 
-# a sign-off run passes here when its verdict is PASS, OPEN or PARTIAL
+# a sign-off run passes here when its verdict is PASS, OPEN or PARTIAL; its
+# console log goes beside its --out folder, whose parent this makes first
 run_signoff() {
   local out=$1
   shift
+  mkdir -p "$(dirname "$out")" || return 1
   signoff run "$@" --out "$out" | tee "$out.log"
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
