@@ -53,6 +53,8 @@ r34   vfu_slice   rev. B ECO,   +19.3    0.0        +5.7           n/a       0  
                   sign-off
 r36   vfu         ECO, clean-up +7.0     0.0        +10.5          0         0          35986 4938     684cda6, 39277ef
                   sign-off
+r37   vfu_slice   ECO, sign-off +17.9    0.0        +5.6           0         0          50616 6582     684cda6, 0bd85a1
+                  from empty
 ===== =========== ============= ======== ========== ============== ========= ========== ===== ======== ===================================
 
 Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
@@ -63,7 +65,8 @@ Records: `r01 <r01_slice_place.rst>`_, `r02 and r03 <r02_top_place.rst>`_,
 `r18's routing, ECO and sign-off <r18_top_signoff.rst>`_, `r19 <r19_slice_clock_gates.rst>`_,
 `r20 <r20_slice_rebuild.rst>`_, `r21 <r21_top_route.rst>`_, `r22 <r22_slice_saturation_eco.rst>`_,
 `r23 and r24 <r23_r24_top_eco.rst>`_, `r25 and r26 <r25_r26_top_eco.rst>`_,
-`r27 to r29 <r27_r28_r29_mend.rst>`_, `r30 to r35 <r30_r34_closure.rst>`_, `r36 <r36_top_eco.rst>`_.
+`r27 to r29 <r27_r28_r29_mend.rst>`_, `r30 to r35 <r30_r34_closure.rst>`_, `r36 <r36_top_eco.rst>`_,
+`r37 <r37_slice_rebuild.rst>`_.
 From r05 on, slack, hold and DRC are sign-off's on the routed layout with
 extracted parasitics, and cells are sign-off's placed count; r12's cells and
 area come from the flow's final report and its TNS is not read, since its
@@ -183,4 +186,11 @@ began, since its setup at global route was 153.6 ps short, so the top's
 routing, ECO and GDS, both sign-off runs inside it and the project's scripts
 did not run in it; the partition's sign-off ran on its own beside the top
 (r15).
+
+r37, on 2026-12-25 at commit 0bd85a1, built the partition at 12 threads from
+an empty build folder (``make slice-final NUM_CORES=12``, 3 h 01 min) and ran
+``make signoff``'s first check as ``scripts/signoff_all.sh`` runs it, with no
+``build/signoff`` folder yet: PASS, SIGNOFF PASS with 29 checks, every figure
+equal to r32's (r37_slice_rebuild.rst). The top, revision B and the other
+eleven checks did not run in it.
 

@@ -47,8 +47,15 @@ drivers of nets that the ECO's routing left over 300 ps of slew.
   build folder, where every flow stage was up to date. It took 100 minutes,
   gave SIGNOFF PASS on all four levels and passed all twelve of its checks
   (four sign-offs, four scan flushes, flat timing and targets on both
-  revisions), with the same figures. It was not run from an empty build
-  folder, and no sign-off ran with `--release`.
+  revisions), with the same figures. No sign-off ran with `--release`.
+- From an empty build folder, at commit 0bd85a1, the partition was built
+  (`make slice-final NUM_CORES=12`, 3 h 01 min) and `make signoff`'s first
+  check, the partition's sign-off, was run as `scripts/signoff_all.sh` runs
+  it, before `build/signoff` existed: PASS, SIGNOFF PASS with 29 checks and
+  every figure equal to r32's (runs/r37_slice_rebuild.rst). The rest of
+  `make signoff` (the top, revision B and the other eleven checks) has not
+  been run from an empty build folder on this machine: it takes longer than
+  one session.
 
 Scripts and patches of earlier ECOs stay in the tree and in the flow; none
 was dropped by this layout.
