@@ -191,6 +191,7 @@ r37, on 2026-12-25 at commit 0bd85a1, built the partition at 12 threads from
 an empty build folder (``make slice-final NUM_CORES=12``, 3 h 01 min) and ran
 ``make signoff``'s first check as ``scripts/signoff_all.sh`` runs it, with no
 ``build/signoff`` folder yet: PASS, SIGNOFF PASS with 29 checks, every figure
-equal to r32's (r37_slice_rebuild.rst). The top, revision B and the other
-eleven checks did not run in it.
+equal to r32's (r37_slice_rebuild.rst). Revision B's partition, built on it,
+passed its sign-off with every figure equal to r34's, and both partitions'
+scan checks passed. Both tops and the other eight checks did not run in it.
 

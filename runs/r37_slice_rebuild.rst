@@ -46,13 +46,34 @@ partition rebuilt from committed files at 12 threads is therefore r32's
 layout by every figure that sign-off reports; the databases' bytes were not
 compared, since r32's database is not on this machine.
 
+Revision B's partition
+----------------------
+
+At 1f162b1, which changed only documents, ``make slice-sat-eco eco-slice-synth
+NUM_CORES=12`` built revision B's
+partition on r37 (the saturation ECO: 55 cells added, 5 spare flops renamed,
+0 moved, 122 nets changed; every net routed again to 0 markers; 81 min with
+CI beside it) and revision B's synthesis, and two more checks of ``make
+signoff`` ran as ``scripts/signoff_all.sh`` runs them::
+
+    PASS signoff_vfu_slice_eco (819 s)
+    PASS scan_shift_vfu_slice_eco (72 s)
+
+    SIGNOFF PASS vfu_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SCAN PASS: 8 chains flush, 1828 shift cycles
+
+Every figure equals r34's in runs/signoff.csv to the digits recorded (setup
++19.3 ps at SS, hold +5.7 ps at FF, power 41.3 mW, wire 263,666 um). Revision
+A's partition's scan check also passed on r37 (``PASS scan_shift_vfu_slice``,
+8 chains flush, 1,822 shift cycles).
+
 What did not run
 ----------------
 
-The top (both revisions), revision B's partition (its layout ECO and
-views), the partition's views, and so the other eleven checks of ``make
-signoff`` did not run in r37: from an empty build folder they take longer
-than this session had left (the top's stages took about three hours after
-the partition's views in earlier runs, and the twelve checks 100 minutes).
+The top (both revisions), the partitions' views, and so the other eight
+checks of ``make signoff`` (both tops' sign-offs and scan flushes, flat
+timing and targets on both revisions) did not run in r37: from an empty
+build folder they take longer than this session had left (the top's stages
+took about three hours after the partition's views in earlier runs).
 ``make signoff`` has therefore not been run to its end from an empty build
 folder on this machine.

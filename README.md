@@ -52,10 +52,12 @@ drivers of nets that the ECO's routing left over 300 ps of slew.
   (`make slice-final NUM_CORES=12`, 3 h 01 min) and `make signoff`'s first
   check, the partition's sign-off, was run as `scripts/signoff_all.sh` runs
   it, before `build/signoff` existed: PASS, SIGNOFF PASS with 29 checks and
-  every figure equal to r32's (runs/r37_slice_rebuild.rst). The rest of
-  `make signoff` (the top, revision B and the other eleven checks) has not
-  been run from an empty build folder on this machine: it takes longer than
-  one session.
+  every figure equal to r32's (runs/r37_slice_rebuild.rst). Revision B's
+  partition built on it then passed its sign-off (30 checks, every figure
+  equal to r34's), and both partitions' scan checks passed. The rest of
+  `make signoff` (both tops and the other eight checks) has not been run
+  from an empty build folder on this machine: it takes longer than one
+  session.
 
 Scripts and patches of earlier ECOs stay in the tree and in the flow; none
 was dropped by this layout.
