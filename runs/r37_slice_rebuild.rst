@@ -2,8 +2,8 @@ r37: the partition from an empty build folder, and make signoff's first check
 =============================================================================
 
 r37 builds revision A's partition from an empty build folder, at commit
-0bd85a1 (RTL of 684cda6; after 84669ba, the commits changed only the top's
-flow scripts and Makefile rules, and the sign-off scripts), and then runs the first check of ``make
+0bd85a1 (RTL of 684cda6; the commits after 84669ba changed no RTL and none
+of the partition's flow files), and then runs the first check of ``make
 signoff`` as ``scripts/signoff_all.sh`` runs it, in a build folder that had
 no ``build/signoff`` yet. It ran on 2026-12-25 in /work/main, with
 ``build/`` a link to an empty folder on /var/cache, at 12 threads::
@@ -49,9 +49,8 @@ compared, since r32's database is not on this machine.
 Revision B's partition
 ----------------------
 
-At 1f162b1, which changed only documents, ``make slice-sat-eco eco-slice-synth
-NUM_CORES=12`` built revision B's
-partition on r37 (the saturation ECO: 55 cells added, 5 spare flops renamed,
+At 1f162b1, which changed only documents, ``make slice-sat-eco
+eco-slice-synth NUM_CORES=12`` built revision B's partition on r37 (the saturation ECO: 55 cells added, 5 spare flops renamed,
 0 moved, 122 nets changed; every net routed again to 0 markers; 81 min with
 CI beside it) and revision B's synthesis, and two more checks of ``make
 signoff`` ran as ``scripts/signoff_all.sh`` runs them::
